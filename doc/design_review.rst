@@ -1,0 +1,152 @@
+Lamoille-PDAF design review
+===========================
+
+The plan was checked against the requirements before any design work. Concrete cases were
+worked through it step by step, and each row below is a case that fails in the unchecked plan,
+with the fix that the plan of record (the Lamoille-PDAF specification) now carries and the run
+or check that covers it. Bench runs are named by their ``test`` setting.
+
+The budgets were recomputed as well (accumulate loop, port paths, hold into the SRAMs at the
+fast corner, clock-gate enable setup, the 800-cycle latency, the input rate, static IR drop,
+cell count and core size). Each closes as planned, and the specification derives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 14 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The free-running windows take a sample held in the gated broadcast registers again in
+       each cycle of an ``s_axis_tvalid`` gap. A gap of three cycles counts it four times. The
+       forced drain after end of frame extracts the input register again, and a masked pixel
+       in the last beat is counted up to eight times.
+     - Serious. Samples are counted more than once.
+     - The accepted-beat flag travels with the sample as a valid bit. The windows take a sample
+       only in the cycle after the broadcast stage advanced with its valid bit set, and the
+       drain moves bubbles.
+     - ``gaps``
+   * - 2
+     - After a sample's gain read, a gap lets the gain RAM on the free clock read the next
+       sample's grid cell, or drive X with ``ce_in`` low in the kit's model. The sample before
+       each gap then takes a wrong gain. The kit's single-port model also merges a write
+       into the old word.
+     - Serious. Wrong gains and a model that can't be trusted.
+     - The gain RAM is read only when its stage advances with a valid sample, and its data is
+       held for the multiply stage (the hold was corrected by case 10). The project writes its
+       own models of both macros.
+     - ``gaps``, with gaps at grid-cell boundaries and a gain table rewritten between frames
+   * - 3
+     - A configuration packet and a start of frame taken as soon as the bins are cleared
+       (about cycle 590) change window 7's conversion gain, enable and blend settings while
+       its estimate is still running (to about cycle 650), or for as long as ``m_axis_tready``
+       is low.
+     - Serious. Records carry the next frame's settings.
+     - The settings that readout and estimation use, and the sample counts, are copied into a
+       frame-result set, and readout and the estimator read only that set. The copy is made at
+       readout start (case 12).
+     - ``stalls``
+   * - 4
+     - One read gives the left and right sums of the same bin. With the right values shifting
+       through the lanes, the lanes test shifts -31 to 0 instead of -16 to +15.
+     - Serious. Every phase is wrong.
+     - The left value is delayed by ``LANES/2 - 1`` steps, the right values enter at lane
+       ``LANES - 1``, and the lanes add only on read steps ``LANES - 1`` to 62.
+     - ``shifts``, with known shifts at both ends of the range and at 0
+   * - 5
+     - With ``s_axis_tready`` a plain register, a start-of-frame beat in the cycle after end of
+       frame is taken. It copies the shadow settings before readout and joins the drain. The ending
+       frame gains a sample and the next loses one.
+     - Serious. A sample moves between frames.
+     - The plan's one-beat skid register is not used. The fix of case 11 replaces it, and no
+       beat is taken in the cycle after end of frame.
+     - ``config``, with a start of frame and, separately, a configuration beat in the cycle
+       after end of frame
+   * - 6
+     - With ``rst_n`` registered before it clears ``s_axis_tready``, a beat offered in the first
+       cycle of reset is handshaken and then dropped, and each further stage of the reset tree
+       lets in one more.
+     - Serious. A port takes a transfer while its logic is in reset.
+     - Both ``s_axis_tready`` registers and the accepted-beat flag take ``rst_n`` straight from
+       the pin. ``s_axis_tready`` stays low until the reset tree has released and the bin clear
+       has ended.
+     - ``reset_frame``
+   * - 7
+     - The front-end clock gates are enabled by the accepted-beat flag, which is low in reset,
+       and the gated banks (pattern table, counters, valid bits) are not reset. The same
+       holds for the stall-gated estimator when reset comes during a stall.
+     - Serious. Control state is unknown after reset.
+     - Reset is ORed into the enable of each clock gate whose bank holds reset flops.
+     - ``reset_readout``, and the four-state reset simulation
+   * - 8
+     - Two rows of four bin RAMs with their pins toward an east-west spine need each RAM
+       turned to 33.6 um wide. A row of four then takes 134 of the core's 172 um and leaves
+       about 29 um for the front end and the lane arrays.
+     - Serious. The floorplan doesn't fit.
+     - Upright RAMs in face-to-face pairs (R0 and MY) with a 15 um channel for the
+       accumulators, two pairs against the north edge and two against the south, each row
+       about 64 um long.
+     - The macro placement script, the layout picture and the floorplan check in CI
+   * - 9
+     - The plan put ``m_axis_tready``, an input, on the east edge and ``s_axis_tready``, an
+       output, on the west, against the target of inputs west and outputs east. The target
+       can be met, because ``m_axis_tready`` has 420 ps to cross the die.
+     - Serious. A target is missed.
+     - Input pins are on the west edge and output pins on the east.
+       ``s_axis_tready`` comes from a register at the east edge, with a copy at the west for
+       the accept logic.
+     - The pin-side check in CI, and the ``m_axis_tready`` path in the placed timing
+
+Second reading
+--------------
+
+A second reading of the fixed plan found four more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 14 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 10
+     - An ``s_axis_tvalid`` gap makes a sample use the next sample's gain. The ungated capture
+       register takes the next read's data while the multiply stage is held.
+     - Serious. A wrong gain with no other sign.
+     - The holding register loads only in the cycle after a read. The multiply stage's gain
+       register loads on the front-end enable, from the RAM output when a read happened in the
+       cycle before, and otherwise from the holding register.
+     - ``gaps``
+   * - 11
+     - ``s_axis_tready`` drops inside a frame when a start of frame directly follows an end of
+       frame. The registered ``s_axis_tready`` lets the start-of-frame beat be taken in the
+       cycle after end of frame, and ``s_axis_tready`` then falls for hundreds of cycles inside
+       the new frame.
+     - Serious. The requirement that ``s_axis_tready`` never drops within a frame is broken.
+     - Both ``s_axis_tready`` registers decode ``s_axis_tvalid`` and end of frame from the
+       pins, so ``s_axis_tready`` falls at the edge that takes the end-of-frame beat. No beat is
+       taken in the next cycle, and the skid register of case 5 is not needed.
+     - ``config``, with a start of frame and a configuration beat offered in the cycle after
+       end of frame
+   * - 12
+     - Sample counts copied at the end-of-frame beat miss the last samples still in the front
+       end, about eight too few for a window at the bottom right corner.
+     - Serious. The record's sample count is wrong and the lost-sample figure with it.
+     - The settings and counts are copied into the frame-result set at readout start, after
+       the window pipelines have drained.
+     - ``gaps``, with a window at the bottom right corner and a masked pixel in each of the
+       last beats
+   * - 13
+     - The lost-sample figure can't see an update lost in the accumulate loop. The counts come
+       from a separate counter, a halved sum keeps the same minimum, and the u24 saturation
+       hides a loss.
+     - Serious. The check of the first exit criterion would pass a faulty loop.
+     - In the ``one_bin`` and ``workload`` runs the testbench compares each bin RAM word, as it
+       stood before readout cleared it, with the reference model's unsaturated sums through
+       the project's memory model, and counts each mismatch as a lost sample.
+     - ``one_bin`` and ``workload``

@@ -1,0 +1,592 @@
+Lamoille-PDAF specification
+===========================
+
+``lamoille_pdaf`` collects phase-detection autofocus statistics from a staggered-HDR RAW
+stream and sends one phase estimate per focus window and frame to the statistics DMA. It is
+one flat ASAP7 block with a single 1.0 GHz clock, about 52,000 placed cells and nine SRAM
+macros, and the ISP places three copies of it, one per sensor pipe. The ports, registers and
+arithmetic are specified in the Lamoille-PDAF interface and are not repeated here.
+
+Throughput
+----------
+
+The block takes one beat of four pixels per cycle, which is 4.0 Gpixel/s at 1.0 GHz. A 50 MP
+sensor at 30 fps with two exposures delivers 3.0 Gpixel/s, so 25% of the cycles are blanking.
+A frame of that sensor takes 25 million beats in a frame time of 33.3 million cycles. The
+block needs about 590 cycles with ``s_axis_tready`` low after each frame, and one cycle per
+configuration beat, which is a small part of the 8.3 million cycles of blanking.
+
+A beat gives at most one sample, and the windows see at most one sample per cycle.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Unit
+     - Work
+     - Cycles
+   * - Stream input
+     - Input register, beat decode, beat counter ``bx``, one line counter per exposure, frame
+       state, the two ``s_axis_tready`` registers, configuration write
+     - 1
+   * - Configuration
+     - Shadow and active frame settings, pattern table, gain RAM writes
+     - 
+   * - Extractor
+     - Pattern table lookup, choice of the one masked pixel of the beat, black level subtracted
+       and clamped at 0, saturation flag of long-exposure samples
+     - 2
+   * - Normalizer
+     - Gain RAM read at the sample's grid cell, u12 by u2.14 multiply over two stages, rounding
+       half up, saturation to u14
+     - 4
+   * - Broadcast
+     - The sample (value, ``x``, ``y``, exposure, side, saturation) registered once for each of
+       the eight windows
+     - 1
+   * - Window (8)
+     - Window match and bin index, read-modify-write of the window's bin RAM, forwarding to the
+       next update of the same bin, sample count
+     - 3
+   * - Readout
+     - Slot sequencer, bin RAM read and clear, scaling to u16 profiles, saturation totals,
+       frame-result set
+     - 3
+   * - Correlator (2)
+     - ``LANES`` lanes each for the long and the short exposure, each lane a saturating u24 sum
+       of absolute differences
+     - 64 a window
+   * - Estimator
+     - Blend, minimum, parabolic fit, phase, defocus, confidence and flags
+     - about ``LANES`` + 20 a window
+   * - Record output
+     - Two-entry skid buffer to ``m_axis`` with a registered full flag, which is the stall
+     - 1
+
+The front end is the stream input, extractor, normalizer and broadcast. It is 8 stages deep.
+The windows, readout, correlators, estimator and record output form the statistics unit.
+
+Memories
+--------
+
+Each macro sits behind a wrapper module. Both clock pins of the bin RAM and the clock pin of
+the gain RAM are on the ungated block clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 8 30 28
+
+   * - Memory
+     - Macro
+     - Count
+     - Contents
+     - Ports used
+   * - Gain RAM
+     - ``fakeram7_256x32``, single port, 8.36 x 42.0 um
+     - 1
+     - Left and right gains (u2.14) of the 192 grid cells
+     - Written by configuration beats between frames, read once per sample
+   * - Bin RAM
+     - ``fakeregfile_128x64``, one read and one write port, 8.36 x 33.6 um
+     - 8
+     - 64 bins per exposure of one window
+     - Read and written at up to one sample per cycle during a frame, read and cleared after it
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Address
+     - Bits
+     - Field
+   * - Gain RAM
+     - cell ``i`` (0 to 191)
+     - 15:0
+     - left gain
+   * - 
+     - 
+     - 31:16
+     - right gain
+   * - Bin RAM
+     - ``64 e + b`` (exposure ``e``, 1 for short, and bin ``b``)
+     - 23:0
+     - left sum (u24)
+   * - 
+     - 
+     - 47:24
+     - right sum (u24)
+   * - 
+     - 
+     - 63:48
+     - saturation count (u16)
+
+The read data of both macros comes from a register in the macro and is valid 218 ps after the
+clock. It is undefined after a cycle without a read. Inputs need 50 ps of setup. These figures
+come from a typical-only Liberty view, and the timing figures that rest on them are
+estimates. The kit's simulation models of both macros cannot be used (the register file
+model has other ports, and the single-port model merges a write into the old word and drives
+X while ``ce_in`` is low), and the project writes its own. The result of a read and a write of
+one address at the same edge is not relied on.
+
+Data path
+---------
+
+Front end
+~~~~~~~~~
+
+The front end advances on one enable, the registered accepted-beat flag. The accepted-beat
+flag also enters the first stage as its valid bit, and each stage carries a valid bit with
+its sample. A held stage thus cannot present its sample twice. After an end-of-frame beat the
+enable is forced on until the front end has drained. The drain moves bubbles (valid low) and
+does not load the input register again.
+
+A configuration beat is decoded from the input register. Frame settings go to the shadow
+registers and are copied to the active set by a start-of-frame beat, in time for the pixels
+of that beat. The pattern table and the gain RAM are written in place. A gain RAM write is
+complete before a pixel beat taken in the next cycle reads the RAM.
+
+Gain RAM read
+~~~~~~~~~~~~~
+
+The gain RAM is read only when its stage advances with a valid sample. The macro output is not
+kept across a cycle without a read, and its data is held as follows. An ungated
+holding register loads the RAM output only in the cycle right after a read. The gain register
+of the multiply stage loads on the front-end enable, from the RAM output when a read happened
+in the cycle before, and otherwise from the holding register. With a gap in ``s_axis_tvalid``
+at any point, each sample is still multiplied by the gain of its cell.
+
+Windows
+~~~~~~~
+
+The broadcast stage holds one copy of the sample for each window. The windows run free on the
+ungated clock, with a valid bit on each of their three stages, and take a sample only in the
+cycle after the broadcast stage advanced with its valid bit set. A gap in ``s_axis_tvalid``
+can only space two samples further apart in a window, not closer.
+
+The first stage matches the sample against the window's settings and forms the bin address.
+The second reads the bin RAM. In the third, the read data, or the forwarded word, is added to
+the sample's field, saturated at the field's largest value and written back.
+
+Two samples of one bin in consecutive cycles are the case the RAM can't serve, because the
+second read is made at the edge that writes the first sum. The last written word is kept
+in a register, and the adder takes that register instead of the read data whenever the
+read address equals the address written at the same edge. The address compare is made a cycle
+early and registered to keep it off the loop. Two updates of one bin further apart need no
+forwarding because the write is complete before the second read.
+
+Each window also counts its samples of both exposures (u16, saturating).
+
+Readout
+~~~~~~~
+
+Readout runs in nine slots of 64 cycles. In slot ``s`` the long array correlates window ``s``
+(for ``s`` up to 7) and the short array window ``s - 1`` (from ``s = 1``). Each bin RAM is
+read in two consecutive slots, long bins 0 to 63 and then short bins 0 to 63, and each bin
+is written with zero behind its read. The scaler forms the u16 profiles and the
+long-exposure saturation total of each window with the frame-result settings. A read in
+flight when a stall takes effect is held in a register at the RAM output.
+
+Correlator
+~~~~~~~~~~
+
+Lane ``k`` of an array tests the shift ``d = k - LANES/2``. One read gives the left and the
+right sum of one bin. The right value enters lane ``LANES - 1`` and moves one lane toward lane
+0 at each step. At step ``t`` lane ``k`` holds ``Rp[t - LANES + 1 + k]``. The left value is
+delayed by ``LANES/2 - 1`` steps and then broadcast to all lanes, and at step ``t`` it is
+``Lp[t - LANES/2 + 1]``. Lane ``k`` thus compares ``Lp[b]`` with ``Rp[b + d]``. The lanes add
+only on steps ``LANES - 1`` to 62, which are the bins ``LANES/2`` to ``63 - LANES/2`` of the
+sum in the interface specification, and the slot stays 64 cycles. Each group of eight lanes
+gets a register copy of the left value.
+
+Estimator
+~~~~~~~~~
+
+The estimator takes a window once both of its arrays are done. It walks the lanes one per
+cycle, forms the blended curve value and keeps the least and greatest values, the index of the
+least and the curve values on either side of it. It then forms the fit offset and the
+confidence with restoring dividers, the phase and the defocus, and the flags. A window takes
+about ``LANES + 20`` cycles. This fits in one 64-cycle slot for all accepted values of
+``LANES``, and the estimator keeps pace with the arrays. It holds the long results of two
+windows and the short results of one.
+
+Two saturations in the interface specification can't act on legal inputs and are kept as
+specified: the u14 saturation of the normalizer (4095 times the largest gain rounds to 16380)
+and the u24 saturation of a lane (at most 40 terms of 65535). Coverage excludes their arms for
+that reason.
+
+Frame timing and flow control
+-----------------------------
+
+``s_axis_tready`` is high through a frame and falls at the edge that takes the end-of-frame
+beat. Both of its registers (one at the east edge for the port, one at the west for the accept
+logic) decode ``s_axis_tvalid``, ``s_axis_tuser[1]``, ``s_axis_tuser[3]`` and the frame state
+from the pins, not from the input register. No beat is taken in the cycle after an end of
+frame, and no skid register is needed.
+
+The end-of-frame beat's sample slot leaves the broadcast stage after the front end has
+drained, and the window pipelines are empty three cycles later. Readout then starts as soon as
+all records of the previous frame have been delivered. At readout start the frame settings
+that readout and estimation use (exposure ratio, scale and blend shifts, flat threshold,
+window enables and conversion gains) and the eight sample counts are copied into the
+frame-result set, and the counts are cleared. Readout and the estimator read only that set.
+A configuration beat or a new frame cannot change the records of a frame already taken.
+When all bins have been read and cleared, ``s_axis_tready`` rises in the next cycle.
+
+A low ``m_axis_tready`` fills the record skid buffer. Its registered full flag then stalls
+readout, both arrays and the estimator together, and ``s_axis_tready`` stays low for as long
+as the readout is held. A frame that ends while the previous frame's records are still
+waiting has its readout delayed until they are delivered.
+
+Latency
+-------
+
+The interface specification allows 800 cycles from the end-of-frame beat to the last record
+of the frame with ``m_axis_tready`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles at ``LANES`` = 32
+     - Cycles at ``LANES`` = 40
+   * - Front end drain
+     - about 8
+     - about 8
+   * - Window pipeline
+     - 3
+     - 3
+   * - Nine readout slots
+     - 576
+     - 576
+   * - Scaler and array pipeline
+     - about 4
+     - about 4
+   * - Estimator on window 7 (``LANES`` + 20)
+     - 52
+     - 60
+   * - Record output
+     - 2
+     - 2
+   * - Total
+     - about 645
+     - about 653
+
+The margin is about 150 cycles at any accepted ``LANES``.
+
+Clocking, reset and test
+------------------------
+
+``clk`` is the only clock. One tree serves all registers and the clock pins of the nine
+macros. Clock gates are ICG cells behind a wrapper module whose test enable is ``scan_en``.
+The register banks of the front end are gated by the front-end enable, and the lane arrays and
+the estimator by the stall. The front-end enable and the stall each come from a register that
+is copied once per unit, and the copies are kept through synthesis. Each copy then drives a
+few tens of clock gates in its unit and meets timing in one cycle with no exception.
+
+Reset is synchronous and active low. Its behaviour at the ports is given in the interface
+specification (section Reset). ``rst_n`` is registered once at the root of the reset tree,
+and each unit takes a registered copy of it for its control registers. Data registers have no
+reset. Both ``s_axis_tready`` registers, the accepted-beat flag and ``m_axis_tvalid`` take
+``rst_n`` straight from the pin instead, and act from the first edge at which reset is
+sampled. Reset is ORed into the enable of each clock gate whose bank holds reset flops,
+because a gated bank must be reset even while its enable or the stall is low. After reset the
+statistics unit clears all 128 words of each bin RAM, and ``s_axis_tready`` rises in the
+cycle after the clear ends.
+
+Every flop becomes an SDFH scan flop. The flops are stitched into 16 chains by placement,
+from ``scan_in`` on the west edge to ``scan_out`` on the east. A chain holds about 690 flops,
+and one load takes about 6.9 us at the 100 MHz shift clock. ``scan_out`` is tied low in the
+RTL and connected when the chains are stitched. The macros are not in the chains.
+
+Timing budget
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value (ps)
+   * - Period (shift mode 10,000)
+     - 1000
+   * - Setup uncertainty (hold 8)
+     - 30
+   * - Derates, early and late, on cells and nets
+     - 5%
+   * - Derates on the SRAMs
+     - 10%
+   * - Input delay of the stream inputs, ``rst_n``, ``scan_en`` and ``scan_in``
+     - 450, leaving 520 to the first register
+   * - Input delay of ``m_axis_tready``
+     - 550, leaving 420 to its register
+   * - Output delay of ``m_axis_*``, ``s_axis_tready`` and ``scan_out``
+     - 550, leaving 420 from the clock
+
+In shift mode each port has 4000 ps outside the block. Hold is met at the fast corner as
+well, with the same 8 ps uncertainty.
+
+Two port paths cross the die. ``m_axis_tready`` enters on the west edge and reaches the record
+output at the east edge within 420 ps. The east ``s_axis_tready`` register decodes inputs from
+west pins, and its decode and the wire across the die share the 520 ps input budget.
+
+The accumulate loop can't be pipelined away, because the next update of a bin needs the sum
+just written. It runs from the registered read data of the bin RAM through the forward mux and
+a saturating 24-bit add to the write data of the same RAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Accumulate loop
+     - ps
+   * - Period
+     - 1000
+   * - Setup uncertainty
+     - -30
+   * - Read data valid after the clock, 218 ps with the 10% derate
+     - -240
+   * - Write-data setup
+     - -50
+   * - Left for mux, adder and wire, derated
+     - 680
+   * - The same before the 5% derate
+     - 648
+   * - Planned for mux, adder and wire
+     - 620
+
+The planned figure keeps about 30 ps for skew between the macro's clock pins and the slew of
+the loaded read-data pins. The adder is a parallel-prefix adder placed at the macro's pin
+edge. The sample broadcast to the eight windows, the left-value broadcast to the lanes and
+the enable and stall copies each get a full cycle from a register.
+
+SLVT cells are used only on these paths and the two port paths that cross the die. At most
+25% of the cells may be SLVT.
+
+Floorplan
+---------
+
+Core size
+~~~~~~~~~
+
+The core is a 3:2 rectangle, wider than tall, sized for 52% utilization of cells and macros at
+the first placement. Before synthesis the cells are estimated from the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Area each (um2)
+     - Area (um2)
+   * - Scan flops
+     - about 11,000
+     - 0.36
+     - 3,960
+   * - Other cells
+     - about 41,000
+     - 0.09
+     - 3,690
+   * - Bin RAM, 8.36 x 33.6 um
+     - 8
+     - 280.896
+     - 2,247.168
+   * - Gain RAM, 8.36 x 42.0 um
+     - 1
+     - 351.12
+     - 351.12
+   * - Total
+     - 
+     - 
+     - 10,248.288
+
+At 52% the core needs 19,708 um2, which at 3:2 is 171.9 x 114.6 um. The core is
+about 172 x 115 um (19,780 um2), rounded by the floorplan to whole sites and rows. The first
+synthesis replaces this estimate, and the run record of that synthesis holds the measured cell
+area and the core size derived from it. The outline is frozen at RTL freeze.
+
+Macros
+~~~~~~
+
+Data flows from west to east. Both macro types have all pins on one long side, which faces
+west in orientation R0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Object
+     - Place
+     - Orientation
+   * - Gain RAM
+     - Near the west edge at mid-height, beside the normalizer
+     - MY, pins facing east
+   * - Bin RAMs
+     - Upright, in four face-to-face pairs with a 15 um channel between the two RAMs of a pair.
+       Two pairs stand against the north core edge and two against the south, each row about
+       64 um long
+     - West RAM of a pair MY and east RAM R0, with both pin edges facing the channel
+   * - Front end
+     - West strip, from the input pins to the rows of bin RAMs
+     - 
+   * - Spine
+     - Between the two rows of bin RAMs, about 48 um high (115 um less two RAM heights of
+       33.6 um). It carries the sample broadcast to the channels and the readout mux and
+       scaler at its east end
+     - 
+   * - Lane arrays
+     - East of the RAM rows, the long array to the north and the short to the south, in rows
+       that run east so that the shift chain is neighbour to neighbour
+     - 
+   * - Estimator and record output
+     - East edge
+     - 
+
+A pair is 31.7 um wide (two RAMs of 8.36 um and the channel). The channel holds the two
+windows' accumulators and room for about five hold buffers at each RAM input. ``m_axis_tready``
+runs along the spine from its west pin to the record output.
+
+Pins
+~~~~
+
+Input pins are on the west edge and output pins on the east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+   * - West
+     - ``clk``, ``rst_n``, ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``,
+       ``m_axis_tready``, ``scan_en``, ``scan_in``
+     - 74
+   * - East
+     - ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tlast``, ``scan_out``
+     - 83
+
+Routing and the M7 reservation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals are routed on M1 to M7. The macros block M1 to M4 over their area. M7 is vertical
+with a 64 nm pitch, and at least a third of its tracks across the die width are kept for the
+camera top's buses. They are reserved as routing blockages in four evenly spaced bands of
+equal width, and neither signal nor supply metal enters a band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die width
+     - 172 um
+   * - M7 tracks (172 um / 64 nm, rounded down)
+     - 2,687
+   * - Reserved tracks, at least a third, rounded up to a multiple of four
+     - 896 (33.3%)
+   * - Band width
+     - 224 tracks, 14.336 um
+   * - Band centres from the west die edge
+     - 21.5, 64.5, 107.5 and 150.5 um (43 um apart)
+
+Each band starts on a track. The floorplan script derives the bands the same way from the die
+width that it builds, and a check of the project counts the reserved M7 tracks in the final
+layout.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The cell rows have M1 and M2 rails. Straps run on M5 (vertical) and M6 (horizontal) over the
+whole core, macros included. The M7 straps lie outside the reserved bands and are the block's
+power pins.
+
+Static drop is limited to 3% per rail at the typical corner, which is 21 mV of 0.7 V on each
+of VDD and VSS. The ISP places three copies of the block, and the drop in its grid adds to the
+drop in the block's grid. One third of the limit, 7 mV per rail, is kept for the block's
+grid from its M7 pins to the cell rails, and two thirds, 14 mV per rail, for the ISP's grid
+that feeds the three copies. Each SRAM is taken at 2 mW, and the nine SRAMs draw 18 mW
+(about 26 mA at 0.7 V). The power of the logic comes from the activity of the sustained
+workload run. The measured drop is in the run record of the routed design.
+
+Sizing parameter
+----------------
+
+``LANES`` sets the lanes of each correlator array and moves the cell count the most. It must
+be even and within 24 to 40. The search range is ``-LANES/2`` to ``LANES/2 - 1`` bins, and each
+lane sums ``64 - LANES`` bins. A wider search compares fewer bins. The default is 32. At
+the first synthesis ``LANES`` is set to the accepted value whose placed cell count comes
+nearest 52,000. The value chosen and the count it gave are in the run record of that
+synthesis, and the README's table of targets and results repeats them.
+
+Verification
+------------
+
+A bit-exact reference model in SystemVerilog is written from the interface specification
+before the RTL. The self-checking testbench, written from the same specification, uses the
+model as its scoreboard and checks every record. Each run prints its figures on lines that
+begin with ``FIGURE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Meaning
+     - Limit
+   * - ``pixels_per_cycle``
+     - Pixels taken per cycle with ``s_axis_tvalid`` high inside frames
+     - at least 4.0
+   * - ``lost_samples``
+     - Expected minus reported sample counts, plus the bin RAM words that differ from the model
+     - 0
+   * - ``latency_cycles``
+     - Cycles from the end-of-frame beat to the last record, printed only by runs that hold
+       ``m_axis_tready`` high
+     - at most 800
+
+The sample counts of the records can't see an update lost in the accumulate loop, because
+they come from a separate counter, a halved sum keeps the same minimum, and the u24 saturation
+hides a loss. In the ``one_bin`` and ``workload`` runs the testbench also reads each bin
+RAM word, as it stood before readout cleared it, through the project's own memory model, and
+compares it with the model's unsaturated sums. Each word that differs counts as a lost sample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it drives
+   * - ``workload``
+     - Sustained frames at 4 pixels per cycle with overlapping windows. It measures the
+       throughput and gives the activity for power.
+   * - ``one_bin``
+     - A frame whose samples all fall in one bin of each window.
+   * - ``gaps``
+     - ``s_axis_tvalid`` gaps at every front-end depth and at grid-cell boundaries, a masked pixel
+       in each of the last beats of a frame with a window at its bottom right corner, and a gain
+       table rewritten between frames.
+   * - ``stalls``
+     - ``m_axis_tready`` low during readout and during window 7's estimate, with new settings and
+       a start of frame as soon as ``s_axis_tready`` rises.
+   * - ``shifts``
+     - Profiles with known shifts of ``-LANES/2``, 0 and ``LANES/2 - 1``.
+   * - ``config``
+     - Configuration between frames, and a start of frame or a configuration beat offered in the
+       cycle after an end of frame.
+   * - ``reset_frame``
+     - Reset in mid-frame, with beats offered in the first and second cycles of reset and in the
+       first cycle after it.
+   * - ``reset_readout``
+     - Reset during readout and during an output stall.
+
+All runs together take under 40 seconds. Beside the testbench, checks of the project cover
+a short four-state simulation in which no control output is unknown after reset, a scan shift
+simulation through each chain, the SLVT share, and the placed design against the floorplan
+and scan targets (utilization, keep-outs, pin sides, macro orientation, chains and routing
+layers).
+
+Results
+-------
+
+Cell counts, the chosen ``LANES``, utilization, timing, IR drop and the bench figures are
+measured, not planned. Each run that decided something has a record under ``runs``, with the
+table of all runs, and the README's table sets the targets against the latest results.
