@@ -1,0 +1,77 @@
+module pdaf_broadcast
+  import pdaf_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    reset_n,
+  input  logic                    scan_en,
+  input  logic                    enable_next,
+
+  input  logic                    normal_valid,
+  input  logic                    normal_end,
+  input  sample_t                 normal_sample,
+
+  output sample_t [WINDOWS-1:0]   sample,
+  output logic [WINDOWS-1:0]      sample_take,
+  output logic                    frame_end
+);
+
+  logic enable_copy;
+  logic control_clk;
+  logic broadcast_end;
+
+  always_ff @(posedge clk) begin
+    enable_copy <= enable_next;
+  end
+
+  pdaf_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (enable_copy | !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    if (!reset_n) begin
+      broadcast_end <= 1'b0;
+    end else begin
+      broadcast_end <= normal_end;
+    end
+  end
+
+  // one register copy and one take flag per window
+  for (genvar w = 0; w < WINDOWS; w++) begin : window_copy
+    logic    copy_clk;
+    sample_t copy;
+
+    pdaf_clock_gate u_copy_gate (
+      .clk         (clk),
+      .enable      (enable_copy),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      copy <= normal_sample;
+    end
+
+    assign sample[w] = copy;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        sample_take[w] <= 1'b0;
+      end else begin
+        sample_take[w] <= enable_copy & normal_valid;
+      end
+    end
+  end
+
+  // the end-of-frame slot leaves the broadcast stage
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      frame_end <= 1'b0;
+    end else begin
+      frame_end <= enable_copy & broadcast_end;
+    end
+  end
+
+endmodule

@@ -1,0 +1,22 @@
+module pdaf_gain_ram (
+  input  logic        clk,
+  input  logic        read,
+  input  logic [7:0]  read_address,
+  input  logic        write,
+  input  logic [7:0]  write_address,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data
+);
+
+  // reads and writes never meet, because writes come from configuration beats between frames and
+  // reads from samples inside a frame. the write wins in the port mux.
+  fakeram7_256x32 u_ram (
+    .clk     (clk),
+    .ce_in   (read | write),
+    .we_in   (write),
+    .addr_in (write ? write_address : read_address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

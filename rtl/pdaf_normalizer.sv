@@ -1,0 +1,185 @@
+module pdaf_normalizer
+  import pdaf_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  reset_n,
+  input  logic                  scan_en,
+  input  logic                  enable_next,
+
+  input  logic                  sample_valid,
+  input  logic                  sample_end,
+  input  logic [PIXEL_BITS-1:0] sample_value,
+  input  logic [COORD_BITS-1:0] sample_x,
+  input  logic [COORD_BITS-1:0] sample_y,
+  input  logic                  sample_short,
+  input  logic                  sample_right,
+  input  logic                  sample_saturated,
+  input  logic [7:0]            sample_cell,
+
+  input  logic                  gain_write,
+  input  logic [7:0]            gain_address,
+  input  logic [31:0]           gain_data,
+
+  output logic                  pending_end,
+  output logic                  normal_valid,
+  output logic                  normal_end,
+  output sample_t               normal_sample
+);
+
+  typedef struct packed {
+    logic [COORD_BITS-1:0] x;
+    logic [COORD_BITS-1:0] y;
+    logic                  short_exposure;
+    logic                  right;
+    logic                  saturated;
+  } sample_tag_t;
+
+  logic                  enable_copy;
+  logic                  control_clk;
+  logic                  read_clk;
+  logic                  gain_clk;
+  logic                  product_clk;
+  logic                  result_clk;
+
+  logic                  gain_read;
+  logic                  read_done;
+  logic [31:0]           gain_word;
+  logic [31:0]           gain_held;
+  logic [31:0]           gain_source;
+
+  logic [3:0]            stage_valid;
+  logic [3:0]            stage_end;
+
+  sample_tag_t           read_tag;
+  logic [PIXEL_BITS-1:0] read_value;
+  sample_tag_t           gain_tag;
+  logic [PIXEL_BITS-1:0] gain_value;
+  logic [15:0]           gain;
+  sample_tag_t           product_tag;
+  logic [21:0]           product_low;
+  logic [21:0]           product_high;
+  logic [28:0]           rounded;
+  logic [14:0]           quotient;
+
+  always_ff @(posedge clk) begin
+    enable_copy <= enable_next;
+  end
+
+  pdaf_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (enable_copy | !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  pdaf_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (enable_copy),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  pdaf_clock_gate u_gain_gate (
+    .clk         (clk),
+    .enable      (enable_copy),
+    .test_enable (scan_en),
+    .gated_clk   (gain_clk)
+  );
+
+  pdaf_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (enable_copy),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  pdaf_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (enable_copy),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  // stage valid and end-of-frame bits
+  always_ff @(posedge control_clk) begin
+    if (!reset_n) begin
+      stage_valid <= '0;
+      stage_end <= '0;
+    end else begin
+      stage_valid <= {stage_valid[2:0], sample_valid};
+      stage_end <= {stage_end[2:0], sample_end};
+    end
+  end
+
+  assign pending_end = |stage_end;
+  assign normal_valid = stage_valid[3];
+  assign normal_end = stage_end[3];
+
+  // gain read, only when a sample enters the read stage
+  assign gain_read = enable_copy & sample_valid;
+
+  pdaf_gain_ram u_gain_ram (
+    .clk           (clk),
+    .read          (gain_read),
+    .read_address  (sample_cell),
+    .write         (gain_write),
+    .write_address (gain_address),
+    .write_data    (gain_data),
+    .read_data     (gain_word)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_value <= sample_value;
+    read_tag.x <= sample_x;
+    read_tag.y <= sample_y;
+    read_tag.short_exposure <= sample_short;
+    read_tag.right <= sample_right;
+    read_tag.saturated <= sample_saturated;
+  end
+
+  // the macro output is undefined after a cycle without a read, so the word is held on the free
+  // clock in the cycle after its read. a sample held over a tvalid gap takes its gain from here.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= gain_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_done) begin
+      gain_held <= gain_word;
+    end
+  end
+
+  assign gain_source = read_done ? gain_word : gain_held;
+
+  // gain stage
+  always_ff @(posedge gain_clk) begin
+    gain_value <= read_value;
+    gain_tag <= read_tag;
+    gain <= read_tag.right ? gain_source[31:16] : gain_source[15:0];
+  end
+
+  // two 6 x 16 partial products
+  always_ff @(posedge product_clk) begin
+    product_low <= 22'(gain_value[5:0] * gain);
+    product_high <= 22'(gain_value[11:6] * gain);
+    product_tag <= gain_tag;
+  end
+
+  // sum, round half up, saturate to u14
+  assign rounded = {1'b0, product_high, 6'd0} + {7'd0, product_low} + 29'd8192;
+  assign quotient = 15'(rounded >> 14);
+
+  always_ff @(posedge result_clk) begin
+    normal_sample.value <= quotient[13:0] | {SAMPLE_BITS{quotient[14]}};
+    normal_sample.x <= product_tag.x;
+    normal_sample.y <= product_tag.y;
+    normal_sample.short_exposure <= product_tag.short_exposure;
+    normal_sample.right <= product_tag.right;
+    normal_sample.saturated <= product_tag.saturated;
+  end
+
+endmodule
