@@ -1,0 +1,85 @@
+# times in ps and loads in fF
+# the sign-off mode, else TIMING_MODE, picks the mode. Mode implement is func with scan_en left free, so that
+# the layout flow also repairs the shift paths.
+set timing_mode func
+if {[info exists ::env(TIMING_MODE)]} {
+  set timing_mode $::env(TIMING_MODE)
+}
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set timing_mode $::env(SIGNOFF_MODE)
+}
+if {$timing_mode ni {func shift implement}} {
+  error "unknown timing mode $timing_mode"
+}
+
+# clk
+if {$timing_mode eq "shift"} {
+  set clock_period 10000
+} else {
+  set clock_period 1000
+}
+create_clock -name clk -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk]
+}
+
+# test control
+# scan_en selects the mode: capture at speed with the enable low, shift at 100 MHz with it high.
+if {$timing_mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$timing_mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# port electrical
+set data_inputs [get_ports {rst_n s_axis_tvalid s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast m_axis_tready scan_en scan_in[*]}]
+set data_outputs [get_ports {s_axis_tready m_axis_tvalid m_axis_tdata[*] m_axis_tlast scan_out[*]}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+set_load 4 $data_outputs
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set macros [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x32}]
+set_timing_derate -early -cell_delay 0.90 $macros
+set_timing_derate -late -cell_delay 1.10 $macros
+
+# port budgets, counted from the mean clock arrival at the registers
+# m_axis_tready comes from the DMA across the ISP, so it gets the output budget
+if {$timing_mode eq "shift"} {
+  set input_budget 4000
+  set ready_budget 4000
+  set output_budget 4000
+} else {
+  set input_budget 450
+  set ready_budget 550
+  set output_budget 550
+}
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# stream input
+set stream_inputs [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast}]
+set_input_delay {*}$outside -max $input_budget $stream_inputs
+set_input_delay {*}$outside -min 0 $stream_inputs
+set_output_delay {*}$outside -max $output_budget [get_ports s_axis_tready]
+set_output_delay {*}$outside -min 0 [get_ports s_axis_tready]
+
+# record output
+set_input_delay {*}$outside -max $ready_budget [get_ports m_axis_tready]
+set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
+set record_outputs [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tlast}]
+set_output_delay {*}$outside -max $output_budget $record_outputs
+set_output_delay {*}$outside -min 0 $record_outputs
+
+# reset and scan
+set control_inputs [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay {*}$outside -max $input_budget $control_inputs
+set_input_delay {*}$outside -min 0 $control_inputs
+set_output_delay {*}$outside -max $output_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,115 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set top $::env(TOP)
+set build $::env(BUILD)
+set reports $build/reports
+file mkdir $reports
+set_thread_count $thread_count
+
+proc read_libraries {corners} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach lib $::env([string toupper $corner]_LIBS) {
+        read_liberty -corner $corner $lib
+      }
+    }
+  } else {
+    foreach lib $::env([string toupper [lindex $corners 0]]_LIBS) {
+      read_liberty $lib
+    }
+  }
+}
+
+proc read_technology {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+}
+
+# the flow times func with the scan enable free, so that shift paths get repaired too
+proc read_constraints {} {
+  set ::env(TIMING_MODE) implement
+  read_sdc $::env(SDC)
+  set_dont_use $::dont_use_cells
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer $::clock_wire_layer
+}
+
+# each stage's database, DEF and netlist, by folder
+set stage_folders {floorplan floorplan global_place place placed place cts cts routed route final route}
+
+proc stage_file {stage suffix} {
+  set folder $::build/[dict get $::stage_folders $stage]
+  file mkdir $folder
+  return $folder/$stage.$suffix
+}
+
+proc open_stage {stage corners} {
+  read_technology
+  read_libraries $corners
+  read_db [stage_file $stage odb]
+  read_constraints
+}
+
+proc save_stage {stage} {
+  write_db [stage_file $stage odb]
+  write_def [stage_file $stage def]
+  write_verilog [stage_file $stage v]
+}
+
+proc report_stage {stage} {
+  set file $::reports/$stage.rpt
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $file
+  report_checks -path_delay min -group_path_count 5 -digits 1 >> $file
+  report_worst_slack -max -digits 1 >> $file
+  report_tns -digits 1 >> $file
+  report_worst_slack -min -digits 1 >> $file
+  report_design_area >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  set counts {L 0 R 0 SL 0}
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_([A-Z]+)$} [master_name $inst] -> flavour] && ![string match TAPCELL* [master_name $inst]]} {
+      dict incr counts $flavour
+      incr cells
+    }
+  }
+  set slvt_share [expr {$cells ? 100.0 * [dict get $counts SL] / $cells : 0}]
+  puts "$stage: wns [format %.1f [worst_slack -max]] tns [format %.1f [total_negative_slack -max]] hold [format %.1f [worst_slack -min]] cells $cells slvt [format %.1f $slvt_share]%"
+}
+
+proc master_name {inst} {
+  [$inst getMaster] getName
+}
+
+proc instances_of {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [master_name $inst]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_names $found]
+}
+
+proc compare_names {a b} {
+  string compare -nocase [$a getName] [$b getName]
+}
+
+proc microns {dbu} {
+  expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}
+}
+
+proc dbu {microns} {
+  expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+# the scan flop of the same edge, drive and threshold
+proc scan_twin {master} {
+  if {[regexp {^DFF([HL])QNx([0-9])_(ASAP7_75t_[A-Z]+)$} $master -> edge size suffix]} {
+    return SDF${edge}x${size}_$suffix
+  }
+  return ""
+}

@@ -1,0 +1,11 @@
+# run by openroad: a picture of one stage's DEF, without the supply grid
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+set options {}
+foreach control {Nets/Power Nets/Ground Blockages/Routing} {
+  lappend options -display_option [list $control false]
+}
+save_image -resolution 0.1 {*}$options $::env(IMAGE_PNG)

@@ -1,0 +1,39 @@
+# every stage
+set thread_count 8
+set site_name asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set signal_layers M2-M7
+set clock_layers M4-M7
+set clock_wire_layer M5
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
+
+# floorplan
+set core_utilization 0.52
+set core_aspect 1.5
+set core_margin_y 2.16
+set core_margin_x 3.24
+set bin_ram_master fakeregfile_128x64
+set gain_ram_master fakeram7_256x32
+set bin_ram_channel 15.0
+set bin_row_west 24.0
+set ram_pin_keepout 2.0
+set macro_row_halo {0.5 1.0}
+set tap_distance 25
+
+# M7 reservation for the camera top's buses
+set m7_band_count 4
+set m7_band_share 0.36
+
+# power grid
+set strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 1.5}
+set strap_m6 {width 0.288 spacing 0.096 pitch 4.32 offset 1.504}
+set strap_m7 {width 0.544 spacing 0.352 pairs 3}
+set via_cut_pitch {0.08 0.08}
+
+# scan
+set scan_chain_count 16
+set scan_column_width 3.0
+
+# placement
+set place_density 0.62
+set setup_margin 0.0
