@@ -1,0 +1,92 @@
+module pdaf_correlator
+  import pdaf_pkg::*;
+#(
+  parameter int LANES = 32
+) (
+  input  logic                               clk,
+  input  logic                               reset_n,
+  input  logic                               scan_en,
+  input  logic                               stall,
+  input  logic                               profile_valid,
+  input  logic [5:0]                         profile_step,
+  input  logic [PROFILE_BITS-1:0]            left_profile,
+  input  logic [PROFILE_BITS-1:0]            right_profile,
+  output logic [LANES-1:0][SUM_BITS-1:0]     sad,
+  output logic                               done
+);
+
+  localparam int DELAY = LANES / 2 - 1;
+  localparam int GROUPS = (LANES + 7) / 8;
+
+  logic advance;
+  logic array_clk;
+
+  assign advance = !stall;
+
+  pdaf_clock_gate u_array_gate (
+    .clk         (clk),
+    .enable      (advance && profile_valid),
+    .test_enable (scan_en),
+    .gated_clk   (array_clk)
+  );
+
+  // add window: lanes add the broadcast left value of steps LANES-1 to 62
+  logic              step_add;
+  logic              step_first;
+  logic              step_last;
+  logic [GROUPS-1:0] group_add;
+  logic [GROUPS-1:0] group_first;
+  logic              last;
+
+  assign step_add = profile_valid && profile_step >= 6'(LANES - 1) && profile_step <= 6'd62;
+  assign step_first = profile_valid && profile_step == 6'(LANES - 1);
+  assign step_last = profile_valid && profile_step == 6'd62;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      group_add <= '0;
+      group_first <= '0;
+      last <= 1'b0;
+      done <= 1'b0;
+    end else if (advance) begin
+      group_add <= {GROUPS{step_add}};
+      group_first <= {GROUPS{step_first}};
+      last <= step_last;
+      done <= last;
+    end
+  end
+
+  // left value delay and one broadcast copy for each group of eight lanes
+  logic [DELAY-1:0][PROFILE_BITS-1:0]  left_delay;
+  logic [GROUPS-1:0][PROFILE_BITS-1:0] left_broadcast;
+
+  always_ff @(posedge array_clk) begin
+    left_delay[0] <= left_profile;
+    for (int i = 1; i < DELAY; i++) begin
+      left_delay[i] <= left_delay[i-1];
+    end
+    left_broadcast <= {GROUPS{left_delay[DELAY-1]}};
+  end
+
+  // right values enter at the top lane and move down one lane a step
+  logic [LANES-1:0][PROFILE_BITS-1:0] right_value;
+
+  always_ff @(posedge array_clk) begin
+    right_value[LANES-1] <= right_profile;
+    for (int k = 0; k < LANES - 1; k++) begin
+      right_value[k] <= right_value[k+1];
+    end
+  end
+
+  for (genvar k = 0; k < LANES; k++) begin : g_lane
+    pdaf_lane u_lane (
+      .clk   (array_clk),
+      .left  (left_broadcast[k/8]),
+      .right (right_value[k]),
+      .add   (group_add[k/8]),
+      .first (group_first[k/8]),
+      .sad   (sad[k])
+    );
+  end
+
+endmodule
