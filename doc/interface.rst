@@ -113,13 +113,14 @@ A frame begins with a pixel beat that has ``s_axis_tuser[0]`` set and is taken w
 is open. It ends with a pixel beat that has ``s_axis_tuser[1]`` set. A single beat with both
 bits set is a frame of one beat. Inside a frame, ``s_axis_tuser[0]`` is ignored. Outside a
 frame, a pixel beat without ``s_axis_tuser[0]`` is dropped, and a configuration beat is
-applied. Inside a frame, a configuration beat is dropped and counts as no pixel.
+applied. Inside a frame, a configuration beat is dropped and counts as no pixel. A
+configuration beat never starts or ends a frame, whatever its ``s_axis_tuser[1:0]``.
 
 Pixel coordinates
 ~~~~~~~~~~~~~~~~~
 
 Each beat belongs to a line, and each line to one exposure, given by ``s_axis_tuser[2]`` of
-the beat (0 long, 1 short). ``s_axis_tlast`` marks the last beat of a line. The horizontal beat
+the beat (0 long, 1 short). Every beat of a line must carry the same exposure bit. ``s_axis_tlast`` marks the last beat of a line. The horizontal beat
 index ``bx`` counts the beats of a line from 0. It is cleared by the start-of-frame beat (which
 has ``bx = 0``) and after every beat with ``s_axis_tlast``. Each exposure has its own line
 index ``y``, counted from 0 at the start of the frame and incremented after a beat of that
@@ -284,8 +285,8 @@ estimation use, and the eight sample counts, are copied into a frame-result set,
 sample counts are cleared. Readout and estimation read only that set, so configuration beats
 and a new frame cannot change the records of a frame already taken.
 
-Each window's bins are read in two slots of 64 cycles, the long exposure first, and each bin
-is cleared behind its read. The left and right sums become u16 profiles:
+Each window's bins, of enabled and disabled windows alike, are read in two slots of 64
+cycles, the long exposure first, and each bin is cleared behind its read. The left and right sums become u16 profiles:
 
 - long exposure: ``P = min(S >> SCALE_SHIFT, 65535)``,
 - short exposure: ``P = min((S EXPOSURE_RATIO) >> (SCALE_SHIFT + 4), 65535)``.
@@ -323,7 +324,8 @@ With ``SADL`` and ``SADS`` the long and short sums of a lane, and ``T`` the satu
 - defocus ``= floor((phase CONV_GAIN + 128) / 256)``, saturated to s16 (rounded half up),
 - confidence ``= min(floor(256 (Cmax - Cmin) / Cmax), 255)``, and 0 when ``Cmax`` is 0.
 
-A flat curve gives phase, defocus and confidence of 0.
+A flat curve gives phase, defocus and confidence of 0. Because its least value is then at
+lane 0, a flat curve, and so an empty window, also has the search-edge flag set.
 
 Records
 ~~~~~~~
@@ -351,8 +353,9 @@ window 7's.
      - The curve is flat
    * - 6
      - sums saturated
-     - A bin sum of the window reached ``2^24 - 1``, a profile was clamped to 65535, or a lane sum
-       stopped at ``2^24 - 1``
+     - A left or right bin sum of the window reached ``2^24 - 1``, a profile value before the
+       clamp exceeded 65535, or a lane sum stopped at ``2^24 - 1``. A saturation count that stops
+       at 65535 does not set it
    * - 7
      - disabled
      - The window was disabled in the frame
@@ -382,7 +385,7 @@ therefore never find the block busy, and ``s_axis_tready`` never drops inside a 
 frames, configuration beats are taken at one a cycle.
 
 A low ``m_axis_tready`` stalls readout, correlation and estimation together once the record
-buffer is full. Nothing is lost, and the records keep their order. A stall during readout
+buffer, which holds two records, is full. Nothing is lost, and the records keep their order. A stall during readout
 keeps ``s_axis_tready`` low for as long as the readout is held.
 
 With ``m_axis_tready`` high, the last record of a frame is delivered at most 800 cycles after
