@@ -1,0 +1,69 @@
+# The checks read what the flow left and never start a flow stage, so run the flow first.
+CHECKS := $(BUILD_ROOT)/checks
+CHECK_THREADS := 4
+
+# equivalence
+EQUIV_NETLIST ?= $(BUILD)/place/placed.v
+EQUIV_RUN = TOP='$(TOP)' RTL_FILES='$(RTL_FILES)' EQUIV_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' \
+	STAGES='$(BUILD)/synth/stages' CHECKS='$(CHECKS)' EQUIV_THREADS='$(CHECK_THREADS)' EQUIV_BUDGET_S=1800 \
+	tools/equiv.sh
+
+.PHONY: equiv equiv-synth equiv-bad
+
+equiv:
+	@$(EQUIV_RUN) placed $(EQUIV_NETLIST) --drop-scan-out
+
+equiv-synth:
+	@$(EQUIV_RUN) synth $(BUILD)/synth/$(TOP).v
+
+# deliberate test bug: the buffer that drives m_axis_tlast in the placed netlist becomes an inverter, and the
+# check must find it. An AND2 turned OR2 deep inside (--swap-cell) is found too, but as no answer after 15 minutes.
+equiv-bad:
+	@mkdir -p $(CHECKS)/faults
+	@python3 scripts/netlist_fault.py $(EQUIV_NETLIST) $(CHECKS)/faults/placed_gate_swap.v \
+		--swap-driver m_axis_tlast INVx2_ASAP7_75t_R
+	@$(EQUIV_RUN) placed_gate_swap $(CHECKS)/faults/placed_gate_swap.v --drop-scan-out --expect-fail
+
+# simulation of netlists, four-state from an unknown start, cells without delays
+SIM_NETLIST = poppy sim -nospecify --timescale 1ns/1ps --threads $(CHECK_THREADS)
+MACRO_MODELS := macros/pdaf_bin_ram_probe.sv macros/fakeregfile_128x64.sv macros/fakeram7_256x32.sv
+
+# scan shift
+SCAN_NETLIST ?= $(BUILD)/place/placed.v
+SCAN_RUN = TOP='$(TOP)' CHECKS='$(CHECKS)' SIMULATE='$(SIM_NETLIST)' \
+	CELL_MODEL_DIR='$(PLATFORM_DIR)/verilog/stdcell' MACRO_MODELS='$(MACRO_MODELS)' scripts/scan_flush.sh
+
+.PHONY: scan-flush scan-flush-bad
+
+scan-flush:
+	@$(SCAN_RUN) placed $(SCAN_NETLIST)
+
+# deliberate test bug: the middle flop of chain 5 takes its scan input from a constant, and the check must fail
+scan-flush-bad:
+	@mkdir -p $(CHECKS)/faults
+	@python3 scripts/netlist_fault.py $(SCAN_NETLIST) $(CHECKS)/faults/chain_cut.v --cut-chain 5 --top $(TOP)
+	@! $(SCAN_RUN) chain_cut $(CHECKS)/faults/chain_cut.v
+	@echo "scan-flush-bad: PASS (the cut chain was found)"
+
+# four-state reset
+XCHECK_RUN = CHECKS='$(CHECKS)' SIMULATE='$(SIM_NETLIST)' CELL_MODEL_DIR='$(PLATFORM_DIR)/verilog/stdcell' \
+	MACRO_MODELS='$(MACRO_MODELS)' scripts/xcheck.sh
+
+.PHONY: xcheck xcheck-synth xcheck-bad
+
+xcheck:
+	@$(XCHECK_RUN) rtl $(RTL_FILES)
+
+xcheck-synth:
+	@$(XCHECK_RUN) synth $(BUILD)/synth/$(TOP).v
+
+# deliberate test bug: m_axis_tvalid keeps its own value in reset instead of clearing, in a copy of the RTL
+XCHECK_BAD := $(CHECKS)/faults/rtl_no_tvalid_reset
+xcheck-bad:
+	@rm -rf $(XCHECK_BAD) && mkdir -p $(XCHECK_BAD)
+	@sed "s/m_axis_tvalid <= 1'b0;/m_axis_tvalid <= m_axis_tvalid;/" rtl/pdaf_record_output.sv \
+		> $(XCHECK_BAD)/pdaf_record_output.sv
+	@! cmp -s rtl/pdaf_record_output.sv $(XCHECK_BAD)/pdaf_record_output.sv || \
+		{ echo "xcheck-bad: FAIL (the reset of m_axis_tvalid was not found in the RTL)"; exit 1; }
+	@$(XCHECK_RUN) no_tvalid_reset --expect-unknown m_axis_tvalid \
+		$(filter-out rtl/pdaf_record_output.sv,$(RTL_FILES)) $(XCHECK_BAD)/pdaf_record_output.sv
