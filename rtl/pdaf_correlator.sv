@@ -30,51 +30,58 @@ module pdaf_correlator
     .gated_clk   (array_clk)
   );
 
-  // add window: lanes add the broadcast left value of steps LANES-1 to 62
+  // add window: lanes add the differences of steps LANES-1 to 62 and clear one step before
+  logic              step_clear;
   logic              step_add;
-  logic              step_first;
   logic              step_last;
+  logic [GROUPS-1:0] group_clear;
   logic [GROUPS-1:0] group_add;
-  logic [GROUPS-1:0] group_first;
   logic              last;
 
+  assign step_clear = profile_valid && profile_step == 6'(LANES - 2);
   assign step_add = profile_valid && profile_step >= 6'(LANES - 1) && profile_step <= 6'd62;
-  assign step_first = profile_valid && profile_step == 6'(LANES - 1);
   assign step_last = profile_valid && profile_step == 6'd62;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      group_clear <= '0;
       group_add <= '0;
-      group_first <= '0;
       last <= 1'b0;
       done <= 1'b0;
     end else if (advance) begin
+      group_clear <= {GROUPS{step_clear}};
       group_add <= {GROUPS{step_add}};
-      group_first <= {GROUPS{step_first}};
       last <= step_last;
       done <= last;
     end
   end
 
   // left value delay and one broadcast copy for each group of eight lanes
-  logic [DELAY-1:0][PROFILE_BITS-1:0]  left_delay;
+  // the lanes register the difference, so the broadcast runs one step ahead of the sums.
+  logic [DELAY-2:0][PROFILE_BITS-1:0]  left_delay;
   logic [GROUPS-1:0][PROFILE_BITS-1:0] left_broadcast;
 
   always_ff @(posedge array_clk) begin
     left_delay[0] <= left_profile;
-    for (int i = 1; i < DELAY; i++) begin
+    for (int i = 1; i < DELAY - 1; i++) begin
       left_delay[i] <= left_delay[i-1];
     end
-    left_broadcast <= {GROUPS{left_delay[DELAY-1]}};
+    left_broadcast <= {GROUPS{left_delay[DELAY-2]}};
   end
 
   // right values enter at the top lane and move down one lane a step
-  logic [LANES-1:0][PROFILE_BITS-1:0] right_value;
+  logic [LANES-1:0][PROFILE_BITS-1:0] lane_right;
+  logic [LANES-1:1][PROFILE_BITS-1:0] right_value;
+
+  assign lane_right[LANES-1] = right_profile;
+
+  for (genvar k = 0; k < LANES - 1; k++) begin : g_right
+    assign lane_right[k] = right_value[k+1];
+  end
 
   always_ff @(posedge array_clk) begin
-    right_value[LANES-1] <= right_profile;
-    for (int k = 0; k < LANES - 1; k++) begin
-      right_value[k] <= right_value[k+1];
+    for (int k = 1; k < LANES; k++) begin
+      right_value[k] <= lane_right[k];
     end
   end
 
@@ -82,9 +89,9 @@ module pdaf_correlator
     pdaf_lane u_lane (
       .clk   (array_clk),
       .left  (left_broadcast[k/8]),
-      .right (right_value[k]),
+      .right (lane_right[k]),
+      .clear (group_clear[k/8]),
       .add   (group_add[k/8]),
-      .first (group_first[k/8]),
       .sad   (sad[k])
     );
   end

@@ -12,7 +12,7 @@ module pdaf_divider #(
   output logic                                  done
 );
 
-  // Restoring division, one quotient bit a cycle. The dividend must be below
+  // restoring division, one quotient bit a cycle. The dividend must be below
   // divisor * 2^QUOTIENT_BITS, so the upper part starts as a valid remainder.
   localparam int COUNT_BITS = $clog2(QUOTIENT_BITS + 1);
 

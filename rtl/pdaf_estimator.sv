@@ -30,7 +30,7 @@ module pdaf_estimator
   logic keep;
   logic estimate;
 
-  // At the end of slot s the long array holds window s and the short array window s - 1.
+  // at the end of slot s the long array holds window s and the short array window s - 1.
   assign advance = !stall;
   assign copy = advance && done;
   assign keep = copy && result_slot != 4'd8;
@@ -255,7 +255,7 @@ module pdaf_estimator
     end
   end
 
-  // The vertex offset plus 32 is never negative: floor((64 (cm - cp) + 65 D) / (2 D)).
+  // the vertex offset plus 32 is never negative: floor((64 (cm - cp) + 65 D) / (2 D)).
   logic [32:0] fit_dividend;
   logic        fit_skip;
   logic        empty_max;
@@ -301,7 +301,7 @@ module pdaf_estimator
     .done     (ratio_done)
   );
 
-  // phase and confidence; the ratio divider takes two cycles more than the fit
+  // phase and confidence, once the ratio divider is done (two cycles after the fit)
   logic               phase_valid;
   logic signed [15:0] phase;
   logic [7:0]         confidence;

@@ -4,29 +4,32 @@ module pdaf_lane
   input  logic                    clk,
   input  logic [PROFILE_BITS-1:0] left,
   input  logic [PROFILE_BITS-1:0] right,
+  input  logic                    clear,
   input  logic                    add,
-  input  logic                    first,
   output logic [SUM_BITS-1:0]     sad
 );
 
-  // absolute difference
+  // absolute difference, registered so that the sum sees a plain add
   logic [PROFILE_BITS:0]   left_minus_right;
   logic [PROFILE_BITS-1:0] right_minus_left;
   logic [PROFILE_BITS-1:0] difference;
 
   assign left_minus_right = {1'b0, left} - {1'b0, right};
   assign right_minus_left = right - left;
-  assign difference = left_minus_right[PROFILE_BITS] ? right_minus_left : left_minus_right[PROFILE_BITS-1:0];
-
-  // saturating sum
-  logic [SUM_BITS-1:0] base;
-  logic [SUM_BITS:0]   sum;
-
-  assign base = first ? '0 : sad;
-  assign sum = {1'b0, base} + {{(SUM_BITS-PROFILE_BITS+1){1'b0}}, difference};
 
   always_ff @(posedge clk) begin
-    if (add) begin
+    difference <= left_minus_right[PROFILE_BITS] ? right_minus_left : left_minus_right[PROFILE_BITS-1:0];
+  end
+
+  // saturating sum
+  logic [SUM_BITS:0] sum;
+
+  assign sum = {1'b0, sad} + {{(SUM_BITS-PROFILE_BITS+1){1'b0}}, difference};
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      sad <= '0;
+    end else if (add) begin
       sad <= sum[SUM_BITS-1:0] | {SUM_BITS{sum[SUM_BITS]}};
     end
   end

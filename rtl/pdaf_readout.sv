@@ -52,7 +52,7 @@ module pdaf_readout
   end
 
   // frame sequencing
-  // Readout waits two cycles after frame_end, so the last sample has been written before its bin is read.
+  // readout waits two cycles after frame_end, so the last sample has been written before its bin is read.
   logic [1:0] drain;
   logic       frame_pending;
   logic       frame_busy;

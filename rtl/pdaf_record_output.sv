@@ -16,7 +16,7 @@ module pdaf_record_output
   output logic                    m_axis_tlast
 );
 
-  // The output register loads only while it is empty, so m_axis_tready reaches
+  // the output register loads only while it is empty, so m_axis_tready reaches
   // m_axis_tvalid through one gate and no data register sees it.
   logic                   full;
   logic                   incoming;
@@ -42,6 +42,14 @@ module pdaf_record_output
   always_ff @(posedge clk) begin
     if (load_output) begin
       m_axis_tdata <= skid_valid ? skid_record : record;
+    end
+  end
+
+  // tlast is a control output, so it is known from the first edge of reset like tvalid
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axis_tlast <= 1'b0;
+    end else if (load_output) begin
       m_axis_tlast <= skid_valid ? skid_record[2:0] == 3'd7 : record.window == 3'd7;
     end
   end
@@ -61,7 +69,7 @@ module pdaf_record_output
     end
   end
 
-  // The full flag counts the output register as taken until a delivery shows in it, so the
+  // the full flag counts the output register as taken until a delivery shows in it, so the
   // stall can run one cycle long but never lets a record in without room.
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -91,7 +91,7 @@ module pdaf_scaler
     end
   end
 
-  // full products
+  // full products, with the shift split into a coarse step of 16 here and a fine step after
   logic [3:0]          sum_slot;
   logic [5:0]          sum_step;
   logic [SUM_BITS-1:0] sum_long_left;
@@ -100,56 +100,84 @@ module pdaf_scaler
   logic [35:0]         sum_short_right;
   logic                sum_long_full;
   logic                sum_short_full;
+  logic [35:0]         short_left_product;
+  logic [35:0]         short_right_product;
+
+  assign short_left_product = {6'd0, product_left_low} + {product_left_high, 6'd0};
+  assign short_right_product = {6'd0, product_right_low} + {product_right_high, 6'd0};
 
   always_ff @(posedge data_clk) begin
     sum_slot <= product_slot;
     sum_step <= product_step;
-    sum_long_left <= product_long_left;
-    sum_long_right <= product_long_right;
-    sum_short_left <= {6'd0, product_left_low} + {product_left_high, 6'd0};
-    sum_short_right <= {6'd0, product_right_low} + {product_right_high, 6'd0};
+    sum_long_left <= product_long_left >> {scale_shift[4], 4'd0};
+    sum_long_right <= product_long_right >> {scale_shift[4], 4'd0};
+    sum_short_left <= short_left_product >> {short_shift[5:4], 4'd0};
+    sum_short_right <= short_right_product >> {short_shift[5:4], 4'd0};
     sum_long_full <= product_long_full;
     sum_short_full <= product_short_full;
   end
 
-  // shift to u16 and clamp
-  logic [SUM_BITS-1:0] long_left_shifted;
-  logic [SUM_BITS-1:0] long_right_shifted;
-  logic [35:0]         short_left_shifted;
-  logic [35:0]         short_right_shifted;
-  logic                long_clamped;
-  logic                short_clamped;
+  // fine shift to u16 and clamp
+  // the clamp looks at the bits above 16 + shift directly, beside the shifter and not behind it.
+  logic [15:0] long_left_high;
+  logic [15:0] long_right_high;
+  logic [15:0] short_left_high;
+  logic [15:0] short_right_high;
+  logic        long_left_clamped;
+  logic        long_right_clamped;
+  logic        short_left_clamped;
+  logic        short_right_clamped;
+  logic        long_clamped;
+  logic        short_clamped;
 
-  assign long_left_shifted = sum_long_left >> scale_shift;
-  assign long_right_shifted = sum_long_right >> scale_shift;
-  assign short_left_shifted = sum_short_left >> short_shift;
-  assign short_right_shifted = sum_short_right >> short_shift;
-  assign long_clamped = long_left_shifted[23:16] != '0 || long_right_shifted[23:16] != '0;
-  assign short_clamped = short_left_shifted[35:16] != '0 || short_right_shifted[35:16] != '0;
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      long_left_high[i] = (sum_long_left >> (16 + i)) != '0;
+      long_right_high[i] = (sum_long_right >> (16 + i)) != '0;
+      short_left_high[i] = (sum_short_left >> (16 + i)) != '0;
+      short_right_high[i] = (sum_short_right >> (16 + i)) != '0;
+    end
+  end
+
+  assign long_left_clamped = long_left_high[scale_shift[3:0]];
+  assign long_right_clamped = long_right_high[scale_shift[3:0]];
+  assign short_left_clamped = short_left_high[short_shift[3:0]];
+  assign short_right_clamped = short_right_high[short_shift[3:0]];
+  assign long_clamped = long_left_clamped || long_right_clamped;
+  assign short_clamped = short_left_clamped || short_right_clamped;
 
   always_ff @(posedge data_clk) begin
     profile_step <= sum_step;
-    long_left <= long_left_shifted[23:16] != '0 ? 16'hffff : long_left_shifted[15:0];
-    long_right <= long_right_shifted[23:16] != '0 ? 16'hffff : long_right_shifted[15:0];
-    short_left <= short_left_shifted[35:16] != '0 ? 16'hffff : short_left_shifted[15:0];
-    short_right <= short_right_shifted[35:16] != '0 ? 16'hffff : short_right_shifted[15:0];
+    long_left <= long_left_clamped ? 16'hffff : 16'(sum_long_left >> scale_shift[3:0]);
+    long_right <= long_right_clamped ? 16'hffff : 16'(sum_long_right >> scale_shift[3:0]);
+    short_left <= short_left_clamped ? 16'hffff : 16'(sum_short_left >> short_shift[3:0]);
+    short_right <= short_right_clamped ? 16'hffff : 16'(sum_short_right >> short_shift[3:0]);
   end
 
-  // saturation flags of the slot
-  logic long_saturated;
-  logic short_saturated;
-  logic long_saturated_next;
-  logic short_saturated_next;
-
-  assign long_saturated_next = (sum_step != 6'd0 && long_saturated) || sum_long_full || long_clamped;
-  assign short_saturated_next = (sum_step != 6'd0 && short_saturated) || sum_short_full || short_clamped;
+  // saturation flags of the slot, gathered one cycle behind the profiles
+  logic [3:0] profile_slot;
+  logic       profile_long_saturated;
+  logic       profile_short_saturated;
+  logic       long_saturated;
+  logic       short_saturated;
+  logic       long_saturated_next;
+  logic       short_saturated_next;
 
   always_ff @(posedge data_clk) begin
-    if (sum_valid) begin
+    profile_slot <= sum_slot;
+    profile_long_saturated <= sum_long_full || long_clamped;
+    profile_short_saturated <= sum_short_full || short_clamped;
+  end
+
+  assign long_saturated_next = (profile_step != 6'd0 && long_saturated) || profile_long_saturated;
+  assign short_saturated_next = (profile_step != 6'd0 && short_saturated) || profile_short_saturated;
+
+  always_ff @(posedge clk) begin
+    if (advance && profile_valid) begin
       long_saturated <= long_saturated_next;
       short_saturated <= short_saturated_next;
-      if (sum_step == 6'd63) begin
-        result_slot <= sum_slot;
+      if (profile_step == 6'd63) begin
+        result_slot <= profile_slot;
         result_long_saturated <= long_saturated_next;
         result_short_saturated <= short_saturated_next;
       end

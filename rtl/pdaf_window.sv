@@ -18,18 +18,33 @@ module pdaf_window
   output logic [COUNT_BITS-1:0] sample_count
 );
 
+  // local copy of the window settings, which hold still through a frame
+  logic                  enabled;
+  logic [COORD_BITS-1:0] first_x;
+  logic [COORD_BITS:0]   limit_x;
+  logic [2:0]            shift_x;
+  logic [COORD_BITS-1:0] first_y;
+  logic [COORD_BITS-1:0] limit_y;
+
+  always_ff @(posedge clk) begin
+    enabled <= window_enable;
+    first_x <= x_start;
+    limit_x <= {1'b0, x_start} + ((COORD_BITS+1)'(64) << bin_shift);
+    shift_x <= bin_shift;
+    first_y <= y_start;
+    limit_y <= y_end;
+  end
+
   // window match and bin index
-  logic [COORD_BITS:0]   x_offset;
-  logic [COORD_BITS-1:0] bin_wide;
-  logic                  inside_x;
-  logic                  inside_y;
+  logic [COORD_BITS-1:0] x_offset;
+  logic [5:0]            bin_wide;
   logic                  match;
 
-  assign x_offset = {1'b0, sample.x} - {1'b0, x_start};
-  assign bin_wide = x_offset[COORD_BITS-1:0] >> bin_shift;
-  assign inside_x = !x_offset[COORD_BITS] && bin_wide[COORD_BITS-1:6] == '0;
-  assign inside_y = sample.y >= y_start && sample.y < y_end;
-  assign match = sample_take && window_enable && inside_x && inside_y;
+  assign x_offset = sample.x - first_x;
+  assign bin_wide = 6'(x_offset >> shift_x);
+  assign match = sample_take && enabled
+              && sample.x >= first_x && {1'b0, sample.x} < limit_x
+              && sample.y >= first_y && sample.y < limit_y;
 
   // read stage
   logic                   update_valid;
@@ -47,7 +62,7 @@ module pdaf_window
   end
 
   always_ff @(posedge clk) begin
-    update_address <= {sample.short_exposure, bin_wide[5:0]};
+    update_address <= {sample.short_exposure, bin_wide};
     update_value <= sample.value;
     update_right <= sample.right;
     update_saturated <= sample.saturated;
@@ -57,7 +72,7 @@ module pdaf_window
   always_ff @(posedge clk) begin
     if (!reset_n || count_clear) begin
       sample_count <= '0;
-    end else if (match && sample_count != COUNT_MAX) begin
+    end else if (update_valid && sample_count != COUNT_MAX) begin
       sample_count <= sample_count + 1'b1;
     end
   end
@@ -125,19 +140,39 @@ module pdaf_window
   );
 
   // accumulate loop
-  // The carry out of each add forces all ones, so saturation adds one gate after the adder.
-  logic [63:0]           written_word;
-  logic [63:0]           stored_word;
-  logic [SUM_BITS:0]     left_sum;
-  logic [SUM_BITS:0]     right_sum;
-  logic [COUNT_BITS:0]   count_sum;
+  // each sum adds the sample to its low 14 bits and picks the upper bits or their increment by
+  // that carry. A carry out of the top bit forces all ones, so saturation costs one gate.
+  localparam int HIGH_BITS = SUM_BITS - SAMPLE_BITS;
+
+  logic [63:0]             written_word;
+  logic [63:0]             stored_word;
+  logic [SAMPLE_BITS:0]    left_low;
+  logic [SAMPLE_BITS:0]    right_low;
+  logic [HIGH_BITS-1:0]    left_high;
+  logic [HIGH_BITS-1:0]    right_high;
+  logic [HIGH_BITS-1:0]    left_high_next;
+  logic [HIGH_BITS-1:0]    right_high_next;
+  logic                    left_full;
+  logic                    right_full;
+  logic [COUNT_BITS:0]     count_sum;
 
   assign stored_word = ({64{select_read}} & read_data) | ({64{select_forward}} & written_word);
-  assign left_sum = {1'b0, stored_word[23:0]} + {{(SUM_BITS-SAMPLE_BITS+1){1'b0}}, add_left};
-  assign right_sum = {1'b0, stored_word[47:24]} + {{(SUM_BITS-SAMPLE_BITS+1){1'b0}}, add_right};
+
+  assign left_low = {1'b0, stored_word[SAMPLE_BITS-1:0]} + {1'b0, add_left};
+  assign left_high = stored_word[SUM_BITS-1:SAMPLE_BITS];
+  assign left_high_next = left_high + 1'b1;
+  assign left_full = left_low[SAMPLE_BITS] && left_high == '1;
+  assign write_data[23:0] = {left_low[SAMPLE_BITS] ? left_high_next : left_high, left_low[SAMPLE_BITS-1:0]}
+                          | {SUM_BITS{left_full}};
+
+  assign right_low = {1'b0, stored_word[24+SAMPLE_BITS-1:24]} + {1'b0, add_right};
+  assign right_high = stored_word[47:24+SAMPLE_BITS];
+  assign right_high_next = right_high + 1'b1;
+  assign right_full = right_low[SAMPLE_BITS] && right_high == '1;
+  assign write_data[47:24] = {right_low[SAMPLE_BITS] ? right_high_next : right_high, right_low[SAMPLE_BITS-1:0]}
+                           | {SUM_BITS{right_full}};
+
   assign count_sum = {1'b0, stored_word[63:48]} + {{COUNT_BITS{1'b0}}, add_count};
-  assign write_data[23:0] = left_sum[SUM_BITS-1:0] | {SUM_BITS{left_sum[SUM_BITS]}};
-  assign write_data[47:24] = right_sum[SUM_BITS-1:0] | {SUM_BITS{right_sum[SUM_BITS]}};
   assign write_data[63:48] = count_sum[COUNT_BITS-1:0] | {COUNT_BITS{count_sum[COUNT_BITS]}};
 
   always_ff @(posedge clk) begin
