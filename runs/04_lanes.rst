@@ -1,22 +1,34 @@
 Choice of LANES
 ===============
 
-``LANES`` moves the cell count the most, and it is set to the accepted value whose placed design comes
-nearest the estimate of 52,000 cells. The same RTL and constraints were synthesized at 30, 32 and 34
-lanes (``make synth PARAMETERS=LANES=N`` into separate build folders, four threads each).
+``LANES`` moves the cell count the most, and it is set to the accepted value whose design comes nearest
+the estimate of 52,000 placed cells. The count that is held to the estimate is the sign-off figure
+``placed_cells`` of the final layout (every placed cell but taps, fill and decap), because that is what the
+block hands over. Clock tree buffers and hold buffers are part of it.
 
-=======  ==================  ==========  =====================================
-LANES    synthesized cells   registers   placed cells
-=======  ==================  ==========  =====================================
-30       48,146              10,720      about 50,500 (estimated)
-32       49,832              11,056      52,214 (run 03)
-34       50,270              11,432      about 52,600 (estimated)
-=======  ==================  ==========  =====================================
+The RTL of commit e6b3819 (lanes register their differences) was synthesized at 28 to 38 lanes with
+``make synth PARAMETERS=LANES=N`` into separate build folders, three threads each. The 32-lane design was
+taken through the whole flow.
 
-Placement at 32 lanes added 2,382 cells (port buffers, repair and taps) to the synthesized count. The
-other two rows add the same number, which is an estimate, since they were not placed. Each pair of lanes
-adds 336 to 376 registers, two in each array. The cell count does not grow evenly because synthesis maps
-the lane adders differently from one size to the next.
+=======  ==================  ==========  ====================  =========================
+LANES    synthesized cells   registers   placed, before tree   final layout
+=======  ==================  ==========  ====================  =========================
+28       43,265              11,678
+30       45,089              12,078                            about 51,200 (estimated)
+32       46,551              12,478      48,545                52,620
+34       48,062              12,918                            about 54,100 (estimated)
+36       48,978              13,318
+38       49,968              13,718
+=======  ==================  ==========  ====================  =========================
 
-32 lanes gives 52,214 placed cells, 214 above the estimate, and is kept. The search range is then -16 to
-+15 bins, and each lane sums 32 bins.
+At 32 lanes the flow added 1,994 cells up to detailed placement (port buffers, repair) and 4,075 more in
+the clock tree and its hold repair, 6,069 in all. The estimated rows add the same 6,069 to their
+synthesized count. Each pair of lanes adds 400 to 440 registers, two in each array, and about 1,500
+cells, less evenly because synthesis maps the lane adders differently from one size to the next.
+
+32 lanes gives 52,620 cells in the final layout, 620 above the estimate, against about 850 below it at 30
+lanes, and is kept. The search range is then -16 to +15 bins, and each lane sums 32 bins.
+
+The first synthesis of the earlier RTL (lanes without the registered difference) gave 49,866 cells and
+11,056 registers at 32 lanes, and 52,214 cells after detailed placement (run 03). Registering each lane's
+difference added 1,024 flops but let synthesis map the lanes into fewer cells.

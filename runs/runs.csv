@@ -2,4 +2,4 @@ run,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,slvt_pc
 01_first_synthesis,synthesis,-89,-26803,,,,7116,49866,11.2,,ideal clocks and fan-out wires; the estimate of the layout met the clock
 02_first_placement,detailed placement,34.8,0,-5.5,0.0998,,8113,52069,11.4,53.1,ideal clocks; one rail beside the gain RAM had no via
 03_placement,detailed placement,31.6,0,-5.2,0.0997,,8124,52214,10.2,53.6,ideal clocks; func mode; floorplan check and early sign-off pass
-04_lanes,synthesis,,,,,,,49832,,,"LANES 30, 32, 34 gave 48,146, 49,832 and 50,270 synthesized cells; 32 kept"
+04_lanes,synthesis,,,,,,,46551,,,"LANES 28 to 38 synthesized; 32 gave 52,620 cells in the final layout and was kept"
