@@ -7,18 +7,22 @@ module lamoille_pdaf_tb;
 
   localparam int CLEAR_CYCLES = 128;
   localparam int LATENCY_LIMIT = 800;
+  localparam int READOUT_CYCLES = 9 * 64;
 
   // runs, and the design review cases that each covers:
   //   workload       back-to-back frames at four pixels a cycle, one of them on one bin per window
   //   one_bin        repeated updates of one bin at every distance, u24, u16 and profile saturation
   //   gaps           gaps at every front-end depth and at gain cell edges, masked last beat,
   //                  bottom-right window with masked last beats (findings 1, 2; second review 1, 3)
-  //   stalls         output stalls, new settings and start of frame while window 7 is held (finding 3)
+  //   stalls         output stalls, new settings and start of frame while window 7 is held (finding 3),
+  //                  one-cycle ready pulses at many periods
   //   config         settings between frames, gain table rewritten, beats inside a frame and right
-  //                  after end of frame (finding 5; second review 2)
-  //   overlap        all eight windows overlapping
-  //   shifts         profiles shifted by -16, 0 and +15 bins and blended exposures (finding 4)
-  //   empty_flat     empty, flat and disabled windows, defocus saturation
+  //                  after end of frame (finding 5; second review 2), alternate bits of the front-end settings
+  //   overlap        all eight windows overlapping, lines of 8192 pixels past every window's bins
+  //   shifts         profiles shifted by -16, 0 and +15 bins and blended exposures (finding 4), the minimum
+  //                  at every lane of both arrays
+  //   empty_flat     empty, flat and disabled windows, defocus saturation, contrast above 2^18, flat
+  //                  threshold at a window's contrast
   //   reset_frame    reset in mid-frame, beats in the first cycles of reset and after it (finding 6)
   //   reset_readout  reset in mid-readout and during an output stall (findings 6, 7)
   //   random         random settings, frames, gaps and stalls from a seed
@@ -80,6 +84,9 @@ module lamoille_pdaf_tb;
     longint end_cycle;
     bit latency_valid;
     int clears_before [pdaf_bin_ram_probe::INSTANCES];
+    frame_entry previous;
+    bit delivered;
+    longint delivered_cycle;
   endclass
 
   pdaf_model model;
@@ -112,6 +119,7 @@ module lamoille_pdaf_tb;
   int stall_percent;
   int stall_burst_max;
   int stall_left;
+  int ready_period;
   bit ready_ever_low;
 
   // sampled state of the previous edge
@@ -146,6 +154,14 @@ module lamoille_pdaf_tb;
   int group_shift_long [8];
   int group_shift_short [8];
   int group_constant [8];
+  int group_kind_short [8];
+  int walk_base [8];
+  int walk_offset [8];
+  int walk_lines;
+  int walk_step_low;
+  int walk_step_high;
+  int walk_seed;
+  int near_value;
   int profile_bin_shift;
   int profile_seed;
   int short_divider;
@@ -305,6 +321,8 @@ module lamoille_pdaf_tb;
     if (record_index == WINDOWS) begin
       record_index = 0;
       void'(expected_frames.pop_front());
+      entry.delivered = 1;
+      entry.delivered_cycle = cycle;
       frames_checked++;
       if (entry.latency_valid) begin
         longint latency;
@@ -395,7 +413,25 @@ module lamoille_pdaf_tb;
         end
       end
       if (!previous_tready && s_axis_tready === 1'b1 && probe_pending.size() > 0) begin
-        compare_bins(probe_pending.pop_front());
+        frame_entry entry;
+        longint readout_start;
+
+        // readout waits for the previous frame's records, then takes nine slots of 64 cycles
+        entry = probe_pending.pop_front();
+        readout_start = entry.end_cycle;
+        if (entry.previous != null) begin
+          if (!entry.previous.delivered) begin
+            fail($sformatf("frame %0d read out before frame %0d was delivered", entry.result.frame_number,
+                           entry.previous.result.frame_number));
+          end else if (entry.previous.delivered_cycle > readout_start) begin
+            readout_start = entry.previous.delivered_cycle;
+          end
+        end
+        if (cycle - readout_start < READOUT_CYCLES) begin
+          fail($sformatf("frame %0d: s_axis_tready rose %0d cycles after its readout could start", entry.result.frame_number,
+                         cycle - readout_start));
+        end
+        compare_bins(entry);
       end
     end
 
@@ -422,6 +458,8 @@ module lamoille_pdaf_tb;
         entry.result = model.finish_frame();
         entry.end_cycle = cycle;
         entry.latency_valid = (expected_frames.size() == 0);
+        entry.previous = (expected_frames.size() > 0) ? expected_frames[expected_frames.size() - 1] : null;
+        entry.delivered = 0;
         for (int i = 0; i < pdaf_bin_ram_probe::INSTANCES; i++) begin
           entry.clears_before[i] = pdaf_bin_ram_probe::clear_writes[i];
         end
@@ -483,6 +521,9 @@ module lamoille_pdaf_tb;
     // record ready
     if (ready_hold) begin
       drive_ready = 1'b0;
+      ready_ever_low = 1;
+    end else if (ready_period > 0) begin
+      drive_ready = (cycle % ready_period == 0);
       ready_ever_low = 1;
     end else if (stall_left > 0) begin
       stall_left--;
@@ -619,6 +660,36 @@ module lamoille_pdaf_tb;
     return 200 + int'(hash % 1500);
   endfunction
 
+  function automatic int unsigned mix(int index, int seed_value);
+    int unsigned hash;
+    hash = (index + 1000) * 32'd2654435761 + seed_value * 32'd40503;
+    hash = hash ^ (hash >> 13);
+    hash = hash * 32'd2246822519;
+    hash = hash ^ (hash >> 16);
+    return hash;
+  endfunction
+
+  // random walk with steps of walk_step_low to walk_step_high either way, 0 at index 0
+  function automatic int walk_value(int index, int seed_value);
+    int value;
+    value = 0;
+    for (int i = 0; i < index; i++) begin
+      value += walk_step(i, seed_value);
+    end
+    for (int i = index; i < 0; i++) begin
+      value -= walk_step(i, seed_value);
+    end
+    return value;
+  endfunction
+
+  function automatic int walk_step(int index, int seed_value);
+    int unsigned hash;
+    int size;
+    hash = mix(index, seed_value);
+    size = walk_step_low + int'((hash >> 1) % (walk_step_high - walk_step_low + 1));
+    return hash[0] ? size : -size;
+  endfunction
+
   // raw value of pixel (x, y) of exposure e; masked pixels follow the knobs of their line group
   function automatic int pixel_raw(int x, int y, int exposure, int code);
     int group;
@@ -630,6 +701,9 @@ module lamoille_pdaf_tb;
     end
     group = (y / group_lines) % 8;
     kind = group_kind[group];
+    if (exposure == 1 && group_kind_short[group] >= 0) begin
+      kind = group_kind_short[group];
+    end
     case (kind)
       1: begin
         int shift;
@@ -643,6 +717,41 @@ module lamoille_pdaf_tb;
       end
       2: value = group_constant[group];
       3: value = 4095;
+
+      // right values repeat the left ones at the group's shift, plus its offset
+      4, 6: begin
+        int shift;
+        int line;
+        int seed_value;
+        line = y % group_lines;
+        if (line >= walk_lines) begin
+          return 0;
+        end
+        bin = x >> profile_bin_shift;
+        shift = (exposure == 0) ? group_shift_long[group] : group_shift_short[group];
+        seed_value = walk_seed + 64 * group + 16 * exposure + line / 4;
+        if (code == 2) begin
+          bin = bin - shift;
+        end
+        if (kind == 4) begin
+          value = walk_base[group] + walk_value(bin, seed_value);
+        end else begin
+          value = int'(mix(bin, seed_value) % (walk_base[group] + 1));
+        end
+        if (code == 2) begin
+          value = value + walk_offset[group];
+        end
+        value = value + knob_black_level;
+      end
+
+      // at the saturation threshold or one above, else anywhere
+      5: begin
+        if ($urandom_range(1) == 0) begin
+          value = near_value + $urandom_range(1);
+        end else begin
+          value = $urandom_range(4095);
+        end
+      end
       default: value = $urandom_range(4095);
     endcase
     if (value > 4095) begin
@@ -768,7 +877,15 @@ module lamoille_pdaf_tb;
       group_shift_long[g] = 0;
       group_shift_short[g] = 0;
       group_constant[g] = 1000;
+      group_kind_short[g] = -1;
+      walk_base[g] = 2000;
+      walk_offset[g] = 0;
     end
+    walk_lines = 4;
+    walk_step_low = 1;
+    walk_step_high = 4;
+    walk_seed = 11;
+    near_value = 4095;
     profile_bin_shift = 1;
     profile_seed = 7;
     short_divider = 2;
@@ -873,6 +990,22 @@ module lamoille_pdaf_tb;
     set_window(7, 1, 7, 0, 4000, 256);
     wait_stimulus();
     push_frame(32, 2064, 0);
+    wait_idle();
+
+    // left and right sums of every window end just below 2^24 - 1, after adds within 2^14 of it
+    for (int r = 0; r < 16; r++) begin
+      push_config(16'h0100 + r, (r % 2 == 0) ? 32'h0404_0404 : 32'h0808_0808);
+    end
+    set_frame_settings(0, 4095, 9, 9, 16, 8, 0, 0, 8'hff);
+    for (int w = 0; w < WINDOWS; w++) begin
+      set_window(w, w % 2, 7, 0, 100, 256);
+    end
+    group_lines = 64;
+    group_kind[0] = 3;
+    group_kind[1] = 2;
+    group_constant[1] = 10;
+    wait_stimulus();
+    push_frame(32, 66, 0);
     wait_idle();
   endtask
 
@@ -1000,6 +1133,18 @@ module lamoille_pdaf_tb;
     ready_hold = 0;
     wait_idle();
 
+    // one ready pulse every few cycles, so the record buffer fills again at many points of an estimate
+    for (int period = 2; period < 60; period += 5) begin
+      ready_period = period;
+      push_frame(8, 4, 4);
+      wait_stimulus();
+      while (expected_frames.size() > 0) begin
+        @(posedge clk);
+      end
+    end
+    ready_period = 0;
+    wait_idle();
+
     // short stalls on back-to-back frames
     stall_percent = 50;
     stall_burst_max = 3;
@@ -1076,6 +1221,22 @@ module lamoille_pdaf_tb;
     push_frame(16, 10, 10);
     push_frame(12, 6, 7);
     wait_idle();
+
+    // alternate bits of the black level, threshold, grid and ratio, with bright pixels and pixels at the threshold
+    set_random_gains(8192, 40000);
+    for (int g = 0; g < 8; g++) begin
+      group_kind[g] = 5;
+    end
+    for (int i = 0; i < 2; i++) begin
+      near_value = i ? 12'haaa : 12'h555;
+      set_frame_settings(i ? 12'h555 : 12'haaa, near_value, i ? 5 : 8, i ? 5 : 10, i ? 12'h5a5 : 12'ha5a,
+                         i ? 7 : 8, i, 0, 8'hff);
+      for (int w = 0; w < WINDOWS; w++) begin
+        set_window(w, $urandom_range(40), 1, 0, 16, int'($urandom_range(2000)) - 1000);
+      end
+      push_frame(32, 16, 16);
+    end
+    wait_idle();
   endtask
 
   task automatic test_overlap();
@@ -1101,6 +1262,23 @@ module lamoille_pdaf_tb;
     wait_stimulus();
     push_frame(32, 16, 16);
     wait_idle();
+
+    // lines of 8192 pixels, with samples before every window's first column and past its last bin
+    set_pattern_random(0);
+    set_frame_settings(8, 2200, 9, 9, 24, 1, 5, 0, 8'hff);
+    for (int g = 0; g < 8; g++) begin
+      group_kind[g] = 0;
+    end
+    for (int i = 0; i < 2; i++) begin
+      int first_column [WINDOWS];
+      first_column = i ? '{2730, 5461, 3855, 4336, 1365, 6826, 7, 8000} : '{5461, 2730, 4095, 4096, 1, 6000, 3333, 64};
+      for (int w = 0; w < WINDOWS; w++) begin
+        set_window(w, first_column[w], (first_column[w] > 6000) ? 0 : (w + i) % 6, 0, 2, 256);
+      end
+      wait_stimulus();
+      push_frame(2048, 2, 2);
+    end
+    wait_idle();
   endtask
 
   task automatic check_phase(int w, int shift);
@@ -1111,6 +1289,53 @@ module lamoille_pdaf_tb;
     result = expected_frames[expected_frames.size() - 1].result;
     if (result.minimum_lane[w] != shift + LANES / 2 || result.phase[w] < 64 * shift - 32 || result.phase[w] > 64 * shift + 32) begin
       fail($sformatf("model: window %0d phase %0d for shift %0d", w, result.phase[w], shift));
+    end
+  endtask
+
+  task automatic check_lane(int w, int lane);
+    pdaf_frame_result result;
+    result = expected_frames[expected_frames.size() - 1].result;
+    if (result.minimum_lane[w] != lane) begin
+      fail($sformatf("model: window %0d minimum at lane %0d, meant for lane %0d", w, result.minimum_lane[w], lane));
+    end
+  endtask
+
+  // every lane of both arrays holds the minimum of one window, and the walk keeps the curve small
+  // so that a changed lane sum at or beside the minimum moves the fit or the confidence
+  task automatic sweep_lanes(bit high_values);
+    for (int exposure = 0; exposure < 2; exposure++) begin
+      for (int frame = 0; frame < LANES / WINDOWS; frame++) begin
+        int lines;
+        lines = (exposure == 1 || high_values) ? 8 : 4;
+        set_frame_settings(0, (exposure == 1) ? 4000 : 4095, 9, 9, (high_values ? 67 : 16), 0, 0, 0, 8'hff);
+        for (int w = 0; w < WINDOWS; w++) begin
+          set_window(w, 0, 1, lines * w, lines * (w + 1), int'(mix(w, frame)) % 1200 - 600);
+        end
+        group_lines = lines;
+        walk_lines = (exposure == 0 && high_values) ? 8 : 4;
+        walk_step_low = high_values ? 3 : 1;
+        walk_step_high = high_values ? 8 : 4;
+        walk_seed = 100 * frame + 10 * exposure + high_values;
+        for (int g = 0; g < WINDOWS; g++) begin
+          int shift;
+          shift = WINDOWS / 2 * g + frame - LANES / 2;
+          group_kind[g] = (exposure == 0) ? 4 : 3;
+          group_kind_short[g] = 4;
+          group_shift_long[g] = shift;
+          group_shift_short[g] = shift;
+          walk_base[g] = (high_values ? 1000 : 300) + int'(mix(g, walk_seed) % (high_values ? 2700 : 3400));
+          walk_offset[g] = high_values ? (g + frame) % 2 : 0;
+        end
+        push_frame(32, 8 * lines, (exposure == 1) ? 8 * lines : 0);
+        wait_stimulus();
+        wait_cycles(2);
+        for (int w = 0; w < WINDOWS; w++) begin
+          check_lane(w, WINDOWS / 2 * w + frame);
+        end
+      end
+    end
+    for (int g = 0; g < WINDOWS; g++) begin
+      group_kind_short[g] = -1;
     end
   endtask
 
@@ -1176,6 +1401,14 @@ module lamoille_pdaf_tb;
     check_phase(2, 15);
     check_phase(3, 0);
     wait_idle();
+
+    // every lane, first with unit gains, then with high values and offset right profiles
+    knob_black_level = 0;
+    sweep_lanes(0);
+    wait_idle();
+    set_all_gains(61000, 61000);
+    sweep_lanes(1);
+    wait_idle();
   endtask
 
   task automatic test_empty_flat();
@@ -1208,6 +1441,59 @@ module lamoille_pdaf_tb;
     set_frame_settings(0, 4095, 9, 9, 16, 1, 0, 0, 8'h00);
     push_frame(16, 16, 16);
     wait_idle();
+
+    // short curves with contrast above 2^18, then the flat threshold at a contrast and one below it
+    set_all_gains(65535, 65535);
+    group_lines = 8;
+    walk_lines = 4;
+    walk_seed = 500;
+    for (int g = 0; g < WINDOWS; g++) begin
+      group_kind[g] = 3;
+      group_kind_short[g] = 6;
+      group_shift_short[g] = 3 * g - 11;
+      walk_base[g] = 4095 >> (g % 4);
+      walk_offset[g] = (g % 2) * 150;
+    end
+    for (int w = 0; w < WINDOWS; w++) begin
+      set_window(w, 0, 1, 8 * w, 8 * w + 8, 300 - 77 * w);
+    end
+    set_frame_settings(0, 4000, 9, 9, 64, 0, 0, 0, 8'hff);
+    push_frame(32, 64, 64);
+    wait_stimulus();
+    wait_cycles(2);
+    begin
+      pdaf_frame_result result;
+      longint pick [2];
+      longint large_contrast;
+      result = expected_frames[expected_frames.size() - 1].result;
+      pick[0] = result.contrast[0];
+      pick[1] = result.contrast[0];
+      large_contrast = 0;
+      for (int w = 0; w < WINDOWS; w++) begin
+        if (result.contrast[w] > pick[0]) begin
+          pick[0] = result.contrast[w];
+        end
+        if (result.contrast[w] < pick[1]) begin
+          pick[1] = result.contrast[w];
+        end
+        if (result.contrast[w][18]) begin
+          large_contrast++;
+        end
+      end
+      if (large_contrast < 2) begin
+        fail($sformatf("model: only %0d curves with contrast bit 18 set", large_contrast));
+      end
+      for (int i = 0; i < 2; i++) begin
+        set_frame_settings(0, 4000, 9, 9, 64, 0, 0, pick[i], 8'hff);
+        push_frame(32, 64, 64);
+        set_frame_settings(0, 4000, 9, 9, 64, 0, 0, pick[i] - 1, 8'hff);
+        push_frame(32, 64, 64);
+      end
+    end
+    wait_idle();
+    for (int g = 0; g < WINDOWS; g++) begin
+      group_kind_short[g] = -1;
+    end
   endtask
 
   task automatic reset_config();
@@ -1417,6 +1703,7 @@ module lamoille_pdaf_tb;
     stall_percent = 0;
     stall_burst_max = 1;
     stall_left = 0;
+    ready_period = 0;
     ready_ever_low = 0;
     seen_reset = 0;
     previous_reset = 0;

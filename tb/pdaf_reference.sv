@@ -103,6 +103,7 @@ package pdaf_reference;
     bit any_sum_saturated;
     int phase [WINDOWS];
     int minimum_lane [WINDOWS];
+    longint contrast [WINDOWS];
   endclass
 
   class pdaf_model;
@@ -376,6 +377,7 @@ package pdaf_reference;
 
       result.phase[w] = 0;
       result.minimum_lane[w] = 0;
+      result.contrast[w] = 0;
       if (!active.window_enable[w]) begin
         record = '0;
         record[2:0] = 3'(w);
@@ -485,6 +487,7 @@ package pdaf_reference;
       end
       result.phase[w] = int'(phase);
       result.minimum_lane[w] = minimum_lane;
+      result.contrast[w] = curve_max - curve_min;
 
       record[2:0] = 3'(w);
       record[3] = empty;
