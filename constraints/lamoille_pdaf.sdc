@@ -12,13 +12,23 @@ if {$timing_mode ni {func shift implement}} {
   error "unknown timing mode $timing_mode"
 }
 
+# a pattern that matches nothing stops the run, so that a renamed port can't leave a budget unset
+proc matching_ports {patterns} {
+  foreach pattern $patterns {
+    if {[llength [get_ports $pattern]] == 0} {
+      error "no port matches $pattern"
+    }
+  }
+  return [get_ports $patterns]
+}
+
 # clk
 if {$timing_mode eq "shift"} {
   set clock_period 10000
 } else {
   set clock_period 1000
 }
-create_clock -name clk -period $clock_period [get_ports clk]
+create_clock -name clk -period $clock_period [matching_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -28,15 +38,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # test control
 # scan_en selects the mode: capture at speed with the enable low, shift at 100 MHz with it high.
 if {$timing_mode eq "func"} {
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [matching_ports scan_en]
 } elseif {$timing_mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [matching_ports scan_en]
 }
 
 # port electrical
-set data_inputs [get_ports {rst_n s_axis_tvalid s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast m_axis_tready scan_en scan_in[*]}]
-set data_outputs [get_ports {s_axis_tready m_axis_tvalid m_axis_tdata[*] m_axis_tlast scan_out[*]}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+set data_inputs [matching_ports {rst_n s_axis_tvalid s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast m_axis_tready scan_en scan_in[*]}]
+set data_outputs [matching_ports {s_axis_tready m_axis_tvalid m_axis_tdata[*] m_axis_tlast scan_out[*]}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [matching_ports clk]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
 set_load 4 $data_outputs
 
@@ -45,7 +55,13 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-set macros [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x32}]
+set macro_patterns {*/fakeregfile_128x64 */fakeram7_256x32}
+foreach pattern $macro_patterns {
+  if {[llength [get_lib_cells $pattern]] == 0} {
+    error "no library cell matches $pattern"
+  }
+}
+set macros [get_lib_cells $macro_patterns]
 set_timing_derate -early -cell_delay 0.90 $macros
 set_timing_derate -late -cell_delay 1.10 $macros
 
@@ -64,22 +80,22 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # stream input
-set stream_inputs [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast}]
+set stream_inputs [matching_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast}]
 set_input_delay {*}$outside -max $input_budget $stream_inputs
 set_input_delay {*}$outside -min 0 $stream_inputs
-set_output_delay {*}$outside -max $output_budget [get_ports s_axis_tready]
-set_output_delay {*}$outside -min 0 [get_ports s_axis_tready]
+set_output_delay {*}$outside -max $output_budget [matching_ports s_axis_tready]
+set_output_delay {*}$outside -min 0 [matching_ports s_axis_tready]
 
 # record output
-set_input_delay {*}$outside -max $ready_budget [get_ports m_axis_tready]
-set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
-set record_outputs [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tlast}]
+set_input_delay {*}$outside -max $ready_budget [matching_ports m_axis_tready]
+set_input_delay {*}$outside -min 0 [matching_ports m_axis_tready]
+set record_outputs [matching_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tlast}]
 set_output_delay {*}$outside -max $output_budget $record_outputs
 set_output_delay {*}$outside -min 0 $record_outputs
 
 # reset and scan
-set control_inputs [get_ports {rst_n scan_en scan_in[*]}]
+set control_inputs [matching_ports {rst_n scan_en scan_in[*]}]
 set_input_delay {*}$outside -max $input_budget $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
-set_output_delay {*}$outside -max $output_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $output_budget [matching_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [matching_ports {scan_out[*]}]
