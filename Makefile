@@ -16,6 +16,8 @@ MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram7_256x32.lib
 corner_libs = $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)))
 SLOW_LIBS := $(call corner_libs,SS)
 FAST_LIBS := $(call corner_libs,FF)
+TYPICAL_LIBS := $(call corner_libs,TT)
+GDS_FILES := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 RTL_FILES ?= $(wildcard rtl/pdaf_pkg.sv) $(sort $(filter-out rtl/pdaf_pkg.sv,$(wildcard rtl/*.sv)))
 SDC := constraints/$(TOP).sdc
@@ -29,12 +31,18 @@ SYNTH_KEY := $(call content_hash,$(RTL_FILES) $(SDC) $(TOOL_FILES),$(PARAMETERS)
 FLOORPLAN_KEY := $(call content_hash,$(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl flow/scan_swap.tcl,$(SYNTH_KEY))
 GLOBAL_PLACE_KEY := $(call content_hash,$(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl flow/pins.tcl,$(FLOORPLAN_KEY))
 PLACE_KEY := $(call content_hash,$(FLOW_COMMON) flow/detail_place.tcl,$(GLOBAL_PLACE_KEY) $(notdir $(FAST_LIBS)))
+CTS_KEY := $(call content_hash,$(FLOW_COMMON) flow/clock_tree.tcl,$(PLACE_KEY))
+GLOBAL_ROUTE_KEY := $(call content_hash,$(FLOW_COMMON) flow/global_route.tcl,$(CTS_KEY))
+ROUTE_KEY := $(call content_hash,$(FLOW_COMMON) flow/detail_route.tcl,$(GLOBAL_ROUTE_KEY))
+ECO_KEY := $(call content_hash,$(FLOW_COMMON) flow/eco.tcl,$(ROUTE_KEY))
+GDS_KEY := $(call content_hash,flow/stream_gds.py,$(ECO_KEY) $(notdir $(GDS_FILES)))
+VIEWS_KEY := $(call content_hash,$(FLOW_COMMON) flow/views.tcl $(SDC),$(GDS_KEY) $(notdir $(TYPICAL_LIBS)))
 
 stamp = $(STAMPS)/$(1)-$($(2)_KEY)
 
 FLOW_ENV = TOP='$(TOP)' BUILD='$(BUILD)' SDC='$(SDC)' TECH_LEF='$(TECH_LEF)' \
 	CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' SLOW_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' \
-	FAST_LIBS='$(FAST_LIBS) $(MACRO_LIBS)' PLATFORM_DIR='$(PLATFORM_DIR)'
+	FAST_LIBS='$(FAST_LIBS) $(MACRO_LIBS)' TYPICAL_LIBS='$(TYPICAL_LIBS) $(MACRO_LIBS)' PLATFORM_DIR='$(PLATFORM_DIR)'
 
 # run_stage STAGE SCRIPT: run one flow step, keep its log, and leave only the new stamp of that stage
 define run_stage
@@ -45,7 +53,17 @@ define run_stage
 	@touch $@
 endef
 
-.PHONY: all synth floorplan global_place place check-floorplan check-floorplan-bad images clean
+# clock_report STAGE: insertion delay and skew at the registers, one session a corner
+define clock_report
+	@for corner in slow fast; do \
+		$(FLOW_ENV) CLOCK_STAGE=$(1) CLOCK_CORNER=$$corner $(PNR_RUN) -log $(BUILD)/logs/clock_$(1)_$$corner.log \
+			scripts/clock_report.tcl > /dev/null || { rm -f $@; exit 1; }; \
+		grep -E '^clock $(1) ' $(BUILD)/logs/clock_$(1)_$$corner.log; \
+	done
+endef
+
+.PHONY: all synth floorplan global_place place cts global_route route eco gds views clock-report check-floorplan \
+	check-floorplan-bad images clean
 
 all: place check-floorplan
 
@@ -72,6 +90,61 @@ place: $(call stamp,place,PLACE)
 $(call stamp,place,PLACE): | $(call stamp,global_place,GLOBAL_PLACE)
 	$(call run_stage,place,flow/detail_place.tcl)
 
+cts: $(call stamp,cts,CTS)
+$(call stamp,cts,CTS): | $(call stamp,place,PLACE)
+	$(call run_stage,cts,flow/clock_tree.tcl)
+	$(call clock_report,cts)
+
+global_route: $(call stamp,global_route,GLOBAL_ROUTE)
+$(call stamp,global_route,GLOBAL_ROUTE): | $(call stamp,cts,CTS)
+	$(call run_stage,global_route,flow/global_route.tcl)
+
+route: $(call stamp,route,ROUTE)
+$(call stamp,route,ROUTE): | $(call stamp,global_route,GLOBAL_ROUTE)
+	$(call run_stage,route,flow/detail_route.tcl)
+
+eco: $(call stamp,eco,ECO)
+$(call stamp,eco,ECO): | $(call stamp,route,ROUTE)
+	$(call run_stage,eco,flow/eco.tcl)
+	$(call clock_report,final)
+
+# the clock report again, after the tree and on the routed design
+clock-report: $(call stamp,eco,ECO)
+	$(call clock_report,cts)
+	$(call clock_report,final)
+
+# the kit has no layout for the SRAMs, so their cells stay empty in the GDS
+GDS_ALLOW_EMPTY := fake.*
+GDS := $(BUILD)/route/final.gds
+
+gds: $(call stamp,gds,GDS)
+$(call stamp,gds,GDS): | $(call stamp,eco,ECO)
+	@rm -f $(STAMPS)/gds-*
+	@echo "gds: flow/stream_gds.py, log in $(BUILD)/logs/gds.log"
+	@klayout -zz -r flow/stream_gds.py -rd def_file=$(BUILD)/route/final.def -rd out_file=$(GDS) \
+		-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
+		-rd gds_files='$(GDS_FILES)' -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(BUILD)/logs/gds.log 2>&1 \
+		|| { tail -5 $(BUILD)/logs/gds.log; exit 1; }
+	@grep '^stream: wrote' $(BUILD)/logs/gds.log
+	@touch $@
+
+# hand-off views: Liberty and SPEF for each corner, SDC for each mode, LEF, netlist, GDS and pin order
+VIEWS := $(BUILD)/views
+VIEW_SDC := $(BUILD)/reports/$(TOP)_undriven.sdc
+
+views: $(call stamp,views,VIEWS)
+$(call stamp,views,VIEWS): | $(call stamp,gds,GDS)
+	@rm -f $(STAMPS)/views-* && rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	@grep -v '^ *set_driving_cell' $(SDC) > $(VIEW_SDC)
+	@for view in slow:func typical:func fast:func typical:shift; do \
+		echo "views: $$view, log in $(BUILD)/logs/views_$${view%:*}_$${view#*:}.log"; \
+		$(FLOW_ENV) VIEW_SDC=$(VIEW_SDC) VIEW_CORNER=$${view%:*} VIEW_MODE=$${view#*:} \
+			$(PNR_RUN) -log $(BUILD)/logs/views_$${view%:*}_$${view#*:}.log flow/views.tcl > /dev/null || exit 1; \
+	done
+	@cp $(GDS) $(VIEWS)/$(TOP).gds
+	@ls $(VIEWS)
+	@touch $@
+
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 check-floorplan: $(call stamp,place,PLACE)
@@ -81,14 +154,67 @@ check-floorplan: $(call stamp,place,PLACE)
 check-floorplan-bad:
 	! $(CHECK_FLOORPLAN) --floorplan tests/cases/floorplan_bad.def --placed tests/cases/floorplan_bad.def
 
-# pictures of the floorplan and the placement, without the supply grid
-images: $(call stamp,place,PLACE)
-	@for stage in floorplan/floorplan place/placed; do \
+# pictures of the floorplan, the placement and the routed layout, without the supply grid; the routed one is
+# small, for the README
+images: $(call stamp,eco,ECO)
+	@for picture in floorplan/floorplan:0.1 place/placed:0.1 route/final:0.25; do \
+		stage=$${picture%:*}; \
 		TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' IMAGE_DEF=$(BUILD)/$$stage.def \
-		IMAGE_PNG=$(BUILD)/reports/$$(basename $$stage).png QT_QPA_PLATFORM=offscreen \
+		IMAGE_PNG=$(BUILD)/reports/$$(basename $$stage).png IMAGE_RESOLUTION=$${picture#*:} QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD)/logs/image.log 2>&1 || exit 1; \
 		echo "wrote $(BUILD)/reports/$$(basename $$stage).png"; \
 	done
 
 clean:
 	rm -rf $(BUILD)
+# the placed design: constraints clean in both modes, macros fixed and legal, supplies connected
+check-place: $(call stamp,place,PLACE)
+	@$(FLOW_ENV) $(PNR_RUN) -log $(BUILD)/logs/check_place.log flow/check_place.tcl > /dev/null \
+		|| { grep -E '^FAIL|rror' $(BUILD)/logs/check_place.log; echo "check-place: FAIL"; exit 1; }
+	@grep '^check_place' $(BUILD)/logs/check_place.log
+
+# deliberate test bugs: a renamed port in the constraints, and an input left without its delay; each must stop
+# the check
+BAD_SDC := $(BUILD)/reports/bad_sdc
+check-place-bad: $(call stamp,place,PLACE)
+	@mkdir -p $(BAD_SDC)
+	@sed 's/scan_in\[\*\]/scan_input[*]/' $(SDC) > $(BAD_SDC)/renamed_port.sdc
+	@sed '/^set stream_inputs/s/ s_axis_tlast//' $(SDC) > $(BAD_SDC)/missing_delay.sdc
+	@for bad in renamed_port missing_delay; do \
+		! cmp -s $(SDC) $(BAD_SDC)/$$bad.sdc || { echo "check-place-bad: $$bad.sdc is unchanged"; exit 1; }; \
+		if $(FLOW_ENV) SDC=$(BAD_SDC)/$$bad.sdc $(PNR_RUN) -log $(BUILD)/logs/check_place_$$bad.log \
+			flow/check_place.tcl > /dev/null 2>&1; then \
+			echo "check-place-bad: FAIL ($$bad.sdc passed)"; exit 1; \
+		fi; \
+		echo "check-place-bad: $$bad.sdc stopped the check"; \
+	done
+
+# worst setup and hold of the front-end enable and stall copies at SS and FF on the final layout
+enable-stall: $(call stamp,eco,ECO)
+	@$(FLOW_ENV) $(PNR_RUN) -log $(BUILD)/logs/enable_stall.log scripts/enable_stall_report.tcl > /dev/null \
+		|| { grep -E 'rror' $(BUILD)/logs/enable_stall.log; echo "enable-stall: FAIL"; exit 1; }
+	@grep '^enable and stall' $(BUILD)/logs/enable_stall.log
+
+# deliberate test bug: a clock of 400 ps, which the enable and stall paths can't meet
+enable-stall-bad: $(call stamp,eco,ECO)
+	@mkdir -p $(BAD_SDC)
+	@sed 's/set clock_period 1000/set clock_period 400/' $(SDC) > $(BAD_SDC)/fast_clock.sdc
+	@if $(FLOW_ENV) SDC=$(BAD_SDC)/fast_clock.sdc $(PNR_RUN) -log $(BUILD)/logs/enable_stall_bad.log \
+		scripts/enable_stall_report.tcl > /dev/null 2>&1; then echo "enable-stall-bad: FAIL (passed)"; exit 1; fi
+	@echo "enable-stall-bad: the 400 ps clock failed the check"
+
+# the floorplan and scan targets and the SLVT share on the final layout
+check-final: $(call stamp,eco,ECO)
+	$(CHECK_FLOORPLAN) --floorplan $(BUILD)/floorplan/floorplan.def --placed $(BUILD)/route/final.def
+
+# everything from a clean checkout to GDS and the views, the sign-off command, and the project's own checks
+SIGNOFF_JOBS ?= 8
+signoff: views
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) || true
+	$(MAKE) check-final enable-stall clock-report xcheck
+	$(MAKE) scan-flush equiv SCAN_NETLIST=$(BUILD)/route/final.v EQUIV_NETLIST=$(BUILD)/route/final.v
+	@tail -n 1 $(BUILD_ROOT)/signoff/$(TOP)/*.log 2>/dev/null || true
+
+.PHONY: check-place check-place-bad enable-stall enable-stall-bad check-final signoff
+
+include tools/checks.mk

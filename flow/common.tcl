@@ -38,7 +38,7 @@ proc read_constraints {} {
 }
 
 # each stage's database, DEF and netlist, by folder
-set stage_folders {floorplan floorplan global_place place placed place cts cts routed route final route}
+set stage_folders {floorplan floorplan global_place place placed place cts cts global_route global_route routed route final route}
 
 proc stage_file {stage suffix} {
   set folder $::build/[dict get $::stage_folders $stage]
@@ -71,7 +71,7 @@ proc report_stage {stage} {
   set counts {L 0 R 0 SL 0}
   set cells 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {_ASAP7_75t_([A-Z]+)$} [master_name $inst] -> flavour] && ![string match TAPCELL* [master_name $inst]]} {
+    if {[regexp {_ASAP7_75t_([A-Z]+)$} [master_name $inst] -> flavour] && ![string match TAPCELL* [master_name $inst]] && ![string match FILLER* [master_name $inst]]} {
       dict incr counts $flavour
       incr cells
     }

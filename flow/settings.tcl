@@ -17,6 +17,8 @@ set gain_ram_master fakeram7_256x32
 set bin_ram_channel 15.0
 set bin_row_west 24.0
 set ram_pin_keepout 2.0
+set ram_pin_length 0.024
+set ram_pin_track_inset 0.004
 set macro_row_halo {0.5 1.0}
 set tap_distance 25
 
@@ -37,3 +39,14 @@ set scan_column_width 3.0
 # placement
 set place_density 0.62
 set setup_margin 0.0
+
+# clock tree, times in ps
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_max_slew 60
+set hold_margin 10
+
+# routing
+set route_adjustments {M2-M7 0.25}
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -3,3 +3,5 @@ run,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,slvt_pc
 02_first_placement,detailed placement,34.8,0,-5.5,0.0998,,8113,52069,11.4,53.1,ideal clocks; one rail beside the gain RAM had no via
 03_placement,detailed placement,31.6,0,-5.2,0.0997,,8124,52214,10.2,53.6,ideal clocks; func mode; floorplan check and early sign-off pass
 04_lanes,synthesis,,,,,,,46551,,,"LANES 28 to 38 synthesized; 32 gave 52,620 cells in the final layout and was kept"
+05_ram_pin_access,detailed route,,,,0,2115,,,,,router stopped at six RAM pin columns; RAMs moved onto M3 and M5 tracks: 357 then 6 then 0 violations
+06_clock_tree_and_route,ECO and views,34.6,0,10.0,0,0,8575,53501,9.7,55.5,extracted; sign-off setup +43.0 hold +7.3 skew 18.6 ps; layout groups of sign-off pass

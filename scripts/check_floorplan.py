@@ -14,6 +14,7 @@ SCAN_CHAINS = 16
 M7_SHARE = 1.0 / 3.0
 M7_BANDS = 4
 TOP_LAYER = 7
+SLVT_SHARE = 0.25
 BIN_RAMS = 8
 CHANNEL_TOLERANCE = 1.0
 ORIENTATION = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
@@ -183,6 +184,15 @@ def check_utilization(report, floorplan, sizes):
     utilization = area / ((right - left) * (top - bottom))
     report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
                  f"{utilization:.3f} of the core at the floorplan, target {UTILIZATION}")
+
+
+def check_threshold_share(report, design):
+    cells = [master for master, _ in design.components.values()
+             if re.search(r"_ASAP7_75t_[A-Z]+$", master) and not re.match(r"^(TAPCELL|FILLER|DECAP)", master)]
+    slvt = sum(1 for master in cells if master.endswith("_ASAP7_75t_SL"))
+    share = slvt / len(cells) if cells else 1.0
+    report.check(bool(cells) and share <= SLVT_SHARE, "slvt",
+                 f"{slvt} of {len(cells)} cells SLVT ({100 * share:.1f}%), at most {100 * SLVT_SHARE:.0f}%")
 
 
 def check_outline(report, floorplan, settings):
@@ -405,6 +415,7 @@ def main():
         check_layers(report, placed, settings)
         check_bands(report, placed, settings)
         check_scan(report, placed, settings)
+        check_threshold_share(report, placed)
     except Exception as error:
         report.check(False, "run", f"{type(error).__name__}: {error}")
     print(f"floorplan check: {'FAIL' if report.count else 'PASS'} ({report.count} failed)")

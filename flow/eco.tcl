@@ -1,0 +1,81 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+open_stage routed {slow fast}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef [stage_file final spef]
+
+# one extraction, read for each corner, as sign-off times them
+proc extract_for_corners {} {
+  extract_parasitics -ext_model_file $::rules
+  write_spef $::spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::spef
+  }
+}
+
+extract_for_corners
+report_stage routed_extracted
+
+# the top reads hold inside the block 4 to 6 ps worse in flat timing, so the block keeps that much
+set eco_hold_margin 6
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+
+if {$setup_slack < 0 || $hold_slack < $eco_hold_margin} {
+  puts [format "eco: setup %.1f ps, hold %.1f ps on extracted wires; repairing" $setup_slack $hold_slack]
+
+  # what each instance was before the repair
+  set before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [master_name $inst] [$inst getLocation]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  if {$setup_slack < 0} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  repair_timing -hold -hold_margin $eco_hold_margin
+  detailed_placement
+
+  # nets of new, resized or moved cells lose their wires and are routed again
+  set touched {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [master_name $inst] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+  filler_placement $filler_cells
+  global_connect
+  check_placement -verbose
+  save_stage final
+  extract_for_corners
+} else {
+  puts [format "eco: setup %.1f ps, hold %.1f ps on extracted wires; nothing to repair" $setup_slack $hold_slack]
+  save_stage final
+}
+report_stage final
+foreach corner {slow fast} {
+  puts [format "final %s: setup %.1f ps, hold %.1f ps" $corner [worst_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner]]
+}
+drt::check_drc -output_file $reports/final_drc.rpt
