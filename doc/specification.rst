@@ -198,8 +198,11 @@ right sum of one bin. The right value enters lane ``LANES - 1`` and moves one la
 delayed by ``LANES/2 - 1`` steps and then broadcast to all lanes, and at step ``t`` it is
 ``Lp[t - LANES/2 + 1]``. Lane ``k`` thus compares ``Lp[b]`` with ``Rp[b + d]``. The lanes add
 only on steps ``LANES - 1`` to 62, which are the bins ``LANES/2`` to ``63 - LANES/2`` of the
-sum in the interface specification, and the slot stays 64 cycles. Each group of eight lanes
-gets a register copy of the left value.
+sum in the interface specification, and the slot stays 64 cycles. The left delay is
+``LANES/2 - 2`` registers followed by the broadcast register, and each group of eight lanes gets
+its own copy of that register. Each lane registers ``|Lp - Rp|`` before its saturating add, so
+that the add is a plain 24-bit sum, and the lane's clear and add controls lag the read steps by
+one cycle to match.
 
 Estimator
 ~~~~~~~~~
@@ -289,8 +292,8 @@ few tens of clock gates in its unit and meets timing in one cycle with no except
 Reset is synchronous and active low. Its behaviour at the ports is given in the interface
 specification (section Reset). ``rst_n`` is registered once at the root of the reset tree,
 and each unit takes a registered copy of it for its control registers. Data registers have no
-reset. Both ``s_axis_tready`` registers, the accepted-beat flag and ``m_axis_tvalid`` take
-``rst_n`` straight from the pin instead, and act from the first edge at which reset is
+reset. Both ``s_axis_tready`` registers, the accepted-beat flag, ``m_axis_tvalid`` and
+``m_axis_tlast`` take ``rst_n`` straight from the pin instead, and act from the first edge at which reset is
 sampled. Reset is ORed into the enable of each clock gate whose bank holds reset flops,
 because a gated bank must be reset even while its enable or the stall is low. After reset the
 statistics unit clears all 128 words of each bin RAM, and ``s_axis_tready`` rises in the
