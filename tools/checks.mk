@@ -11,7 +11,7 @@ EQUIV_RUN = TOP='$(TOP)' RTL_FILES='$(RTL_FILES)' EQUIV_LIBS='$(SLOW_LIBS) $(MAC
 .PHONY: equiv equiv-synth equiv-bad
 
 equiv:
-	@$(EQUIV_RUN) placed $(EQUIV_NETLIST) --drop-scan-out
+	@$(EQUIV_RUN) $(basename $(notdir $(EQUIV_NETLIST))) $(EQUIV_NETLIST) --drop-scan-out
 
 equiv-synth:
 	@$(EQUIV_RUN) synth $(BUILD)/synth/$(TOP).v
@@ -36,7 +36,7 @@ SCAN_RUN = TOP='$(TOP)' CHECKS='$(CHECKS)' SIMULATE='$(SIM_NETLIST)' \
 .PHONY: scan-flush scan-flush-bad
 
 scan-flush:
-	@$(SCAN_RUN) placed $(SCAN_NETLIST)
+	@$(SCAN_RUN) $(basename $(notdir $(SCAN_NETLIST))) $(SCAN_NETLIST)
 
 # deliberate test bug: the middle flop of chain 5 takes its scan input from a constant, and the check must fail
 scan-flush-bad:
