@@ -6,6 +6,7 @@ STAMPS := $(BUILD)/stamps
 
 include tools/tools.mk
 
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 VTS := L R SL
