@@ -166,6 +166,10 @@ images: $(call stamp,eco,ECO)
 		echo "wrote $(BUILD)/reports/$$(basename $$stage).png"; \
 	done
 
+# the README's picture: the routed layout's image reduced to 64 colours
+readme-picture: images
+	convert $(BUILD)/reports/final.png -colors 64 PNG8:doc/images/routed.png
+
 clean:
 	rm -rf $(BUILD)
 # the placed design: constraints clean in both modes, macros fixed and legal, supplies connected

@@ -289,6 +289,15 @@ the estimator by the stall. The front-end enable and the stall each come from a 
 is copied once per unit, and the copies are kept through synthesis. Each copy then drives a
 few tens of clock gates in its unit and meets timing in one cycle with no exception.
 
+The clock tree is built for the registers alone. It uses LVT buffers from BUFx4 to BUFx16f
+under a BUFx24 root, with its wires estimated on M5, a 30 ps skew bound and a 60 ps slew bound at
+the registers. The clock gates' subtrees are balanced against the ungated tree by the tree
+builder. The nine RAM clock pins are taken off the clock net while the tree is built, and each
+RAM is then given a buffer of its own, fed from the nearest leaf buffer's input net or the net
+above it and sized so that its clock arrives nearest the registers' mean arrival. Skew and
+insertion delay at SS and FF are reported by the clock report of the flow, and the run record
+of the routed design holds them.
+
 Reset is synchronous and active low. Its behaviour at the ports is given in the interface
 specification (section Reset). ``rst_n`` is registered once at the root of the reset tree,
 and each unit takes a registered copy of it for its control registers. Data registers have no
@@ -510,6 +519,15 @@ grid from its M7 pins to the cell rails, and two thirds, 14 mV per rail, for the
 that feeds the three copies. Each SRAM is taken at 2 mW, and the nine SRAMs draw 18 mW
 (about 26 mA at 0.7 V). The power of the logic comes from the activity of the sustained
 workload run. The measured drop is in the run record of the routed design.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e6b3819, because the routed design's reports call for no further
+change to it. The 3:2 outline at 52% starting utilization then gives a die of 180.468 x 120.96 um
+(21,829.4 um2) around a core of 173.988 x 116.64 um, and the die area is held as a limit of the
+sign-off configuration from then on. A later RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
 
 Sizing parameter
 ----------------

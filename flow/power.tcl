@@ -12,8 +12,30 @@ foreach layer {M5 M6} {
   add_pdn_stripe -grid core_grid -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
     -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 }
+
+# M7 straps, placed by their centre lines: a whole number of pitches to each band spacing, with the pairs of every gap centred in it, so that
+# a pair stands just outside each edge of every band. The RAMs under the bands then feed sideways on M6 over the
+# shortest distance.
+set bands {}
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M7"} {
+    lappend bands [list [microns [$box xMin]] [microns [$box xMax]]]
+  }
+}
+set bands [lsort -real -index 0 $bands]
+set band_spacing [expr {[lindex $bands 1 0] - [lindex $bands 0 0]}]
+set band_gap [expr {[lindex $bands 1 0] - [lindex $bands 0 1]}]
+set m7_pitch [expr {$band_spacing / [dict get $strap_m7 pitches_per_band]}]
+set m7_pair [expr {2 * [dict get $strap_m7 width] + [dict get $strap_m7 spacing]}]
+set pairs_in_gap [expr {int(floor(($band_gap - $m7_pair) / $m7_pitch)) + 1}]
+set clearance [expr {($band_gap - ($pairs_in_gap - 1) * $m7_pitch - $m7_pair) / 2}]
+set grid_left [microns [[[ord::get_db_block] getCoreArea] xMin]]
+set m7_offset [expr {fmod([lindex $bands 0 1] + $clearance + [dict get $strap_m7 width] / 2 - $grid_left, $m7_pitch)}]
+puts [format "power: M7 pairs every %.3f um, %d in each band gap, %.3f um from the band edges" \
+  $m7_pitch $pairs_in_gap $clearance]
 add_pdn_stripe -grid core_grid -layer M7 -width [dict get $strap_m7 width] -spacing [dict get $strap_m7 spacing] \
-  -pitch 10.8 -offset 1.0
+  -pitch $m7_pitch -offset $m7_offset
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
 add_pdn_connect -grid core_grid -layers {M5 M6}

@@ -29,7 +29,7 @@ set m7_band_share 0.36
 # power grid
 set strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 1.5}
 set strap_m6 {width 0.288 spacing 0.096 pitch 4.32 offset 1.504}
-set strap_m7 {width 0.544 spacing 0.352 pairs 3}
+set strap_m7 {width 0.544 spacing 0.352 pitches_per_band 5}
 set via_cut_pitch {0.08 0.08}
 
 # scan
