@@ -156,6 +156,8 @@ foreach {macro pins} $macro_clock_pins {
   $buffer swapMaster [[ord::get_db] findMaster $size]
   puts [format "clock tree: %s on %s from net %s, %+.1f ps from the mean" [$macro getName] $size [$tap getName] $offset]
 }
+# the RAM buffers were made by hand, so their supply pins join the grid here
+global_connect
 detailed_placement
 estimate_parasitics -placement
 report_stage cts_tree

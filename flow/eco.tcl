@@ -71,6 +71,7 @@ if {$setup_slack < 0 || $hold_slack < $eco_hold_margin} {
   extract_for_corners
 } else {
   puts [format "eco: setup %.1f ps, hold %.1f ps on extracted wires; nothing to repair" $setup_slack $hold_slack]
+  global_connect
   save_stage final
 }
 report_stage final
@@ -79,3 +80,16 @@ foreach corner {slow fast} {
     [worst_slack -min -corner $corner]]
 }
 drt::check_drc -output_file $reports/final_drc.rpt
+
+# every supply pin on its net, since cells made by hand join the grid only through global_connect
+set unconnected {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend unconnected [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+if {[llength $unconnected]} {
+  error "[llength $unconnected] supply pins on no net: [lrange $unconnected 0 9]"
+}
