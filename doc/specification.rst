@@ -510,7 +510,9 @@ Power grid and IR drop
 
 The cell rows have M1 and M2 rails. Straps run on M5 (vertical) and M6 (horizontal) over the
 whole core, macros included. The M7 straps lie outside the reserved bands and are the block's
-power pins.
+power pins. Their pitch is a fifth of the band spacing, and the four pairs of each gap are
+centred in it, so that a pair stands just outside each edge of every band. The bin RAMs that
+stand under the bands then reach an M7 strap over a few um of M6.
 
 Static drop is limited to 3% per rail at the typical corner, which is 21 mV of 0.7 V on each
 of VDD and VSS. The ISP places three copies of the block, and the drop in its grid adds to the
