@@ -548,7 +548,7 @@ module lamoille_pdaf_tb;
     m_axis_tready = drive_ready;
   end
 
-  // stimulus helpers
+  // stimulus tasks
   function automatic void push_config(int address, logic [31:0] data);
     item_t item;
     item.idle = 1'b0;

@@ -16,7 +16,7 @@ them, and the lane arrays, estimator and record output to the east.
 
 ## Targets and results
 
-Figures come from the full sign-off run of run 08 (`runs/08_signoff.rst`) on commit e6a832f, unless the
+Figures come from the full sign-off run of run 08 (its record is in `runs/`) on commit e6a832f, unless the
 run column names another.
 
 | Target | Required | Measured | Run | Status |
@@ -84,16 +84,16 @@ Each stage is rerun only when the content of its inputs changes. Build results g
 ## Required tools
 
 - `signoff`, the sign-off command, which judges the design. Only its SIGNOFF PASS is a sign-off.
-- The synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, with their
-  versions and the step each runs. Everything that names them is in `tools/`.
+- The synthesis, place-and-route, simulation and equivalence tools, which `tools/` names with their versions
+  and the step each runs. Everything that names them is in that folder.
 - Verilator, OpenROAD (pictures), KLayout (GDS), ImageMagick (the README's picture), Python 3, GNU make.
 - The ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 ## Documents
 
-- `doc/specification.rst`: the plan of record, with floorplan, clocking, budgets, latency and RTL freeze.
-- `doc/interface.rst`: ports, configuration map, records, and what is seen wherever requests meet.
-- `doc/design_review.rst`: the review table with the fix and covering test of each finding.
-- `runs/`: the table of runs (`runs/runs.csv`), a record of each run that decided something, and the
-  recorded sign-off figures (`runs/signoff.csv`).
-- `signoff/pending`: every open item with its figure.
+`doc/` holds the Lamoille-PDAF specification (the plan of record, with floorplan, clocking, budgets, latency
+and RTL freeze), the Lamoille-PDAF interface (ports, configuration map, records, and what is seen wherever
+requests meet) and the Lamoille-PDAF design review (each finding with its fix and covering test). `runs/`
+holds the table of runs, a record of each run that decided something and the recorded sign-off figures.
+`signoff/` holds the sign-off configuration, the locked limits and the pending list of open items with
+their figures.
