@@ -59,3 +59,8 @@ and 30.3 ps of skew at SS, and 141.3 ps and 19.9 ps at FF.
 Still estimates: the RAM paths rest on their typical-only timing view, and the macro power is Liberty's plus
 the specification's 2 mW per SRAM, 65.0 mW of the 78.6 mW. DRC ran on 50 of the die's 247 windows, as the
 command draws them.
+
+``make signoff`` was then run in a clean clone of commit 54f3f73, after its CI run had built the flow through
+placement. It rebuilt the clock tree, routing, GDS and views, ran the whole sign-off command and the own
+checks, and gave the same layout and verdict: ``SIGNOFF PASS lamoille_pdaf: 29 passed``, with ``record``
+now comparing the figures with ``runs/signoff.csv`` and passing.
