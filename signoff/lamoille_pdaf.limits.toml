@@ -63,3 +63,8 @@ max = 0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 800
+
+# outline frozen at RTL freeze: 3:2 at 52% starting utilization, die 180.468 x 120.96 um
+[[goal]]
+figure = "die_area_um2"
+max = 21830

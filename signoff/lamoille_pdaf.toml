@@ -38,8 +38,3 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[goal]]
 figure = "ir_drop_pct"
 max = 1
-
-# the outline frozen at RTL freeze: 180.468 x 120.96 um
-[[goal]]
-figure = "die_area_um2"
-max = 21830
