@@ -17,15 +17,21 @@ set_thread_count $thread_count
 set ::clock_tree_built 1
 set ::env(TIMING_MODE) $mode
 read_sdc $::env(VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# the parasitics are the same in both modes: the func session of a corner extracts them, the shift session
+# reads them back
 set spef $views/${top}_$suffix.spef
-write_spef $spef
+if {$mode eq "func"} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+}
 read_spef $spef
 
-if {$mode eq "func"} {
-  write_timing_model -library_name ${top}_$suffix $views/${top}_$suffix.lib
-  report_checks -path_delay min_max -digits 1 > $reports/views_$suffix.rpt
+# timing models for func at every corner, and for shift at SS and FF, so that scan hold can be timed at the top
+if {$mode eq "func" || $corner ne "typical"} {
+  write_timing_model -library_name ${top}_${suffix}_$mode $views/${top}_${suffix}_$mode.lib
+  report_checks -path_delay min_max -digits 1 > $reports/views_${suffix}_$mode.rpt
 }
 
 # mode constraints as the block was closed, written from the project's constraints with their drivers
