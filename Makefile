@@ -137,14 +137,30 @@ views: $(call stamp,views,VIEWS)
 $(call stamp,views,VIEWS): | $(call stamp,gds,GDS)
 	@rm -f $(STAMPS)/views-* && rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	@grep -v '^ *set_driving_cell' $(SDC) > $(VIEW_SDC)
-	@for view in slow:func typical:func fast:func typical:shift; do \
+	@for view in slow:func slow:shift typical:func typical:shift fast:func fast:shift; do \
 		echo "views: $$view, log in $(BUILD)/logs/views_$${view%:*}_$${view#*:}.log"; \
 		$(FLOW_ENV) VIEW_SDC=$(VIEW_SDC) VIEW_CORNER=$${view%:*} VIEW_MODE=$${view#*:} \
 			$(PNR_RUN) -log $(BUILD)/logs/views_$${view%:*}_$${view#*:}.log flow/views.tcl > /dev/null || exit 1; \
 	done
 	@cp $(GDS) $(VIEWS)/$(TOP).gds
-	@ls $(VIEWS)
+	@python3 scripts/views_manifest.py $(VIEWS) --top $(TOP) --source "$(SOURCE_COMMIT)"
 	@touch $@
+
+SOURCE_COMMIT = $(shell git describe --always --dirty --abbrev=12 2>/dev/null || echo "an unversioned tree")
+
+# the abstract against the routed DEF: size, pins, and no M7 shape inside the bands kept for the top's buses
+CHECK_ABSTRACT = python3 scripts/check_abstract.py --macro $(TOP) --def $(BUILD)/route/final.def
+
+check-abstract: $(call stamp,views,VIEWS)
+	@$(CHECK_ABSTRACT) --lef $(VIEWS)/$(TOP).lef
+
+# deliberate test bug: an M7 obstruction inside the second band, in a copy of the abstract
+check-abstract-bad: $(call stamp,views,VIEWS)
+	@mkdir -p $(BUILD)/reports/bad_views
+	@sed '/^  OBS/a\    LAYER M7 ;\n      RECT 60.0 10.0 61.0 20.0 ;' $(VIEWS)/$(TOP).lef > $(BUILD)/reports/bad_views/band.lef
+	@! cmp -s $(VIEWS)/$(TOP).lef $(BUILD)/reports/bad_views/band.lef || { echo "check-abstract-bad: LEF unchanged"; exit 1; }
+	@! $(CHECK_ABSTRACT) --lef $(BUILD)/reports/bad_views/band.lef
+	@echo "check-abstract-bad: the obstruction in the band failed the check"
 
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
@@ -196,30 +212,79 @@ check-place-bad: $(call stamp,place,PLACE)
 
 # worst setup and hold of the front-end enable and stall copies at SS and FF on the final layout
 enable-stall: $(call stamp,eco,ECO)
-	@$(FLOW_ENV) $(PNR_RUN) -log $(BUILD)/logs/enable_stall.log scripts/enable_stall_report.tcl > /dev/null \
-		|| { grep -E 'rror' $(BUILD)/logs/enable_stall.log; echo "enable-stall: FAIL"; exit 1; }
-	@grep '^enable and stall' $(BUILD)/logs/enable_stall.log
+	@for mode in func shift; do \
+		$(FLOW_ENV) ENABLE_STALL_MODE=$$mode $(PNR_RUN) -log $(BUILD)/logs/enable_stall_$$mode.log \
+			scripts/enable_stall_report.tcl > /dev/null \
+			|| { grep -E 'rror' $(BUILD)/logs/enable_stall_$$mode.log; echo "enable-stall: FAIL ($$mode)"; exit 1; }; \
+		grep '^enable and stall' $(BUILD)/logs/enable_stall_$$mode.log; \
+	done
 
 # deliberate test bug: a clock of 400 ps, which the enable and stall paths can't meet
 enable-stall-bad: $(call stamp,eco,ECO)
 	@mkdir -p $(BAD_SDC)
 	@sed 's/set clock_period 1000/set clock_period 400/' $(SDC) > $(BAD_SDC)/fast_clock.sdc
-	@if $(FLOW_ENV) SDC=$(BAD_SDC)/fast_clock.sdc $(PNR_RUN) -log $(BUILD)/logs/enable_stall_bad.log \
+	@if $(FLOW_ENV) SDC=$(BAD_SDC)/fast_clock.sdc ENABLE_STALL_MODE=func $(PNR_RUN) -log $(BUILD)/logs/enable_stall_bad.log \
 		scripts/enable_stall_report.tcl > /dev/null 2>&1; then echo "enable-stall-bad: FAIL (passed)"; exit 1; fi
 	@echo "enable-stall-bad: the 400 ps clock failed the check"
+
+# worst setup paths at SS in func mode by group, and worst hold paths at FF in both modes, from the sign-off
+# command's timing results for the final layout
+closure-paths:
+	@python3 scripts/closure_paths.py $(SIGNOFF_OUT)
 
 # the floorplan and scan targets and the SLVT share on the final layout
 check-final: $(call stamp,eco,ECO)
 	$(CHECK_FLOORPLAN) --floorplan $(BUILD)/floorplan/floorplan.def --placed $(BUILD)/route/final.def
 
-# everything from a clean checkout to GDS and the views, the sign-off command, and the project's own checks
-SIGNOFF_JOBS ?= 8
-signoff: views
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) || true
-	$(MAKE) check-final enable-stall clock-report xcheck
-	$(MAKE) scan-flush equiv SCAN_NETLIST=$(BUILD)/route/final.v EQUIV_NETLIST=$(BUILD)/route/final.v
-	@tail -n 1 $(BUILD_ROOT)/signoff/$(TOP)/*.log 2>/dev/null || true
+# flops behind clock gates, and flops with an asynchronous set or reset, in the final netlist
+CLOCK_GATING = python3 scripts/clock_gating.py
+CLOCK_GATING_LIBS = --lib $(SLOW_LIBS) $(MACRO_LIBS)
 
-.PHONY: check-place check-place-bad enable-stall enable-stall-bad check-final signoff
+clock-gating: $(call stamp,eco,ECO)
+	@$(CLOCK_GATING) $(BUILD)/route/final.v --label final $(CLOCK_GATING_LIBS)
+
+# deliberate test bug: a small netlist with a flop on an asynchronous reset
+clock-gating-bad:
+	@! $(CLOCK_GATING) tests/cases/clock_gating_bad.v --label bad $(CLOCK_GATING_LIBS)
+	@echo "clock-gating-bad: the asynchronous reset failed the check"
+
+# everything from a clean checkout to GDS and the views, the sign-off command, and the project's own checks on
+# the same layout. Every check runs, and the target fails unless the verdict is SIGNOFF PASS and each own
+# check passed.
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+SIGNOFF_OUT ?= $(BUILD_ROOT)/signoff/$(TOP)
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
+OWN_CHECKS := check-final check-abstract enable-stall clock-report clock-gating xcheck scan-flush equiv
+FINAL_NETLIST_VARS := SCAN_NETLIST=$(BUILD)/route/final.v EQUIV_NETLIST=$(BUILD)/route/final.v
+
+signoff: views
+	@mkdir -p $(BUILD)/logs
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 \
+		| tee $(BUILD)/logs/signoff.log; \
+	verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(BUILD)/logs/signoff.log | tail -n 1); \
+	[ "$$verdict" = "SIGNOFF PASS" ] || failed="$$failed sign-off($${verdict:-no verdict})"; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check $(FINAL_NETLIST_VARS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff: PASS (SIGNOFF PASS and $(words $(OWN_CHECKS)) own checks: $(OWN_CHECKS))"
+
+# deliberate test bug: a copy of the configuration whose constraints have a 400 ps clock. The whole target
+# runs on it and must fail.
+BAD_SIGNOFF := $(BUILD)/reports/bad_signoff
+signoff-bad: views
+	@rm -rf $(BAD_SIGNOFF) && mkdir -p $(BAD_SIGNOFF)
+	@sed 's/set clock_period 1000/set clock_period 400/' $(SDC) > $(BAD_SIGNOFF)/$(TOP).sdc
+	@sed 's|"$(SDC)"|"$(BAD_SIGNOFF)/$(TOP).sdc"|' signoff/$(TOP).toml > $(BAD_SIGNOFF)/$(TOP).toml
+	@! cmp -s $(SDC) $(BAD_SIGNOFF)/$(TOP).sdc && ! cmp -s signoff/$(TOP).toml $(BAD_SIGNOFF)/$(TOP).toml \
+		|| { echo "signoff-bad: the copies are unchanged"; exit 1; }
+	@if $(MAKE) --no-print-directory signoff SIGNOFF_CONFIG=$(BAD_SIGNOFF)/$(TOP).toml \
+		SIGNOFF_OUT=$(BUILD_ROOT)/signoff/fast_clock; then echo "signoff-bad: FAIL (the target passed)"; exit 1; fi
+	@echo "signoff-bad: the 400 ps clock failed the target"
+
+.PHONY: check-place check-place-bad enable-stall enable-stall-bad check-final clock-gating clock-gating-bad \
+	check-abstract check-abstract-bad closure-paths signoff signoff-bad
 
 include tools/checks.mk

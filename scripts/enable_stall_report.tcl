@@ -3,10 +3,19 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 set ::clock_tree_built 1
 open_stage final {slow fast}
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set ::env(TIMING_MODE) func
+set mode $::env(ENABLE_STALL_MODE)
+set ::env(TIMING_MODE) $mode
 read_sdc $::env(SDC)
+
+# the enable and stall paths are closed in one cycle, so the constraints must hold no timing exception
+set constraints [open $::env(SDC)]
+set exceptions [regexp -all -line {^\s*(set_false_path|set_multicycle_path|set_max_delay|set_min_delay|set_disable_timing)\M} [read $constraints]]
+close $constraints
+if {$exceptions > 0} {
+  error "the constraints hold $exceptions timing exceptions"
+}
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef $build/reports/enable_stall.spef
+set spef $build/reports/enable_stall_$mode.spef
 write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
@@ -24,7 +33,7 @@ if {[llength $registers] != 10} {
   error "expected 5 enable and 5 stall registers, found [llength $registers]: $registers"
 }
 
-set report $build/reports/enable_stall.rpt
+set report $build/reports/enable_stall_$mode.rpt
 set file [open $report w]
 puts $file [format "%-58s %10s %10s %10s %10s" register "setup SS" "hold SS" "setup FF" "hold FF"]
 set worst {}
@@ -49,7 +58,7 @@ foreach name [lsort $registers] {
 puts $file [format "%-58s %10.1f %10.1f %10.1f %10.1f" worst [dict get $worst slow/max] [dict get $worst slow/min] \
   [dict get $worst fast/max] [dict get $worst fast/min]]
 close $file
-puts "enable and stall nets: setup SS [format %.1f [dict get $worst slow/max]] ps, hold SS\
+puts "enable and stall nets, $mode mode: setup SS [format %.1f [dict get $worst slow/max]] ps, hold SS\
  [format %.1f [dict get $worst slow/min]] ps, setup FF [format %.1f [dict get $worst fast/max]] ps, hold FF\
  [format %.1f [dict get $worst fast/min]] ps; see $report"
 dict for {key slack} $worst {
