@@ -37,7 +37,7 @@ GLOBAL_ROUTE_KEY := $(call content_hash,$(FLOW_COMMON) flow/global_route.tcl,$(C
 ROUTE_KEY := $(call content_hash,$(FLOW_COMMON) flow/detail_route.tcl,$(GLOBAL_ROUTE_KEY))
 ECO_KEY := $(call content_hash,$(FLOW_COMMON) flow/eco.tcl,$(ROUTE_KEY))
 GDS_KEY := $(call content_hash,flow/stream_gds.py,$(ECO_KEY) $(notdir $(GDS_FILES)))
-VIEWS_KEY := $(call content_hash,$(FLOW_COMMON) flow/views.tcl $(SDC),$(GDS_KEY) $(notdir $(TYPICAL_LIBS)))
+VIEWS_KEY := $(call content_hash,$(FLOW_COMMON) flow/views.tcl $(SDC) scripts/scan_chains.py scripts/views_manifest.py,$(GDS_KEY) $(notdir $(TYPICAL_LIBS)))
 
 stamp = $(STAMPS)/$(1)-$($(2)_KEY)
 
@@ -143,6 +143,7 @@ $(call stamp,views,VIEWS): | $(call stamp,gds,GDS)
 			$(PNR_RUN) -log $(BUILD)/logs/views_$${view%:*}_$${view#*:}.log flow/views.tcl > /dev/null || exit 1; \
 	done
 	@cp $(GDS) $(VIEWS)/$(TOP).gds
+	@python3 scripts/scan_chains.py $(VIEWS)/$(TOP).v --top $(TOP) --chains 16 --order $(VIEWS)/$(TOP)_scan_chains.txt
 	@python3 scripts/views_manifest.py $(VIEWS) --top $(TOP) --source "$(SOURCE_COMMIT)"
 	@touch $@
 

@@ -35,7 +35,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--top", required=True)
     parser.add_argument("--chains", type=int, required=True)
-    parser.add_argument("--include", required=True, help="SystemVerilog include file to write")
+    parser.add_argument("--include", help="SystemVerilog include file to write")
+    parser.add_argument("--order", help="text file to write with each chain's flops from scan_in to scan_out")
     args = parser.parse_args()
 
     instances, assigns = read_instances(args.netlist, args.top)
@@ -49,11 +50,13 @@ def main():
     problems = []
     lengths = []
     inversions = []
+    orders = []
     seen = Counter()
     for chain in range(args.chains):
         net = f"scan_out[{chain}]"
         length = 0
         inverted = 0
+        order = []
         end = None
         while end is None:
             if net in assigns:
@@ -70,6 +73,7 @@ def main():
             if driver in flops:
                 length += 1
                 inverted ^= 1
+                order.append(driver)
                 seen[driver] += 1
                 if seen[driver] > 1:
                     end = f"loop at {driver}"
@@ -86,6 +90,7 @@ def main():
             problems.append(f"chain {chain}: scan_out[{chain}] reaches {end} after {length} flops")
         lengths.append(length)
         inversions.append(inverted)
+        orders.append(order[::-1])
 
     unchained = len(flops) - len(seen)
     if unchained:
@@ -94,10 +99,22 @@ def main():
     if doubled:
         problems.append(f"{len(doubled)} flops are on more than one chain")
 
-    with open(args.include, "w") as include:
-        include.write(f"localparam int CHAINS = {args.chains};\n")
-        include.write("localparam int CHAIN_LENGTH [CHAINS] = '{" + ", ".join(map(str, lengths)) + "};\n")
-        include.write("localparam bit CHAIN_INVERTS [CHAINS] = '{" + ", ".join(map(str, inversions)) + "};\n")
+    if args.include:
+        with open(args.include, "w") as include:
+            include.write(f"localparam int CHAINS = {args.chains};\n")
+            include.write("localparam int CHAIN_LENGTH [CHAINS] = '{" + ", ".join(map(str, lengths)) + "};\n")
+            include.write("localparam bit CHAIN_INVERTS [CHAINS] = '{" + ", ".join(map(str, inversions)) + "};\n")
+
+    # every scan flop is an SDFH with only QN, so each flop inverts the data that it passes on
+    if args.order and not problems:
+        with open(args.order, "w") as order_file:
+            order_file.write(f"# scan chains of {args.top}: shift with scan_en high, one flop per shift clock; each flop's\n"
+                             "# output is the inverse of its scan input\n")
+            for chain, order in enumerate(orders):
+                order_file.write(f"chain {chain} scan_in[{chain}] scan_out[{chain}] length {len(order)} "
+                                 f"inverting {inversions[chain]}\n")
+                for position, flop in enumerate(order):
+                    order_file.write(f"  {position:4d} {flop.lstrip(chr(92))}\n")
 
     print(f"scan chains: {len(flops)} scan flops, lengths {' '.join(map(str, lengths))}, "
           f"inverting {' '.join(map(str, inversions))}")

@@ -16,8 +16,9 @@ KINDS = [
     (r"{top}_(ss|tt|ff)\.spef", "SPEF", 1, None),
     (r"{top}_(func|shift)\.sdc", "SDC", None, 1),
     (r"{top}_pins\.txt", "pin order", None, None),
+    (r"{top}_scan_chains\.txt", "scan chain order", None, "shift"),
 ]
-REQUIRED = ["{top}.gds", "{top}.lef", "{top}.v", "{top}_pins.txt", "{top}_func.sdc", "{top}_shift.sdc",
+REQUIRED = ["{top}.gds", "{top}.lef", "{top}.v", "{top}_pins.txt", "{top}_scan_chains.txt", "{top}_func.sdc", "{top}_shift.sdc",
             "{top}_ss_func.lib", "{top}_tt_func.lib", "{top}_ff_func.lib", "{top}_ss_shift.lib",
             "{top}_ff_shift.lib", "{top}_ss.spef", "{top}_tt.spef", "{top}_ff.spef"]
 
@@ -39,7 +40,7 @@ def main():
             match = re.fullmatch(pattern.format(top=re.escape(args.top)), path.name)
             if match:
                 corner = CORNERS[match.group(corner_group)] if corner_group else "all"
-                mode = match.group(mode_group) if mode_group else "all"
+                mode = match.group(mode_group) if isinstance(mode_group, int) else mode_group or "all"
                 break
         else:
             faults.append(f"unknown file {path.name}")
@@ -55,9 +56,9 @@ def main():
         return 1
 
     lines = [f"# hand-off views of {args.top}, built from {args.source} by make views",
-             f"{'file':<26} {'kind':<22} {'corner':<16} {'mode':<6} {'bytes':>10}  sha256"]
+             f"{'file':<30} {'kind':<22} {'corner':<16} {'mode':<6} {'bytes':>10}  sha256"]
     for name, kind, corner, mode, size, digest in rows:
-        lines.append(f"{name:<26} {kind:<22} {corner:<16} {mode:<6} {size:>10}  {digest}")
+        lines.append(f"{name:<30} {kind:<22} {corner:<16} {mode:<6} {size:>10}  {digest}")
     (args.views / args.output).write_text("\n".join(lines) + "\n")
     print(f"views manifest: {len(rows)} files in {args.views / args.output}")
     return 0
