@@ -30,6 +30,10 @@ module pdaf_broadcast
     .gated_clk   (control_clk)
   );
 
+  // the front-end enable is the work condition, so the check is that a frame end never waits here
+  a_control_gate_work: assert property (@(posedge clk) disable iff (!reset_n) normal_end || broadcast_end |-> enable_copy)
+    else $error("frame end held in the broadcast stage");
+
   always_ff @(posedge control_clk) begin
     if (!reset_n) begin
       broadcast_end <= 1'b0;
@@ -53,6 +57,10 @@ module pdaf_broadcast
     always_ff @(posedge copy_clk) begin
       copy <= normal_sample;
     end
+
+    // the windows take a copy only right after it was loaded
+    a_copy_gate_work: assert property (@(posedge clk) disable iff (!reset_n) sample_take[w] |-> $past(enable_copy))
+      else $error("window took a copy that was not loaded");
 
     assign sample[w] = copy;
 

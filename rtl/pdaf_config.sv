@@ -67,6 +67,13 @@ module pdaf_config
     .gated_clk   (active_clk)
   );
 
+  // Both banks run on the front-end enable, which is their work condition. The checks are that a
+  // write or a start of frame never finds them closed.
+  a_shadow_gate_work: assert property (@(posedge clk) disable iff (!reset_n) write |-> enable_copy)
+    else $error("configuration write with the shadow gate closed");
+  a_active_gate_work: assert property (@(posedge clk) disable iff (!reset_n) start_frame |-> enable_copy)
+    else $error("start of frame with the active gate closed");
+
   // shadow registers
   always_ff @(posedge shadow_clk) begin
     if (!reset_n) begin

@@ -30,6 +30,10 @@ module pdaf_correlator
     .gated_clk   (array_clk)
   );
 
+  // the enable is the work condition, so the check is that the step entering is known
+  a_array_gate_work: assert property (@(posedge clk) disable iff (!reset_n) advance && profile_valid |-> !$isunknown(profile_step))
+    else $error("unknown profile step entering the array");
+
   // add window: lanes add the differences of steps LANES-1 to 62 and clear one step before
   logic              step_clear;
   logic              step_add;

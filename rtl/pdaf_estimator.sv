@@ -111,6 +111,15 @@ module pdaf_estimator
     .gated_clk   (bank_clk)
   );
 
+  // the arrays finish a window only after the scan of the one before has ended
+  a_hold_gate_work: assert property (@(posedge clk) disable iff (!reset_n) keep |-> !scanning)
+    else $error("array results arrived during a scan");
+
+  // The record buffer fills only in the cycle after a record arrives, about 20 cycles after a scan,
+  // so a scan never meets a stall and the bank shifts in every cycle of a scan.
+  a_bank_gate_work: assert property (@(posedge clk) disable iff (!reset_n) scanning |-> !stall)
+    else $error("stall during a lane scan");
+
   always_ff @(posedge bank_clk) begin
     if (estimate) begin
       bank_long <= long_hold;

@@ -94,6 +94,17 @@ module pdaf_extractor
     .gated_clk   (second_clk)
   );
 
+  // The front-end enable is the work condition of all four banks. The checks are that a beat, a
+  // table write or a frame end at a stage's input never waits.
+  a_control_gate_work: assert property (@(posedge clk) disable iff (!reset_n) beat_valid || pending_end |-> enable_copy)
+    else $error("beat or frame end held in the extractor");
+  a_pattern_gate_work: assert property (@(posedge clk) disable iff (!reset_n) pattern_write |-> enable_copy)
+    else $error("pattern write with the gate closed");
+  a_first_gate_work: assert property (@(posedge clk) disable iff (!reset_n) beat_end |-> enable_copy)
+    else $error("end-of-frame beat held before the first stage");
+  a_second_gate_work: assert property (@(posedge clk) disable iff (!reset_n) first_end |-> enable_copy)
+    else $error("frame end held in the first stage");
+
   // pattern table
   always_ff @(posedge pattern_clk) begin
     for (int r = 0; r < 16; r++) begin

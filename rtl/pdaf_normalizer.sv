@@ -100,6 +100,19 @@ module pdaf_normalizer
     .gated_clk   (result_clk)
   );
 
+  // The front-end enable is the work condition of all five banks. The checks are that a frame end
+  // never waits at a stage's input.
+  a_control_gate_work: assert property (@(posedge clk) disable iff (!reset_n) sample_end || pending_end |-> enable_copy)
+    else $error("frame end held in the normalizer");
+  a_read_gate_work: assert property (@(posedge clk) disable iff (!reset_n) sample_end |-> enable_copy)
+    else $error("frame end held before the read stage");
+  a_gain_gate_work: assert property (@(posedge clk) disable iff (!reset_n) stage_end[0] |-> enable_copy)
+    else $error("frame end held in the read stage");
+  a_product_gate_work: assert property (@(posedge clk) disable iff (!reset_n) stage_end[1] |-> enable_copy)
+    else $error("frame end held in the gain stage");
+  a_result_gate_work: assert property (@(posedge clk) disable iff (!reset_n) stage_end[2] |-> enable_copy)
+    else $error("frame end held in the product stage");
+
   // stage valid and end-of-frame bits
   always_ff @(posedge control_clk) begin
     if (!reset_n) begin

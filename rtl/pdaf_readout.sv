@@ -208,6 +208,10 @@ module pdaf_readout
     .gated_clk   (hold_clk)
   );
 
+  // a returning read is parked only while no other read is parked
+  a_hold_gate_work: assert property (@(posedge clk) disable iff (!reset_n) issued && !advance |-> !hold_valid)
+    else $error("parked read overwritten");
+
   always_ff @(posedge hold_clk) begin
     hold_long <= long_read;
     hold_short <= short_read;
@@ -232,6 +236,10 @@ module pdaf_readout
     .test_enable (scan_en),
     .gated_clk   (word_clk)
   );
+
+  // a parked read and a returning read never meet, so the word stage loads exactly one of them
+  a_word_gate_work: assert property (@(posedge clk) disable iff (!reset_n) advance && (hold_valid || issued) |-> hold_valid != issued)
+    else $error("parked and returning reads at once");
 
   always_ff @(posedge word_clk) begin
     long_word <= hold_valid ? hold_long : long_read;

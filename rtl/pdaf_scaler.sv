@@ -51,6 +51,10 @@ module pdaf_scaler
     .gated_clk   (data_clk)
   );
 
+  // the enable is the work condition, so the check is that the word entering is known
+  a_data_gate_work: assert property (@(posedge clk) disable iff (!reset_n) advance && word_valid |-> !$isunknown({word_slot, word_step}))
+    else $error("unknown word entering the scaler");
+
   // partial products of the short sums and the exposure ratio
   logic [3:0]          product_slot;
   logic [5:0]          product_step;

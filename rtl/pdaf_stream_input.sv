@@ -86,6 +86,10 @@ module pdaf_stream_input (
     .gated_clk   (input_clk)
   );
 
+  // the handshake is the input register's work
+  a_input_gate_work: assert property (@(posedge clk) disable iff (!reset_n) accept |-> s_axis_tvalid && s_axis_tready)
+    else $error("input register loaded without a handshake");
+
   always_ff @(posedge input_clk) begin
     input_data <= s_axis_tdata;
     input_user <= s_axis_tuser;
@@ -120,6 +124,10 @@ module pdaf_stream_input (
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
+
+  // the front end moves only with a beat in the input register or a frame end in the pipeline
+  a_control_gate_work: assert property (@(posedge clk) disable iff (!reset_n) enable_copy |-> input_valid || downstream_end || $past(downstream_end))
+    else $error("front end enabled with no beat and no frame end");
 
   always_ff @(posedge control_clk) begin
     if (!reset_n) begin
