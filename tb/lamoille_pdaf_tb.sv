@@ -9,13 +9,17 @@ module lamoille_pdaf_tb;
   localparam int LATENCY_LIMIT = 800;
   localparam int READOUT_CYCLES = 9 * 64;
 
+  // stall sweep patterns: first low offset, low cycles, high cycles
+  localparam int SWEEP_PLANS [6][3] = '{'{1, 1, 1}, '{2, 2, 3}, '{3, 3, 2}, '{5, 7, 5}, '{9, 66, 20}, '{40, 100, 60}};
+
   // runs, and the design review cases that each covers:
   //   workload       back-to-back frames at four pixels a cycle, one of them on one bin per window
   //   one_bin        repeated updates of one bin at every distance, u24, u16 and profile saturation
   //   gaps           gaps at every front-end depth and at gain cell edges, masked last beat,
   //                  bottom-right window with masked last beats (findings 1, 2; second review 1, 3)
   //   stalls         output stalls, new settings and start of frame while window 7 is held (finding 3),
-  //                  one-cycle ready pulses at many periods
+  //                  one-cycle ready pulses at many periods, tready low at every offset of a frame's
+  //                  readout and estimate and the record buffer full behind each record
   //   config         settings between frames, gain table rewritten, beats inside a frame and right
   //                  after end of frame (finding 5; second review 2), alternate bits of the front-end settings
   //   overlap        all eight windows overlapping, lines of 8192 pixels past every window's bins
@@ -121,6 +125,18 @@ module lamoille_pdaf_tb;
   int stall_left;
   int ready_period;
   bit ready_ever_low;
+
+  // stall sweep: tready low in runs of sweep_low cycles every sweep_low + sweep_high, from sweep_start
+  // cycles after the frame's end-of-frame beat
+  bit sweep_on;
+  int sweep_start;
+  int sweep_low;
+  int sweep_high;
+  longint sweep_end_cycle;
+  int sweep_span;
+  bit sweep_low_at [LATENCY_LIMIT + 1];
+  bit sweep_onset [WINDOWS];
+  longint record_shown_cycle;
 
   // sampled state of the previous edge
   bit seen_reset;
@@ -324,6 +340,9 @@ module lamoille_pdaf_tb;
       entry.delivered = 1;
       entry.delivered_cycle = cycle;
       frames_checked++;
+      if (sweep_on && sweep_span == 0) begin
+        sweep_span = int'(cycle - entry.end_cycle);
+      end
       if (entry.latency_valid) begin
         longint latency;
         latency = cycle - entry.end_cycle;
@@ -381,9 +400,26 @@ module lamoille_pdaf_tb;
           end
         end
       end
+      if (m_axis_tvalid === 1'b1 && !previous_m_valid) begin
+        record_shown_cycle = cycle;
+      end
+
+      // offsets of the sweep frame at which tready was low, and records held through a whole slot,
+      // which fill the record buffer so that the next record finds it full
+      if (sweep_on && sweep_end_cycle >= 0 && expected_frames.size() > 0) begin
+        longint offset;
+        offset = cycle - sweep_end_cycle;
+        if (m_axis_tready === 1'b0 && offset <= LATENCY_LIMIT) begin
+          sweep_low_at[offset] = 1;
+        end
+        if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1 && cycle - record_shown_cycle >= 64 && record_index < WINDOWS - 1) begin
+          sweep_onset[record_index + 1] = 1;
+        end
+      end
       if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
         check_record();
         last_progress = cycle;
+        record_shown_cycle = cycle + 1;
       end
     end
 
@@ -466,6 +502,7 @@ module lamoille_pdaf_tb;
         expected_frames.push_back(entry);
         probe_pending.push_back(entry);
         previous_end_taken = 1;
+        sweep_end_cycle = cycle;
       end
     end
 
@@ -519,7 +556,12 @@ module lamoille_pdaf_tb;
     end
 
     // record ready
-    if (ready_hold) begin
+    if (sweep_on && sweep_end_cycle >= 0 && expected_frames.size() > 0) begin
+      longint offset;
+      offset = cycle + 1 - sweep_end_cycle;
+      drive_ready = !(offset >= sweep_start && (offset - sweep_start) % (sweep_low + sweep_high) < sweep_low);
+      ready_ever_low |= !drive_ready;
+    end else if (ready_hold) begin
       drive_ready = 1'b0;
       ready_ever_low = 1;
     end else if (ready_period > 0) begin
@@ -1152,6 +1194,54 @@ module lamoille_pdaf_tb;
     push_frame(8, 3, 3);
     wait_idle();
     stall_percent = 0;
+
+    // The record buffer fills only when a record arrives behind one still waiting, so the stall
+    // starts at the same step of readout and estimate for each record. The sweep therefore holds
+    // every record through the arrival of the next, and puts tready low at every offset of the frame.
+    // Each window has data in all 64 bins, and the minimum lies at shifts of 11 and 12 bins, whose
+    // lanes read the right values of the bins in flight at the stall. A read lost or repeated there
+    // moves the fit.
+    set_frame_settings(32, 2000, 3, 2, 20, 1, 3, 0, 8'hff);
+    for (int w = 0; w < WINDOWS; w++) begin
+      set_window(w, 2 * (w % 4), 1, 0, 4, 256 + 32 * w);
+    end
+    group_lines = 4;
+    group_shift_long[0] = 12;
+    group_shift_short[0] = 11;
+    wait_stimulus();
+    sweep_on = 1;
+
+    // reference frame with tready high gives the span
+    sweep_start = LATENCY_LIMIT + 1;
+    sweep_low = 1;
+    sweep_high = 1;
+    sweep_frame();
+
+    // one low run of 72 to 144 cycles, starting every 32 cycles
+    for (int start = 1; start <= sweep_span; start += 32) begin
+      sweep_start = start;
+      sweep_low = 72 + 24 * ((start / 32) % 4);
+      sweep_high = 100000;
+      sweep_frame();
+    end
+
+    // repeated low and high runs
+    foreach (SWEEP_PLANS[i]) begin
+      sweep_start = SWEEP_PLANS[i][0];
+      sweep_low = SWEEP_PLANS[i][1];
+      sweep_high = SWEEP_PLANS[i][2];
+      sweep_frame();
+    end
+    sweep_on = 0;
+    wait_idle();
+  endtask
+
+  task automatic sweep_frame();
+    push_frame(32, 4, 4);
+    wait_stimulus();
+    while (expected_frames.size() > 0) begin
+      @(posedge clk);
+    end
   endtask
 
   task automatic test_config();
@@ -1705,6 +1795,10 @@ module lamoille_pdaf_tb;
     stall_left = 0;
     ready_period = 0;
     ready_ever_low = 0;
+    sweep_on = 0;
+    sweep_end_cycle = -1;
+    sweep_span = 0;
+    record_shown_cycle = 0;
     seen_reset = 0;
     previous_reset = 0;
     previous_end_taken = 0;
@@ -1790,6 +1884,26 @@ module lamoille_pdaf_tb;
       $display("FIGURE pixels_per_cycle %0.3f", real'(frame_pixels) / real'(frame_valid_cycles));
     end
     $display("FIGURE lost_samples %0d", lost_samples);
+    if (sweep_span > 0) begin
+      int covered;
+      int onsets;
+      covered = 0;
+      onsets = 0;
+      for (int k = 1; k <= sweep_span; k++) begin
+        covered += sweep_low_at[k];
+      end
+      for (int k = 1; k < WINDOWS; k++) begin
+        onsets += sweep_onset[k];
+      end
+      $display("FIGURE stall_offsets_covered %0d", covered);
+      $display("FIGURE stall_offsets %0d", sweep_span);
+      $display("FIGURE stall_onsets_covered %0d", onsets);
+      $display("FIGURE stall_onsets %0d", WINDOWS - 1);
+      if (covered != sweep_span || onsets != WINDOWS - 1) begin
+        fail($sformatf("stall sweep: tready low at %0d of %0d offsets, the buffer full at %0d of %0d records",
+                       covered, sweep_span, onsets, WINDOWS - 1));
+      end
+    end
     if (!ready_ever_low && latency_samples > 0) begin
       $display("FIGURE latency_cycles %0d", max_latency);
     end
