@@ -1,0 +1,200 @@
+package pdaf_gate_activity;
+
+  localparam int GATES = 32;
+
+  int gates = 0;
+  int instances = 0;
+  string gate_name [GATES];
+  longint enabled_cycles [GATES];
+  longint work_cycles [GATES];
+  longint idle_enables [GATES];
+
+  function automatic int attach(string name);
+    int id;
+    id = gates;
+    gate_name[id] = name;
+    enabled_cycles[id] = 0;
+    work_cycles[id] = 0;
+    idle_enables[id] = 0;
+    gates = gates + 1;
+    return id;
+  endfunction
+
+endpackage
+
+// every clock gate of the design registers here, so a gate without a counter shows
+module pdaf_gate_seen;
+
+  initial begin
+    pdaf_gate_activity::instances++;
+  end
+
+endmodule
+
+bind pdaf_clock_gate pdaf_gate_seen u_gate_seen ();
+
+// counts one gate's enabled cycles, its bank's work cycles and the cycles enabled with no work
+module pdaf_gate_counter #(
+  parameter string NAME = "",
+  parameter int    INDEX = -1
+) (
+  input logic clk,
+  input logic counting,
+  input logic enable,
+  input logic work
+);
+
+  int id;
+  string name;
+
+  initial begin
+    name = (INDEX < 0) ? NAME : $sformatf("%s[%0d].u_copy_gate", NAME, INDEX);
+    id = pdaf_gate_activity::attach(name);
+  end
+
+  always @(posedge clk) begin
+    if (counting) begin
+      if (enable === 1'b1) begin
+        pdaf_gate_activity::enabled_cycles[id]++;
+      end
+      if (work === 1'b1) begin
+        pdaf_gate_activity::work_cycles[id]++;
+      end
+      if (enable === 1'b1 && work !== 1'b1) begin
+        pdaf_gate_activity::idle_enables[id]++;
+        if (pdaf_gate_activity::idle_enables[id] <= 3) begin
+          $display("gate activity: %s enabled with no work at %0t", name, $time);
+        end
+      end
+    end
+  end
+
+endmodule
+
+module gate_activity_tb;
+
+  lamoille_pdaf_tb bench ();
+
+  // testbench fault for the -bad check: the estimator's lane bank gate held open
+  initial begin
+    if ($test$plusargs("gate_fault")) begin
+      force bench.dut.u_statistics.u_estimator.u_bank_gate.enable = 1'b1;
+    end
+  end
+
+  // counted from the end of the first reset
+  logic counting;
+  longint cycles;
+
+  initial begin
+    counting = 1'b0;
+    cycles = 0;
+    @(posedge bench.rst_n);
+    counting = 1'b1;
+  end
+
+  always @(posedge bench.clk) begin
+    if (counting) begin
+      cycles++;
+    end
+  end
+
+  // front end: it moves with a beat in the input register or a frame end in one of its stages
+  logic front_moving;
+
+  assign front_moving = bench.dut.u_stream_input.input_valid || bench.dut.u_extractor.first_end
+                     || bench.dut.u_extractor.sample_end || (|bench.dut.u_normalizer.stage_end)
+                     || bench.dut.u_broadcast.broadcast_end;
+
+  pdaf_gate_counter #("u_stream_input.u_input_gate") u_input (
+    bench.clk, counting, bench.dut.u_stream_input.u_input_gate.enable,
+    bench.dut.s_axis_tvalid && bench.dut.s_axis_tready && bench.dut.rst_n);
+  pdaf_gate_counter #("u_stream_input.u_control_gate") u_stream_control (
+    bench.clk, counting, bench.dut.u_stream_input.u_control_gate.enable,
+    front_moving || !bench.dut.u_stream_input.reset_n);
+  pdaf_gate_counter #("u_config.u_shadow_gate") u_shadow (
+    bench.clk, counting, bench.dut.u_config.u_shadow_gate.enable,
+    front_moving || !bench.dut.u_config.reset_n);
+  pdaf_gate_counter #("u_config.u_active_gate") u_active (
+    bench.clk, counting, bench.dut.u_config.u_active_gate.enable,
+    front_moving || !bench.dut.u_config.reset_n);
+  pdaf_gate_counter #("u_extractor.u_control_gate") u_extractor_control (
+    bench.clk, counting, bench.dut.u_extractor.u_control_gate.enable,
+    front_moving || !bench.dut.u_extractor.reset_n);
+  pdaf_gate_counter #("u_extractor.u_pattern_gate") u_pattern (
+    bench.clk, counting, bench.dut.u_extractor.u_pattern_gate.enable,
+    front_moving || !bench.dut.u_extractor.reset_n);
+  pdaf_gate_counter #("u_extractor.u_first_gate") u_first (
+    bench.clk, counting, bench.dut.u_extractor.u_first_gate.enable, front_moving);
+  pdaf_gate_counter #("u_extractor.u_second_gate") u_second (
+    bench.clk, counting, bench.dut.u_extractor.u_second_gate.enable, front_moving);
+  pdaf_gate_counter #("u_normalizer.u_control_gate") u_normalizer_control (
+    bench.clk, counting, bench.dut.u_normalizer.u_control_gate.enable,
+    front_moving || !bench.dut.u_normalizer.reset_n);
+  pdaf_gate_counter #("u_normalizer.u_read_gate") u_read (
+    bench.clk, counting, bench.dut.u_normalizer.u_read_gate.enable, front_moving);
+  pdaf_gate_counter #("u_normalizer.u_gain_gate") u_gain (
+    bench.clk, counting, bench.dut.u_normalizer.u_gain_gate.enable, front_moving);
+  pdaf_gate_counter #("u_normalizer.u_product_gate") u_product (
+    bench.clk, counting, bench.dut.u_normalizer.u_product_gate.enable, front_moving);
+  pdaf_gate_counter #("u_normalizer.u_result_gate") u_result (
+    bench.clk, counting, bench.dut.u_normalizer.u_result_gate.enable, front_moving);
+  pdaf_gate_counter #("u_broadcast.u_control_gate") u_broadcast_control (
+    bench.clk, counting, bench.dut.u_broadcast.u_control_gate.enable,
+    front_moving || !bench.dut.u_broadcast.reset_n);
+
+  for (genvar w = 0; w < 8; w++) begin : g_copy
+    pdaf_gate_counter #("u_broadcast.window_copy", w) u_copy (
+      bench.clk, counting, bench.dut.u_broadcast.window_copy[w].u_copy_gate.enable, front_moving);
+  end
+
+  // statistics: each bank works while its stage moves a valid word, a read or a lane scan
+  pdaf_gate_counter #("u_statistics.u_readout.u_hold_gate") u_readout_hold (
+    bench.clk, counting, bench.dut.u_statistics.u_readout.u_hold_gate.enable,
+    bench.dut.u_statistics.u_readout.issued && !bench.dut.u_statistics.u_readout.hold_valid
+    && bench.dut.u_statistics.u_readout.stall);
+  pdaf_gate_counter #("u_statistics.u_readout.u_word_gate") u_readout_word (
+    bench.clk, counting, bench.dut.u_statistics.u_readout.u_word_gate.enable,
+    (bench.dut.u_statistics.u_readout.issued || bench.dut.u_statistics.u_readout.hold_valid)
+    && !bench.dut.u_statistics.u_readout.stall);
+  pdaf_gate_counter #("u_statistics.u_scaler.u_data_gate") u_scaler (
+    bench.clk, counting, bench.dut.u_statistics.u_scaler.u_data_gate.enable,
+    (bench.dut.u_statistics.u_scaler.word_valid || bench.dut.u_statistics.u_scaler.product_valid
+     || bench.dut.u_statistics.u_scaler.sum_valid) && !bench.dut.u_statistics.u_scaler.stall);
+  pdaf_gate_counter #("u_statistics.u_long_array.u_array_gate") u_long_array (
+    bench.clk, counting, bench.dut.u_statistics.u_long_array.u_array_gate.enable,
+    bench.dut.u_statistics.u_long_array.profile_valid && !bench.dut.u_statistics.u_long_array.stall);
+  pdaf_gate_counter #("u_statistics.u_short_array.u_array_gate") u_short_array (
+    bench.clk, counting, bench.dut.u_statistics.u_short_array.u_array_gate.enable,
+    bench.dut.u_statistics.u_short_array.profile_valid && !bench.dut.u_statistics.u_short_array.stall);
+  pdaf_gate_counter #("u_statistics.u_estimator.u_hold_gate") u_estimator_hold (
+    bench.clk, counting, bench.dut.u_statistics.u_estimator.u_hold_gate.enable,
+    bench.dut.u_statistics.u_estimator.done && bench.dut.u_statistics.u_estimator.result_slot != 4'd8
+    && !bench.dut.u_statistics.u_estimator.stall);
+  pdaf_gate_counter #("u_statistics.u_estimator.u_bank_gate") u_estimator_bank (
+    bench.clk, counting, bench.dut.u_statistics.u_estimator.u_bank_gate.enable,
+    (bench.dut.u_statistics.u_estimator.estimate || bench.dut.u_statistics.u_estimator.scanning)
+    && !bench.dut.u_statistics.u_estimator.stall);
+
+  final begin
+    longint enabled_total;
+    longint idle_total;
+    enabled_total = 0;
+    idle_total = 0;
+    for (int i = 0; i < pdaf_gate_activity::gates; i++) begin
+      $display("FIGURE clock_gate_enabled_cycles.%s %0d", pdaf_gate_activity::gate_name[i],
+               pdaf_gate_activity::enabled_cycles[i]);
+      $display("FIGURE clock_gate_work_cycles.%s %0d", pdaf_gate_activity::gate_name[i],
+               pdaf_gate_activity::work_cycles[i]);
+      enabled_total += pdaf_gate_activity::enabled_cycles[i];
+      idle_total += pdaf_gate_activity::idle_enables[i];
+    end
+    $display("FIGURE clock_gate_instances %0d", pdaf_gate_activity::instances);
+    $display("FIGURE clock_gate_count %0d", pdaf_gate_activity::gates);
+    $display("FIGURE clock_gate_cycles %0d", cycles);
+    $display("FIGURE clock_gate_enabled_share %0.4f",
+             real'(enabled_total) / (real'(cycles) * real'(pdaf_gate_activity::gates)));
+    $display("FIGURE clock_gate_idle_enables %0d", idle_total);
+  end
+
+endmodule
