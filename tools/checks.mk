@@ -67,3 +67,18 @@ xcheck-bad:
 		{ echo "xcheck-bad: FAIL (the reset of m_axis_tvalid was not found in the RTL)"; exit 1; }
 	@$(XCHECK_RUN) no_tvalid_reset --expect-unknown m_axis_tvalid \
 		$(filter-out rtl/pdaf_record_output.sv,$(RTL_FILES)) $(XCHECK_BAD)/pdaf_record_output.sv
+
+# clock-gate activity over the workload run, with counters bound outside the design
+GATE_ACTIVITY_RUN = CHECKS='$(CHECKS)' SIMULATE='$(SIM_NETLIST)' CELL_MODEL_DIR='$(PLATFORM_DIR)/verilog/stdcell' \
+	MACRO_MODELS='$(MACRO_MODELS)' scripts/gate_activity.sh
+GATE_ACTIVITY_BENCH := tb/pdaf_reference.sv tb/lamoille_pdaf_tb.sv
+
+.PHONY: gate-activity gate-activity-bad
+
+gate-activity:
+	@$(GATE_ACTIVITY_RUN) workload $(RTL_FILES) $(GATE_ACTIVITY_BENCH)
+
+# deliberate test bug: the testbench forces the estimator's lane bank gate open, which no port shows
+gate-activity-bad:
+	@$(GATE_ACTIVITY_RUN) bank_gate_open --expect-idle u_statistics.u_estimator.u_bank_gate +gate_fault \
+		$(RTL_FILES) $(GATE_ACTIVITY_BENCH)
