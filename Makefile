@@ -256,7 +256,7 @@ SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_OUT ?= $(BUILD_ROOT)/signoff/$(TOP)
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
-OWN_CHECKS := check-final check-abstract enable-stall clock-report clock-gating xcheck scan-flush equiv
+OWN_CHECKS := check-final check-abstract enable-stall clock-report clock-gating xcheck gate-activity scan-flush equiv
 FINAL_NETLIST_VARS := SCAN_NETLIST=$(BUILD)/route/final.v EQUIV_NETLIST=$(BUILD)/route/final.v
 
 signoff: views
