@@ -1200,7 +1200,9 @@ module lamoille_pdaf_tb;
     // every record through the arrival of the next, and puts tready low at every offset of the frame.
     // Each window has data in all 64 bins, and the minimum lies at shifts of 11 and 12 bins, whose
     // lanes read the right values of the bins in flight at the stall. A read lost or repeated there
-    // moves the fit.
+    // moves the fit. Left and right gains are equal, so that the minimum is zero and one wrong bin
+    // raises it whatever the random draw gave the earlier frames.
+    set_all_gains(16384, 16384);
     set_frame_settings(32, 2000, 3, 2, 20, 1, 3, 0, 8'hff);
     for (int w = 0; w < WINDOWS; w++) begin
       set_window(w, 2 * (w % 4), 1, 0, 4, 256 + 32 * w);
