@@ -1,0 +1,237 @@
+Lamoille-PDAF integration notes
+===============================
+
+``lamoille_pdaf`` is delivered as a hardened ASAP7 block of 180.468 x 120.96 um, placed three times in the
+ISP, once per sensor pipe. Its function, ports and register map are given in the Lamoille-PDAF interface
+specification, and its plan in the Lamoille-PDAF specification. These notes give the top-level owner what is
+needed to place, route, time and test the three copies. Figures come from the closure run of the routed
+design (run 09) unless another run is named.
+
+Views
+-----
+
+``make views`` writes the views into ``build/lamoille_pdaf/views``, together with ``MANIFEST.txt``, which
+lists each file with its kind, corner, mode, size and SHA-256, and names the commit the views were built
+from. Each timing model and each SPEF is written in a session that has only its own corner loaded, so that
+a fast view never takes the slow corner's delays. The timing models are written from the constraints
+without their driving cells, so that no port driver is counted into an arc.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Use
+   * - ``lamoille_pdaf.gds``
+     - Layout for the top's GDS merge. The nine SRAM cells are empty, since the kit has no layout for them.
+   * - ``lamoille_pdaf.lef``
+     - Abstract for placement and routing: size, signal pins on M4, supply pins on M7, and the block's own
+       shapes on M1 to M7 as obstructions, none of them inside the M7 bands.
+   * - ``lamoille_pdaf.v``
+     - Gate netlist with the stitched scan chains, for flat timing and gate-level simulation.
+   * - ``lamoille_pdaf_ss_func.lib``, ``_tt_func.lib``, ``_ff_func.lib``
+     - Timing models for functional mode at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+   * - ``lamoille_pdaf_ss_shift.lib``, ``_ff_shift.lib``
+     - Timing models for scan shift at SS and FF, with ``scan_en`` held high, for scan setup and hold at
+       the top.
+   * - ``lamoille_pdaf_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - Parasitics of the routed block, for flat timing with ``read_spef -path``.
+   * - ``lamoille_pdaf_func.sdc``, ``lamoille_pdaf_shift.sdc``
+     - The constraints the block was closed against, one file for each mode.
+   * - ``lamoille_pdaf_pins.txt``
+     - Every signal pin with its direction, edge, layer and centre.
+   * - ``lamoille_pdaf_scan_chains.txt``
+     - The 16 scan chains, each flop in order from ``scan_in`` to ``scan_out``.
+
+The timing models describe the block at its ports only. Paths inside the block are closed at sign-off and do
+not appear in them, so a top that is timed with the models alone does not see the block's internal hold
+margin (see Hold margin below).
+
+Pins
+----
+
+Signal pins are on M4, 0.042 um inside the die edge. Inputs are on the west edge and outputs on the east
+edge, so that the stream passes from west to east through the three copies if they stand side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span along the edge (um)
+   * - West
+     - M4
+     - 74 inputs: ``clk``, ``rst_n``, ``s_axis_*`` inputs, ``m_axis_tready``, ``scan_en``, ``scan_in``
+     - y 3.372 to 105.804
+   * - East
+     - M4
+     - 83 outputs: ``s_axis_tready``, ``m_axis_*`` outputs, ``scan_out``
+     - y 9.036 to 110.028
+
+``clk`` enters at y = 29.868 um on the west edge. ``m_axis_tready`` enters on the west edge and runs along the
+spine to the record output at the east edge, so the DMA's ready must be brought to the west side of each
+copy. The exact place of every pin is in ``lamoille_pdaf_pins.txt``.
+
+M7 bands
+--------
+
+Four vertical bands of M7 over the whole die height are kept free for the camera top's buses. The block has
+no signal wire, supply strap, pin or obstruction on M7 inside them, and the abstract LEF shows none
+(``make check-abstract`` reads the written LEF against the routed DEF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - x from the west die edge (um)
+     - Width (um)
+     - M7 tracks
+   * - 0
+     - 14.400 to 30.656
+     - 16.256
+     - 254
+   * - 1
+     - 59.520 to 75.776
+     - 16.256
+     - 254
+   * - 2
+     - 104.640 to 120.896
+     - 16.256
+     - 254
+   * - 3
+     - 149.760 to 166.016
+     - 16.256
+     - 254
+
+Each band spans y = 0 to 120.96 um. The 1,016 tracks are 36.0% of the 2,820 M7 tracks across the die.
+The top may route any net on M7 inside a band, and on M8 and M9 anywhere over the block. The abstract gives
+the block's shapes on M1 to M7 one by one rather than as whole-layer blockages, so the top should place a
+routing blockage over the die on M1 to M6, and on M7 outside the bands, to keep its router out of the gaps
+between them.
+
+Power
+-----
+
+The block has one supply, VDD and VSS at 0.7 V nominal. The supply pins are 16 VDD and 16 VSS straps on M7,
+0.544 um wide, from y = 2.151 to 118.809 um, in pairs outside the bands (VSS west of VDD in each pair, 0.352
+um apart). The top connects every strap from its own grid on M8. The straps are joined
+to each other only through the block's M6 grid. Under the straps the block has M6 straps every 4.32 um, M5 straps every 2.16 um and the
+M1 and M2 rails.
+
+The specification limits static drop to 3% per rail at TT. A third of it, 7 mV per rail, is kept for the
+block's grid from its M7 pins to the cell rails, and two thirds, 14 mV per rail, are left for the ISP's grid
+that feeds the three copies. The block measured 6.4 mV (0.91%) on VSS and 5.7 mV (0.82%) on VDD with all
+straps fed, at 78.6 mW for the sustained workload. The power is an estimate on the high side, because each
+SRAM is taken at 2 mW (see Estimates).
+
+Clock
+-----
+
+``clk`` is the only clock, 1.0 GHz in functional mode and 100 MHz in scan shift. The tree of LVT buffers
+under a BUFx24 root reaches 12,478 registers. The nine SRAM clock pins are fed from buffers of
+their own, sized to arrive near the registers' mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion delay, mean (ps)
+     - Skew at the registers (ps)
+     - Source
+   * - SS
+     - 228.1
+     - 30.3
+     - clock report of the final layout
+   * - FF
+     - 141.3
+     - 19.9
+     - clock report of the final layout
+   * - SS
+     - 211.4
+     - 24.5
+     - sign-off command's figure ``clock_arrival_clk_func_FF_ns``'s figures ``clock_latency_ns`` and ``clock_skew_ns``
+   * - FF
+     - 132.1
+     -
+     - sign-off command's figure ``clock_arrival_clk_func_FF_ns``
+
+The clock report (``make clock-report``) counts the insertion delay from the ``clk`` pin to each register's
+clock pin, and gives the mean and the spread of the late arrivals. The three copies have the same
+tree, so the top balances them by giving each ``clk`` pin the same arrival. The tree of the top must absorb
+the block's insertion delay for paths between the top's registers and the block's ports (see Port budgets).
+
+Port budgets
+------------
+
+The block was closed with every port budget counted from the mean clock arrival at its own registers, so
+the budgets do not depend on where the top's tree delivers the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Budget outside the block
+     - What the top must meet
+   * - Stream inputs, ``rst_n``, ``scan_en``, ``scan_in``
+     - 450 ps input delay (max), 0 (min)
+     - Data arrives at the pin at most 450 ps after the clock edge at the block's registers, and changes no
+       earlier than that edge.
+   * - ``m_axis_tready``
+     - 550 ps input delay (max), 0 (min)
+     - As above with 550 ps. The block leaves 420 ps for the wire across the die.
+   * - ``s_axis_tready``, ``m_axis_*``, ``scan_out``
+     - 550 ps output delay (max), 0 (min)
+     - The top's path from the pin to its capturing register, with its setup and uncertainty, takes at most
+       550 ps. The block's outputs change no earlier than the clock edge at its registers.
+
+In shift mode every port has 4,000 ps outside the block. Each input was timed with a BUFx4 driver and each
+output with a 4 fF load. Hold was met with zero minimum delay at every port, with 8 ps of hold uncertainty.
+
+Reset
+-----
+
+Reset is synchronous and active low, and ``rst_n`` is timed as a data input. At every edge at which
+``rst_n`` is low the block is in reset: ``s_axis_tready`` and ``m_axis_tvalid`` are low from the first such
+edge, because their registers take ``rst_n`` straight from the pin. No beat is taken at an edge at which
+``rst_n`` is low, whatever ``s_axis_tready`` showed in the cycle before, so the stream source must be reset
+by the same ``rst_n`` or drop its beat at such an edge. After ``rst_n`` rises the block clears its bin RAMs in
+128 cycles with ``s_axis_tready`` low, and a beat offered in the first cycle after reset is not taken. The gain
+RAM keeps its contents through reset and is undefined at power-up, so the first frame after power-up must be
+preceded by configuration beats for the windows, the pattern table and the gain table. No register has an
+asynchronous set or reset (``make clock-gating`` counts them in the final netlist).
+
+Scan
+----
+
+Every register is a scan flop (SDFH, 12,478 flops) on one of 16 chains. Chain ``i`` runs from ``scan_in[i]``
+on the west edge to ``scan_out[i]`` on the east edge, and holds 779 or 780 flops (chains 0 and 8 hold 779).
+The order of each chain is in ``lamoille_pdaf_scan_chains.txt``. The SDFH cell has only an inverted output,
+so each flop passes on the inverse of what it took, and a chain of odd length inverts its data from input to
+output. The SRAMs are not on the chains.
+
+``scan_en`` high selects shift. It is also the test enable of every clock gate, so that the whole tree
+clocks in shift. Shift runs at 100 MHz, and one load of the longest chain takes 7.8 us. ``scan_en`` must be
+held low in functional operation, where the block is timed with it at 0. The shift-mode timing models and
+SDC time the scan ports at SS and FF.
+
+Hold margin
+-----------
+
+Inside the block, hold is met at FF with at least 8.1 ps of slack in both modes, after 8 ps of hold
+uncertainty. Flat timing of the three copies with the top can read hold inside a block a few ps worse than
+the block alone, because the top's clock tree and parasitics take the place of the BUFx4 driver that the
+block's ``clk`` pin was closed with. The margin is kept inside the block for that, and the top should run
+flat timing at FF in both modes with the netlist and SPEF of each copy (``read_spef -path``) before
+sign-off.
+
+Estimates
+---------
+
+These figures rest on views that are not sign-off quality, and the top should treat them as estimates:
+
+- The SRAMs have typical-only timing views. Every path to or from a RAM pin at SS and FF is timed with the
+  typical view under a 10% derate.
+- The SRAMs' power is taken at 2 mW each, 18 mW for the nine, beside their Liberty's figures. Macro power is
+  65.0 mW of the block's 78.6 mW, so the power and the IR drop are high-side estimates.
+- One set of RC rules serves all corners.
