@@ -309,8 +309,8 @@ statistics unit clears all 128 words of each bin RAM, and ``s_axis_tready`` rise
 cycle after the clear ends.
 
 Every flop becomes an SDFH scan flop. The flops are stitched into 16 chains by placement,
-from ``scan_in`` on the west edge to ``scan_out`` on the east. A chain holds about 690 flops,
-and one load takes about 6.9 us at the 100 MHz shift clock. ``scan_out`` is tied low in the
+from ``scan_in`` on the west edge to ``scan_out`` on the east. A chain holds 779 or 780 flops,
+and one load takes 7.8 us at the 100 MHz shift clock. ``scan_out`` is tied low in the
 RTL and connected when the chains are stitched. The macros are not in the chains.
 
 Timing budget
@@ -491,15 +491,19 @@ equal width, and neither signal nor supply metal enters a band.
    * - Item
      - Value
    * - Die width
-     - 172 um
-   * - M7 tracks (172 um / 64 nm, rounded down)
-     - 2,687
-   * - Reserved tracks, at least a third, rounded up to a multiple of four
-     - 896 (33.3%)
+     - 180.468 um
+   * - M7 tracks across the die
+     - 2,820
+   * - Share of the die width given to the bands, so that more than a third of the tracks stay
+       reserved after each band is aligned to the track grid
+     - 36%
    * - Band width
-     - 224 tracks, 14.336 um
-   * - Band centres from the west die edge
-     - 21.5, 64.5, 107.5 and 150.5 um (43 um apart)
+     - 254 tracks, 16.256 um
+   * - Reserved tracks
+     - 1,016 (36.0%)
+   * - Band edges from the west die edge
+     - 14.400 to 30.656, 59.520 to 75.776, 104.640 to 120.896 and 149.760 to 166.016 um
+       (45.12 um apart)
 
 Each band starts on a track. The floorplan script derives the bands the same way from the die
 width that it builds, and a check of the project counts the reserved M7 tracks in the final
@@ -527,9 +531,48 @@ RTL freeze
 
 The RTL is frozen at commit e6b3819, because the routed design's reports call for no further
 change to it. The 3:2 outline at 52% starting utilization then gives a die of 180.468 x 120.96 um
-(21,829.4 um2) around a core of 173.988 x 116.64 um, and the die area is held as a limit of the
-sign-off configuration from then on. A later RTL change needs a reason from a report, a review or a
-failing test, named in its commit.
+(21,829.4 um2) around a core of 173.988 x 116.64 um, and the die area is held as a goal of the
+locked limits from then on. A later RTL change needs a reason from a report, a review or a failing test,
+named in its commit.
+
+Since the freeze the RTL has gained named assertions alone. Each clock gate states when its bank has work,
+and three invariants state why three mutants of the sign-off mutant report can't show at the ports. The
+synthesized netlist is byte-identical, and so is the routed DEF.
+
+Final figures
+~~~~~~~~~~~~~
+
+The closure run (run 09) and the release run (run 10) judged the same routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die, core
+     - 180.468 x 120.96 um (21,829.4 um2), core 173.988 x 116.64 um
+   * - Synthesized cells, placed cells, registers
+     - 46,542, 52,375, 12,478
+   * - Utilization, final
+     - 55.2%
+   * - Setup slack, SS, func
+     - +36.9 ps
+   * - Hold slack, FF, both modes
+     - +8.1 ps
+   * - Setup slack, SS, shift
+     - +5.63 ns
+   * - Clock insertion delay and skew (clock report)
+     - SS 228.1 ps and 30.3 ps, FF 141.3 ps and 19.9 ps
+   * - Flops behind clock gates
+     - 9,529 of 12,478 (76.4%), 29 gates
+   * - Static IR drop, worst rail
+     - 6.4 mV (0.91%)
+   * - Power, sustained workload
+     - 78.6 mW, of which 65.0 mW in the SRAMs
+   * - SLVT share
+     - 8.9%
+   * - Throughput, latency, lost samples
+     - 4.0 pixels per cycle, 645 cycles, 0
 
 Sizing parameter
 ----------------
@@ -589,7 +632,10 @@ compares it with the model's unsaturated sums. Each word that differs counts as 
        table rewritten between frames.
    * - ``stalls``
      - ``m_axis_tready`` low during readout and during window 7's estimate, with new settings and
-       a start of frame as soon as ``s_axis_tready`` rises.
+       a start of frame as soon as ``s_axis_tready`` rises. A sweep then puts ``m_axis_tready``
+       low at every offset from the end-of-frame beat to the last record (645 offsets) and holds
+       records so that the stall starts at each of its seven possible points, with equal left and
+       right gains so that one lost word moves the fit.
    * - ``shifts``
      - Profiles with known shifts of ``-LANES/2``, 0 and ``LANES/2 - 1``.
    * - ``config``
@@ -601,8 +647,10 @@ compares it with the model's unsaturated sums. Each word that differs counts as 
    * - ``reset_readout``
      - Reset during readout and during an output stall.
 
-All runs together take under 40 seconds. Beside the testbench, checks of the project cover
-a short four-state simulation in which no control output is unknown after reset, a scan shift
+All runs together take under 40 seconds. The RTL holds a named assertion at each clock gate that relates
+its enable to the work of its bank, and a failing assertion fails the run. Beside the testbench, checks of
+the project cover a count of each clock gate's enabled cycles against its cycles with work over the
+workload run, a short four-state simulation in which no control output is unknown after reset, a scan shift
 simulation through each chain, the SLVT share, and the placed design against the floorplan
 and scan targets (utilization, keep-outs, pin sides, macro orientation, chains and routing
 layers).
