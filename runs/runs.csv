@@ -7,3 +7,4 @@ run,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,slvt_pc
 06_clock_tree_and_route,ECO and views,34.6,0,10.0,0,0,8575,53501,9.7,55.5,extracted; sign-off setup +43.0 hold +7.3 skew 18.6 ps; layout groups of sign-off pass
 07_first_signoff,signoff,43.0,0,7.3,0,0,8575,53501,9.7,55.5,"full sign-off: all checks pass but the own 1% IR goal (1.02%) and the missing record row"
 08_signoff,signoff,36.9,0,8.1,0,0,8503,52375,8.9,55.2,"M7 pairs at the band edges, RAM buffers on the grid: SIGNOFF PASS"
+09_closure,signoff,36.9,0,8.1,0,0,8503,52375,8.9,55.2,"same layout as 08 under the locked outline; stall sweep, clock-gate checks, make signoff verdict: SIGNOFF PASS and 9 own checks"

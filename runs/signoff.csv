@@ -2,6 +2,10 @@ name,figure,value
 lamoille_pdaf,bench_latency_cycles,645
 lamoille_pdaf,bench_lost_samples,0
 lamoille_pdaf,bench_pixels_per_cycle,4
+lamoille_pdaf,bench_stall_offsets,645
+lamoille_pdaf,bench_stall_offsets_covered,645
+lamoille_pdaf,bench_stall_onsets,7
+lamoille_pdaf,bench_stall_onsets_covered,7
 lamoille_pdaf,cell_area_um2,8502.71
 lamoille_pdaf,core_area_um2,20294
 lamoille_pdaf,die_area_um2,21829.4
