@@ -8,3 +8,4 @@ run,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,slvt_pc
 07_first_signoff,signoff,43.0,0,7.3,0,0,8575,53501,9.7,55.5,"full sign-off: all checks pass but the own 1% IR goal (1.02%) and the missing record row"
 08_signoff,signoff,36.9,0,8.1,0,0,8503,52375,8.9,55.2,"M7 pairs at the band edges, RAM buffers on the grid: SIGNOFF PASS"
 09_closure,signoff,36.9,0,8.1,0,0,8503,52375,8.9,55.2,"same layout as 08 under the locked outline; stall sweep, clock-gate checks, make signoff verdict: SIGNOFF PASS and 9 own checks"
+10_release,signoff,36.9,0,8.1,0,0,8503,52375,8.9,55.2,"release 1.0: make signoff --release in a clean clone of 387e5d2: SIGNOFF PASS with the release bars and 9 own checks"
