@@ -16,10 +16,13 @@ them, and the lane arrays, estimator and record output to the east.
 
 ## Release 1.0
 
-Release 1.0 is the commit that the release run (run 10, `make signoff SIGNOFF_ARGS=--release` in a clean
-clone) builds from, and this section names it once that run is recorded. The hand-off views come from `make views` and are described, with the pin, band, power,
-clock, port budget, reset and scan rules for the top, in the Lamoille-PDAF integration notes
-in `doc/`.
+Release 1.0 is commit 387e5d2. `make signoff SIGNOFF_ARGS=--release` in a clean clone of it rebuilt the
+design from its sources, gave SIGNOFF PASS with the release bars, and passed every own check (run 10).
+Signed off: every check of the sign-off command (function, equivalence, timing, layout, power and IR drop)
+within the frozen outline. Left open: the pending row `limits_cells`, a locked limit that misstates the
+requirements' cell estimate, and the weaknesses listed under Status.
+The hand-off views come from `make views` and are described, with the pin, band, power, clock, port budget,
+reset and scan rules for the top, in the Lamoille-PDAF integration notes in `doc/`.
 
 ## Targets and results
 
@@ -49,7 +52,7 @@ in `runs/`) unless the run column names another.
 | Static IR drop | <= 3% per rail (1% kept for the block) | 0.91% (VSS), 0.82% (VDD) | 09 | met, estimate |
 | DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | 09 | met |
 | Coverage | 90% of lines and branches | 100%, 99.6% | 09 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 93%, 90% | 09 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 93%, 95% (93%, 90% in run 09, before mutant 99 was caught) | 10 | met |
 
 The clock report gives the late mean insertion delay and the spread of the late arrivals over all
 registers, so its 30.3 ps at SS lies 0.3 ps above the tree builder's target. The sign-off command's
@@ -61,8 +64,8 @@ RTL is frozen at commit e6b3819, and only named assertions have been added since
 synthesized netlist. The die outline of 180.468 x 120.96 um (21,829.4 um2) is held by a goal of the locked
 limits.
 
-Signed off: the closure run gives SIGNOFF PASS, and the project's own checks pass on the same final layout.
-The release bars (`--release`) gave SIGNOFF PASS on the same routed DEF. The RAM paths rest on a typical-only
+Signed off: the closure run (09) and the release run (10) give SIGNOFF PASS, the release run with the release
+bars, and the project's own checks pass on the same final layout in both. The RAM paths rest on a typical-only
 timing view and the macro power on Liberty plus the specification's 2 mW per SRAM, so those figures are
 estimates, as the sign-off command notes.
 
@@ -78,8 +81,7 @@ Known weaknesses:
   behind `a_control_gate_work` in the broadcast, extractor and normalizer. The clock-gate activity check
   finds a bank gate held open.
 - Mutant 99 (the readout's word gate missing a parked read) survived run 09 in the sign-off's simulator,
-  whose random gains hid it. The stall sweep now uses equal gains and catches it there too (commit 8d32a8d,
-  after run 09).
+  whose random gains hid it. The stall sweep now uses equal gains and catches it (run 10).
 - Bench checks whose data comes from the simulator's random numbers can give different verdicts in
   different simulators. Only the stall sweep's data has been made independent of them.
 
