@@ -102,33 +102,33 @@ Worst paths after routing
 From ``make closure-paths`` on this run's timing results. Setup at SS in func mode, the worst path of each
 group, with the unit that holds its endpoint:
 
-========================  ========  ====================================  ==========================================
-Group                     Slack     Unit of the endpoint                  Path
-========================  ========  ====================================  ==========================================
-all                       +36.9 ps  short lane array, lane 5              ``right_value[80]`` to ``difference[14]``
-accumulate loop           +63.5 ps  window 0, bin RAM                     RAM read data bit 24 to write data bit 41
-RAM paths                 +63.5 ps  window 0, bin RAM                     the same path
-left-value broadcast      +131.5 ps short lane array, lane 0              ``left_broadcast[0]`` to ``difference[15]``
-record ports              +175.0 ps record output                         ``m_axis_tready`` to ``last_delivered``
-stream ports              +200.8 ps port                                  ``tready_east`` to ``s_axis_tready``
-enable and stall copies   +209.6 ps estimator                             ``stall[4]`` to ``product_short_high[17]``
-scan ports                +222.3 ps port                                  lane 13 ``sad[22]`` to ``scan_out[15]``
-========================  ========  ====================================  ==========================================
+========================  ==========  ====================================  ==========================================
+Group                     Slack       Unit of the endpoint                  Path
+========================  ==========  ====================================  ==========================================
+all                       +36.9 ps    short lane array, lane 5              ``right_value[80]`` to ``difference[14]``
+accumulate loop           +63.5 ps    window 0, bin RAM                     RAM read data bit 24 to write data bit 41
+RAM paths                 +63.5 ps    window 0, bin RAM                     the same path
+left-value broadcast      +131.5 ps   short lane array, lane 0              ``left_broadcast[0]`` to ``difference[15]``
+record ports              +175.0 ps   record output                         ``m_axis_tready`` to ``last_delivered``
+stream ports              +200.8 ps   port                                  ``tready_east`` to ``s_axis_tready``
+enable and stall copies   +209.6 ps   estimator                             ``stall[4]`` to ``product_short_high[17]``
+scan ports                +222.3 ps   port                                  lane 13 ``sad[22]`` to ``scan_out[15]``
+========================  ==========  ====================================  ==========================================
 
 Hold at FF, the same in func and shift mode, since both modes time the scan input of every flop:
 
-========================  ========  ====================================  ==========================================
-Group                     Slack     Unit of the endpoint                  Path
-========================  ========  ====================================  ==========================================
-all                       +8.1 ps   configuration                         ``active_windows[463]`` to ``shadow_windows[463]`` scan input
-left-value broadcast      +9.8 ps   short lane array                      ``left_broadcast[48]`` to ``left_broadcast[59]`` scan input
-RAM paths                 +11.4 ps  window 7, bin RAM                     ``write_address[0]`` to the RAM's ``waddr_in[0]``
-accumulate loop           +12.0 ps  window 5                              ``written_word[13]`` to ``written_word[25]`` scan input
-stream ports              +12.6 ps  stream input                          ``s_axis_tdata[33]`` to ``input_data[33]``
-scan ports                +14.0 ps  stream input                          ``scan_in[9]`` to ``input_data[37]`` scan input
-enable and stall copies   +14.9 ps  stream input                          extractor ``enable_copy`` to ``line_long[7]`` scan input
-record ports              +45.4 ps  record output                         ``m_axis_tready`` to ``last_delivered``
-========================  ========  ====================================  ==========================================
+========================  ==========  ====================================  ==========================================
+Group                     Slack       Unit of the endpoint                  Path
+========================  ==========  ====================================  ==========================================
+all                       +8.1 ps     configuration                         ``active_windows[463]`` to ``shadow_windows[463]`` scan input
+left-value broadcast      +9.8 ps     short lane array                      ``left_broadcast[48]`` to ``left_broadcast[59]`` scan input
+RAM paths                 +11.4 ps    window 7, bin RAM                     ``write_address[0]`` to the RAM's ``waddr_in[0]``
+accumulate loop           +12.0 ps    window 5                              ``written_word[13]`` to ``written_word[25]`` scan input
+stream ports              +12.6 ps    stream input                          ``s_axis_tdata[33]`` to ``input_data[33]``
+scan ports                +14.0 ps    stream input                          ``scan_in[9]`` to ``input_data[37]`` scan input
+enable and stall copies   +14.9 ps    stream input                          extractor ``enable_copy`` to ``line_long[7]`` scan input
+record ports              +45.4 ps    record output                         ``m_axis_tready`` to ``last_delivered``
+========================  ==========  ====================================  ==========================================
 
 The worst setup path is the lane's difference of the shifted right value, a 16-bit subtract through a chain
 of full adders. The accumulate loop keeps 63.5 ps. Every hold minimum lies on a short scan or RAM input path
