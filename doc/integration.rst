@@ -50,8 +50,8 @@ margin (see Hold margin below).
 Pins
 ----
 
-Signal pins are on M4, 0.042 um inside the die edge. Inputs are on the west edge and outputs on the east
-edge, so that the stream passes from west to east through the three copies if they stand side by side.
+Signal pins are on M4 at the die edge, with their centres 0.042 um inside it. Inputs are on the west edge
+and outputs on the east edge.
 
 .. list-table::
    :header-rows: 1
@@ -115,9 +115,9 @@ Power
 
 The block has one supply, VDD and VSS at 0.7 V nominal. The supply pins are 16 VDD and 16 VSS straps on M7,
 0.544 um wide, from y = 2.151 to 118.809 um, in pairs outside the bands (VSS west of VDD in each pair, 0.352
-um apart). The top connects every strap from its own grid on M8. The straps are joined
-to each other only through the block's M6 grid. Under the straps the block has M6 straps every 4.32 um, M5 straps every 2.16 um and the
-M1 and M2 rails.
+um apart). The top connects every strap from its own grid on M8. The straps are joined to each other only
+through the block's M6 grid, which has straps every 4.32 um over M5 straps every 2.16 um and the M1 and M2
+rails.
 
 The specification limits static drop to 3% per rail at TT. A third of it, 7 mV per rail, is kept for the
 block's grid from its M7 pins to the cell rails, and two thirds, 14 mV per rail, are left for the ISP's grid
@@ -150,7 +150,7 @@ their own, sized to arrive near the registers' mean arrival.
    * - SS
      - 211.4
      - 24.5
-     - sign-off command's figure ``clock_arrival_clk_func_FF_ns``'s figures ``clock_latency_ns`` and ``clock_skew_ns``
+     - sign-off command's figures ``clock_latency_ns`` and ``clock_skew_ns``
    * - FF
      - 132.1
      -
@@ -179,7 +179,8 @@ the budgets do not depend on where the top's tree delivers the clock.
        earlier than that edge.
    * - ``m_axis_tready``
      - 550 ps input delay (max), 0 (min)
-     - As above with 550 ps. The block leaves 420 ps for the wire across the die.
+     - As above with 550 ps. Inside the block 420 ps remain for the wire across the die to the record
+       output.
    * - ``s_axis_tready``, ``m_axis_*``, ``scan_out``
      - 550 ps output delay (max), 0 (min)
      - The top's path from the pin to its capturing register, with its setup and uncertainty, takes at most
