@@ -72,8 +72,10 @@ The windows, readout, correlators, estimator and record output form the statisti
 Memories
 --------
 
-Each macro sits behind a wrapper module. Both clock pins of the bin RAM and the clock pin of
-the gain RAM are on the ungated block clock.
+Each macro sits behind a wrapper module. Each clock pin of a macro has a clock gate of its own in
+the wrapper, enabled in the cycles with an access on that port: the bin RAM's read clock by its
+read enable, its write clock by its write enable, and the gain RAM's clock by a read or a write
+(section Power). In release 1.0 all three were on the ungated block clock.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +131,10 @@ come from a typical-only Liberty view, and the timing figures that rest on them 
 estimates. The kit's simulation models of both macros cannot be used (the register file
 model has other ports, and the single-port model merges a write into the old word and drives
 X while ``ce_in`` is low), and the project writes its own. The result of a read and a write of
-one address at the same edge is not relied on.
+one address at the same edge is not relied on. With a gated clock the models keep their read
+data in a cycle without an access, while the kit promises nothing then; the design uses the
+read data only in the cycle after a read, and an own check runs every bench run with the data
+driven unknown from each edge that ends a cycle without a read.
 
 Data path
 ---------
@@ -141,18 +146,24 @@ The front end advances on one enable, the registered accepted-beat flag. The acc
 flag also enters the first stage as its valid bit, and each stage carries a valid bit with
 its sample. A held stage thus cannot present its sample twice. After an end-of-frame beat the
 enable is forced on until the front end has drained. The drain moves bubbles (valid low) and
-does not load the input register again.
+does not load the input register again. The valid and end-of-frame bits move on the enable; a
+stage's data registers load only when a sample moves into the stage (the enable and the valid
+bit of the stage before), so a bubble leaves them as they were (section Power, change P6).
 
 A configuration beat is decoded from the input register. Frame settings go to the shadow
 registers and are copied to the active set by a start-of-frame beat, in time for the pixels
 of that beat. The pattern table and the gain RAM are written in place. A gain RAM write is
-complete before a pixel beat taken in the next cycle reads the RAM.
+complete before a pixel beat taken in the next cycle reads the RAM. The shadow set is clocked
+only by a configuration write, the active set only by a start of frame and the pattern table
+only by a pattern write, each also in reset (change P5).
 
 Gain RAM read
 ~~~~~~~~~~~~~
 
-The gain RAM is read only when its stage advances with a valid sample. The macro output is not
-kept across a cycle without a read, and its data is held as follows. An ungated
+The gain RAM is read only when its stage advances with a valid sample, and its clock runs only
+in cycles with a read or a write (change P4). The macro output is not
+kept across a cycle without a read (the kit's behaviour; with the clock gated it holds in
+practice, which the design does not rely on), and its data is held as follows. An ungated
 holding register loads the RAM output only in the cycle right after a read. The gain register
 of the multiply stage loads on the front-end enable, from the RAM output when a read happened
 in the cycle before, and otherwise from the holding register. With a gap in ``s_axis_tvalid``
@@ -168,14 +179,18 @@ can only space two samples further apart in a window, not closer.
 
 The first stage matches the sample against the window's settings and forms the bin address.
 The second reads the bin RAM. In the third, the read data, or the forwarded word, is added to
-the sample's field, saturated at the field's largest value and written back.
+the sample's field, saturated at the field's largest value and written back. Each RAM port's
+clock runs only in the cycles with an access on that port: a clock gate in the RAM wrapper
+takes the port's own enable (changes P1 and P2).
 
 Two samples of one bin in consecutive cycles are the case the RAM can't serve, because the
 second read is made at the edge that writes the first sum. The last written word is kept
 in a register, and the adder takes that register instead of the read data whenever the
 read address equals the address written at the same edge. The address compare is made a cycle
 early and registered to keep it off the loop. Two updates of one bin further apart need no
-forwarding because the write is complete before the second read.
+forwarding because the write is complete before the second read. An update that takes the
+forwarded word makes no read, since its read data would not be used (change P3); the same
+compare decides both, and the RAM's data and the forward are as before.
 
 Each window also counts its samples of both exposures (u16, saturating).
 
@@ -284,17 +299,23 @@ Clocking, reset and test
 
 ``clk`` is the only clock. One tree serves all registers and the clock pins of the nine
 macros. Clock gates are ICG cells behind a wrapper module whose test enable is ``scan_en``.
-The register banks of the front end are gated by the front-end enable, and the lane arrays and
-the estimator by the stall. The front-end enable and the stall each come from a register that
-is copied once per unit, and the copies are kept through synthesis. Each copy then drives a
+The control banks of the front end are gated by the front-end enable, its data banks by the
+enable and their stage's valid bit, the configuration sets and the pattern table by their writes,
+and the lane arrays and the estimator by the stall. Each RAM clock pin has a clock gate of its own
+in the RAM wrapper, enabled by that port's access (17 gates; section Power). The front-end enable
+and the stall each come from a register that is copied once per unit (four front-end copies, five
+stall copies), and the copies are kept through synthesis. Each copy then drives a
 few tens of clock gates in its unit and meets timing in one cycle with no exception.
 
 The clock tree is built for the registers alone. It uses LVT buffers from BUFx4 to BUFx16f
 under a BUFx24 root, with its wires estimated on M5, a 30 ps skew bound and a 60 ps slew bound at
 the registers. The clock gates' subtrees are balanced against the ungated tree by the tree
-builder. The nine RAM clock pins are taken off the clock net while the tree is built, and each
-RAM is then given a buffer of its own, fed from the nearest leaf buffer's input net or the net
-above it and sized so that its clock arrives nearest the registers' mean arrival. Skew and
+builder. The clock gates of the nine RAMs are taken off the clock net while the tree is built.
+Each RAM's gates are then placed beside its clock pins, fed from the nearest leaf buffer's input
+net or a net up to three levels above it, and sized alike (ICGx2 to ICGx5, LVT) so that the RAM's
+clock arrives nearest the registers' mean arrival. A bin RAM's read and write gates are twins on
+one net, so that the accumulate loop from the read clock to the write clock sees only their
+placement skew. Skew and
 insertion delay at SS and FF are reported by the clock report of the flow, and the run record
 of the routed design holds them.
 
@@ -526,6 +547,157 @@ that feeds the three copies. Each SRAM is taken at 2 mW, and the nine SRAMs draw
 (about 26 mA at 0.7 V). The power of the logic comes from the activity of the sustained
 workload run. The measured drop is in the run record of the routed design.
 
+Power
+-----
+
+Release 1.0 was signed off at 78.6 mW on the sustained workload run (``workload``, whole run, 1.0 GHz,
+typical corner), of which the sign-off command adds the specification's 2 mW for each of the nine SRAMs
+(18 mW). The power report of the release 1.0 run (run 10) splits as follows; the tables come from
+``scripts/power_breakdown.py``, which reads the sign-off power report, the workload activity and the RAM
+views, and takes each RAM clock pin's internal power as its energy per edge times its transitions.
+
+.. list-table:: Release 1.0 power by unit (run 10)
+   :header-rows: 1
+   :widths: 60 15
+
+   * - Unit
+     - mW
+   * - Bin RAMs, eight, with their clock buffers
+     - 44.39
+   * - Fixed power per SRAM, nine
+     - 18.00
+   * - Clock tree (register tree)
+     - 3.29
+   * - Gain RAM with its clock buffer
+     - 2.84
+   * - Windows (registers and logic beside the bin RAMs)
+     - 2.09
+   * - Repair buffers, ties and taps at the top level
+     - 1.59
+   * - Estimator
+     - 1.21
+   * - Long and short correlator arrays
+     - 2.11
+   * - Configuration (shadow and active sets)
+     - 0.84
+   * - Extractor (pattern table included)
+     - 0.54
+   * - Readout, broadcast, normalizer, scaler, record output, stream input, resets
+     - 1.74
+   * - Total
+     - 78.64
+
+.. list-table:: Release 1.0 power by pin class (run 10)
+   :header-rows: 1
+   :widths: 60 15
+
+   * - Class
+     - mW
+   * - RAM clock pins, internal (17 pins at 2.69 mW each, 1.345 pJ per edge, 2e9 edges/s)
+     - 45.73
+   * - Fixed power per SRAM
+     - 18.00
+   * - Flops (12,478)
+     - 8.36
+   * - Clock buffers and inverters
+     - 3.54
+   * - Other logic
+     - 1.59
+   * - RAM, other pins, switching and leakage
+     - 1.24
+   * - Clock gates (29)
+     - 0.17
+   * - Total
+     - 78.64
+
+Three quarters of the measured power is the RAM clock pins, which toggle in every cycle while the RAMs
+are accessed in about half of them. Over the workload run (6,985 cycles from the end of reset) the
+activity is:
+
+.. list-table:: Access activity of the workload run
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Event
+     - Cycles, eight windows summed
+     - Mean share
+   * - Bin RAM read (``ren_in``): an update or a readout read
+     - 28,768
+     - 51.5%
+   * - of which an update whose sum takes the forwarded word, so that its read data is not used
+     - 7,680
+     - 13.7%
+   * - Bin RAM write (``wen_in``): an update or a readout clear
+     - 29,792
+     - 53.3%
+   * - Gain RAM access (``ce_in``): 4,096 reads and 192 writes
+     - 4,288 (one RAM)
+     - 61.4%
+   * - Front-end enable / beats with a sample
+     - 4,412 / 4,096 (one unit)
+     - 63.2% / 58.6%
+   * - Configuration writes / starts of frame / pattern-table writes
+     - 288 / 4 / 16
+     - 4.1% / 0.06% / 0.2%
+
+The changes, each at its cause, with the saving computed from this activity (a clock pin at 2.69 mW when
+it toggles in every cycle):
+
+.. list-table:: Planned power changes
+   :header-rows: 1
+   :widths: 5 40 15 40
+
+   * - No.
+     - Change
+     - Saving, mW
+     - Timing cost
+   * - P1
+     - Each bin RAM's read clock behind a clock gate in the RAM wrapper, enabled in the cycles with a read.
+       2.69 x (8 - 28,768 / 6,985).
+     - 10.4
+     - An ICG replaces the RAM's clock buffer in the clock path. The tap and the ICG's size are chosen, as
+       the buffer's were, for an arrival at the RAM pins nearest the registers' mean, so the accumulate
+       loop (RAM read data, 24-bit add, forward, one cycle) keeps its SS slack to first order. The read and
+       write gates of one RAM are twins on one tap, so the loop sees only their placement skew.
+   * - P2
+     - Each bin RAM's write clock behind its own clock gate, enabled in the cycles with a write.
+       2.69 x (8 - 29,792 / 6,985).
+     - 10.1
+     - As P1. The enable is the registered write enable.
+   * - P3
+     - No bin RAM read for an update whose sum takes the forwarded word (its read data is unused). The
+       forward itself and the RAM data are unchanged. 2.69 x 7,680 / 6,985.
+     - 3.0
+     - The read enable gains the 7-bit address compare that the forward already makes, ahead of the read
+       gate's enable and ``ren_in``: under 100 ps at SS of a 1 ns cycle.
+   * - P4
+     - The gain RAM's clock behind a clock gate, enabled in the cycles with a read or a write.
+       2.69 x (1 - 4,288 / 6,985).
+     - 1.0
+     - As P1; the gain RAM's read data feeds registers only.
+   * - P5
+     - The configuration's shadow set loads only on a configuration write, its active set only on a start
+       of frame, and the pattern table only on a pattern write (each with reset). 1,613 flops now clocked in
+       63% of the cycles, then in under 5%.
+     - 0.8
+     - Enables decoded from the input register, a 12-bit compare for the pattern table.
+   * - P6
+     - The front-end data banks (extractor stages, normalizer stages, the window copies in the broadcast
+       stage) load only slots that hold a sample; their valid and end-of-frame bits move as before.
+     - under 0.1 on the workload, which has a sample in nearly every beat; more on sparse patterns
+     - Each enable ANDs the front-end enable with the slot's valid bit.
+
+Together P1 to P6 remove about 25 mW, so the workload should read about 54 mW against the release 1.1 target
+of at most 60 mW, which the sign-off configuration holds as a goal on ``power_mw``. The savings are estimates:
+they rest on the RAMs' typical-only view (1.345 pJ per clock edge, flat in slew) and on the activity of one
+run. The new clock gates add 17 ICGs, each switching only with its RAM's accesses. Each new gate has a named
+assertion of when its bank or RAM has work, and the clock-gate activity check counts the RAM gates'
+enabled cycles against the cycles whose access is used, and fails on an access with the gate closed.
+
+The window registers beside the bin RAMs (about 1,600 flops on the free clock, 2.1 mW with their logic)
+are left as they are: their largest part, the settings copy, loads an unchanged value, so their cost is
+clock pin power of about 1 mW.
+
 RTL freeze
 ----------
 
@@ -535,9 +707,15 @@ change to it. The 3:2 outline at 52% starting utilization then gives a die of 18
 locked limits from then on. A later RTL change needs a reason from a report, a review or a failing test,
 named in its commit.
 
-Since the freeze the RTL has gained named assertions alone. Each clock gate states when its bank has work,
+Up to release 1.0 the RTL gained named assertions alone. Each clock gate states when its bank has work,
 and three invariants state why three mutants of the sign-off mutant report can't show at the ports. The
-synthesized netlist is byte-identical, and so is the routed DEF.
+synthesized netlist was byte-identical, and so was the routed DEF.
+
+Release 1.1 changes the RTL for power, and its reason is the sign-off power report of release 1.0 (run 10),
+broken down in section Power: changes P1 to P6, with a clock gate on each RAM clock pin, no read for a
+forwarded update, the configuration sets and the pattern table clocked by their writes, and the front-end
+data banks loaded only with a sample. The outline, the pins, the RAM placement and the M7 bands stay as
+frozen.
 
 Final figures
 ~~~~~~~~~~~~~
@@ -648,9 +826,9 @@ compares it with the model's unsaturated sums. Each word that differs counts as 
      - Reset during readout and during an output stall.
 
 All runs together take under 40 seconds. The RTL holds a named assertion at each clock gate that relates
-its enable to the work of its bank, and a failing assertion fails the run. Beside the testbench, checks of
-the project cover a count of each clock gate's enabled cycles against its cycles with work over the
-workload run, a short four-state simulation in which no control output is unknown after reset, a scan shift
+its enable to the work of its bank or RAM port, and a failing assertion fails the run. Beside the testbench,
+checks of the project cover a count of each clock gate's enabled cycles against its cycles with work over
+the workload run (for a RAM port also its access cycles, and an access with the gate closed fails), a short four-state simulation in which no control output is unknown after reset, a scan shift
 simulation through each chain, the SLVT share, and the placed design against the floorplan
 and scan targets (utilization, keep-outs, pin sides, macro orientation, chains and routing
 layers).
