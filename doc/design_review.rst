@@ -150,3 +150,95 @@ A second reading of the fixed plan found four more cases.
        stood before readout cleared it, with the reference model's unsaturated sums through
        the project's memory model, and counts each mismatch as a lost sample.
      - ``one_bin`` and ``workload``
+
+Power change of release 1.1
+---------------------------
+
+The power plan of release 1.1 (the Lamoille-PDAF specification, section Power, changes P1 to P6) changes the
+clock structure, so it was checked in the same way against the requirements, with the sections that it
+touches, the RTL as it stood, both RAM models, the clock tree step and the kit's Liberty of the ICG cells,
+buffers and RAMs. Cases were worked cycle by cycle: a read and a write of one bin at one edge, back-to-back
+updates of one bin with the read skipped, readout reads, clears and stalls, reset mid-frame and
+mid-readout, a gain read followed by a ``s_axis_tvalid`` gap, configuration beats, scan shift and capture,
+X from data registers that load less often, the clock-gate enable setup, RAM hold at the fast corner, the
+accumulate loop with two gates, and the savings. Rows 14 to 18 are the cases that failed or were at risk in
+the plan as first written; rows 19 and 20 came from the first layout of the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 14 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - The plan still put the RAM clock pins on the ungated clock in one section and gave each RAM a clock
+       buffer in another, so the clock tree step stopped at the first RAM. The wrapper's ICGx1 into a
+       25 fF pin gives about 350 ps of slew at SS, over the RAM view's 227 ps, and ICGx2 about 117 ps
+       (seen at the clock tree step).
+     - Serious. The plan did not describe the clock that it asked for.
+     - Memories and Clocking describe the gated RAM clocks. The gates leave the clock net before the tree is
+       built, stand at the RAM's pins on one tap with one size, and are sized from ICGx4 to ICGx8DC with
+       the slew at the pins held within the registers' 60 ps bound and the arrival nearest the registers'
+       mean. The loop between the twin gates carries their on-chip variation (a few ps).
+     - Clock tree log (size, tap, offset and slew of each RAM), clock report, sign-off clocks and slack
+   * - 15
+     - With the RAM clock gated, the RAM models keep their output in a cycle without an access, where the
+       kit leaves it undefined. The gain holding register and its select (cases 2 and 10) are then no
+       longer tested: a gain stage that takes the RAM output in every cycle passes ``gaps``.
+     - Serious. The cover of two earlier findings is lost, and such a design could fail with the kit's
+       RAM.
+     - The holding register stays. The models can't change, so an own check runs every bench run with the
+       RAM read data driven unknown from each edge that ends a cycle without a read, as the kit states.
+     - Own check ``ram-x`` (12 runs), and ``ram-x-bad``, where the gain stage takes the RAM output in every
+       cycle and ``gaps`` fails
+   * - 16
+     - The clock-gate activity check counted a RAM gate's enabled cycles against its accesses, which are its
+       enable by construction. A design that reads again on every forwarded update (about 3 mW, invisible at
+       the ports) would pass it.
+     - Moderate. A power fault passes the check meant for it.
+     - A bin RAM read gate's work is a read whose data is used (a readout read, or an update that does not
+       take the forwarded word), independent of the enable. An access with the gate closed also fails.
+     - Own check ``gate-activity``, and ``gate-activity-bad`` with the read gate opened for forwarded updates
+       and with the write enable pins tied high
+   * - 17
+     - The savings rest on the typical-only RAM view (1.345 pJ per clock edge, flat in slew) and the 60 mW
+       target was checked by nothing.
+     - Minor.
+     - The savings are marked as estimates; the target is a goal of the sign-off configuration
+       (``power_mw`` at most 60), and the run record breaks the measured power down.
+     - Sign-off power and goals, ``scripts/power_breakdown.py``
+   * - 18
+     - The freeze section still said that the RTL gained only assertions after the freeze, and the plan did
+       not say whether the change is a new build in the frozen outline or an edit of the frozen layout.
+     - Moderate.
+     - A new build from the changed RTL inside the frozen outline, with the reason for the change named
+       (the release 1.0 power report). The final figures are replaced after the deciding run.
+     - ``make signoff`` from a clean checkout, with the die-area goal
+   * - 19
+     - The first build of the change sized the outline from the new netlist (52% utilization) and placed
+       the pins from the new placement: the die came out 0.27 um narrower, the M7 bands moved by up to
+       192 nm with it, and 149 of 157 pins moved.
+     - Serious. The top's floorplan and its bus reservation would no longer fit the block.
+     - The core is frozen in the flow's settings (173.988 x 116.64 um) and the pins are placed from the
+       pin order file of release 1.0.
+     - The views comparison against release 1.0 (outline, pin order and geometry, M7 bands)
+   * - 20
+     - Timing-driven placement buffered ``m_axis_tready`` and ``scan_en`` far from their pins, so
+       ``buffer_ports`` skipped them, and timing repair later moved port buffers: the Liberty load of
+       ``m_axis_tready`` rose from 0.88 to 11.8 fF.
+     - Moderate. The top's view of the port changes from release to release.
+     - Each input left without a buffer at its pin gets one there, and the ports' nets and buffers are kept
+       from repair (dont_touch).
+     - The views comparison (pin capacitance and arcs of each Liberty view)
+
+Cases worked through that hold: a read and a write of one bin at one edge (with P3 an update never reads
+the word written at the same edge); back-to-back updates of one bin with the read skipped; readout reads,
+clears and stalls, which never use the RAM output outside the cycle after a read; reset mid-frame or
+mid-readout, which closes both RAM gates; a configuration write or start of frame, which can't come with
+the front-end enable low; scan, where ``scan_en`` opens all 17 gates in shift; X from data registers that
+load less often, since every enable is ANDed with a valid bit under reset; the ICG enable setup (tens of ps
+tighter than the RAM pin, against hundreds of ps of slack); RAM hold at FF; the accumulate loop with twin
+gates; and the savings (recomputed to about 25 mW).
