@@ -120,7 +120,6 @@ module lamoille_pdaf
     .clk             (clk),
     .reset_n         (reset_n[RESET_CONFIG]),
     .scan_en         (scan_en),
-    .enable_next     (enable_next),
     .write           (config_write),
     .address         (config_address),
     .data            (config_data),

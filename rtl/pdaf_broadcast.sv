@@ -18,6 +18,7 @@ module pdaf_broadcast
   logic enable_copy;
   logic control_clk;
   logic broadcast_end;
+  logic copy_load;
 
   always_ff @(posedge clk) begin
     enable_copy <= enable_next;
@@ -42,6 +43,12 @@ module pdaf_broadcast
     end
   end
 
+  // the copies load only with a sample
+  assign copy_load = enable_copy & normal_valid;
+
+  a_copy_load_work: assert property (@(posedge clk) disable iff (!reset_n) copy_load |-> normal_valid)
+    else $error("window copies loaded with no sample");
+
   // one register copy and one take flag per window
   for (genvar w = 0; w < WINDOWS; w++) begin : window_copy
     logic    copy_clk;
@@ -49,7 +56,7 @@ module pdaf_broadcast
 
     pdaf_clock_gate u_copy_gate (
       .clk         (clk),
-      .enable      (enable_copy),
+      .enable      (copy_load),
       .test_enable (scan_en),
       .gated_clk   (copy_clk)
     );
@@ -59,7 +66,7 @@ module pdaf_broadcast
     end
 
     // the windows take a copy only right after it was loaded
-    a_copy_gate_work: assert property (@(posedge clk) disable iff (!reset_n) sample_take[w] |-> $past(enable_copy))
+    a_copy_gate_work: assert property (@(posedge clk) disable iff (!reset_n) sample_take[w] |-> $past(copy_load))
       else $error("window took a copy that was not loaded");
 
     assign sample[w] = copy;

@@ -4,7 +4,6 @@ module pdaf_config
   input  logic                              clk,
   input  logic                              reset_n,
   input  logic                              scan_en,
-  input  logic                              enable_next,
 
   input  logic                              write,
   input  logic [15:0]                       address,
@@ -43,36 +42,37 @@ module pdaf_config
     conversion_gain: 16'sh0100
   };
 
-  logic                           enable_copy;
+  logic                           shadow_load;
+  logic                           active_load;
   logic                           shadow_clk;
   logic                           active_clk;
   frame_settings_t                shadow_settings;
   window_settings_t [WINDOWS-1:0] shadow_windows;
 
-  always_ff @(posedge clk) begin
-    enable_copy <= enable_next;
-  end
+  // the shadow set loads only on a write, the active set only at a start of frame
+  assign shadow_load = write | !reset_n;
+  assign active_load = start_frame | !reset_n;
 
   pdaf_clock_gate u_shadow_gate (
     .clk         (clk),
-    .enable      (enable_copy | !reset_n),
+    .enable      (shadow_load),
     .test_enable (scan_en),
     .gated_clk   (shadow_clk)
   );
 
   pdaf_clock_gate u_active_gate (
     .clk         (clk),
-    .enable      (enable_copy | !reset_n),
+    .enable      (active_load),
     .test_enable (scan_en),
     .gated_clk   (active_clk)
   );
 
-  // Both banks run on the front-end enable, which is their work condition. The checks are that a
-  // write or a start of frame never finds them closed.
-  a_shadow_gate_work: assert property (@(posedge clk) disable iff (!reset_n) write |-> enable_copy)
-    else $error("configuration write with the shadow gate closed");
-  a_active_gate_work: assert property (@(posedge clk) disable iff (!reset_n) start_frame |-> enable_copy)
-    else $error("start of frame with the active gate closed");
+  a_shadow_gate_work: assert property (@(posedge clk) disable iff (!reset_n) shadow_load && reset_n |-> write)
+    else $error("shadow set clocked with no write");
+  a_active_gate_work: assert property (@(posedge clk) disable iff (!reset_n) active_load && reset_n |-> start_frame)
+    else $error("active set clocked with no start of frame");
+  a_active_stable: assert property (@(posedge clk) disable iff (!reset_n) $past(reset_n) && !$past(start_frame) |-> $stable(active_windows) && $stable(active_settings))
+    else $error("active set changed with no start of frame");
 
   // shadow registers
   always_ff @(posedge shadow_clk) begin

@@ -39,6 +39,9 @@ module pdaf_extractor
   logic                  pattern_clk;
   logic                  first_clk;
   logic                  second_clk;
+  logic                  pattern_load;
+  logic                  first_load;
+  logic                  second_load;
 
   logic [31:0]           pattern [16];
   logic [31:0]           pattern_line;
@@ -73,37 +76,50 @@ module pdaf_extractor
     .gated_clk   (control_clk)
   );
 
+  // the pattern table loads only on its writes, and each data stage only with a sample for it
+  assign pattern_load = pattern_write | !reset_n;
+  assign first_load = enable_copy & beat_valid;
+  assign second_load = enable_copy & first_valid & found;
+
   pdaf_clock_gate u_pattern_gate (
     .clk         (clk),
-    .enable      (enable_copy | !reset_n),
+    .enable      (pattern_load),
     .test_enable (scan_en),
     .gated_clk   (pattern_clk)
   );
 
   pdaf_clock_gate u_first_gate (
     .clk         (clk),
-    .enable      (enable_copy),
+    .enable      (first_load),
     .test_enable (scan_en),
     .gated_clk   (first_clk)
   );
 
   pdaf_clock_gate u_second_gate (
     .clk         (clk),
-    .enable      (enable_copy),
+    .enable      (second_load),
     .test_enable (scan_en),
     .gated_clk   (second_clk)
   );
 
-  // The front-end enable is the work condition of all four banks. The checks are that a beat, a
-  // table write or a frame end at a stage's input never waits.
+  // The front-end enable is the control bank's work; a beat or a frame end at a stage's input never
+  // waits. The pattern table works on its writes, and each data stage when a sample moves into it.
   a_control_gate_work: assert property (@(posedge clk) disable iff (!reset_n) beat_valid || pending_end |-> enable_copy)
     else $error("beat or frame end held in the extractor");
-  a_pattern_gate_work: assert property (@(posedge clk) disable iff (!reset_n) pattern_write |-> enable_copy)
-    else $error("pattern write with the gate closed");
-  a_first_gate_work: assert property (@(posedge clk) disable iff (!reset_n) beat_end |-> enable_copy)
+  a_first_end_moves: assert property (@(posedge clk) disable iff (!reset_n) beat_end |-> enable_copy)
     else $error("end-of-frame beat held before the first stage");
-  a_second_gate_work: assert property (@(posedge clk) disable iff (!reset_n) first_end |-> enable_copy)
+  a_second_end_moves: assert property (@(posedge clk) disable iff (!reset_n) first_end |-> enable_copy)
     else $error("frame end held in the first stage");
+  a_pattern_gate_work: assert property (@(posedge clk) disable iff (!reset_n) pattern_load && reset_n |-> pattern_write)
+    else $error("pattern table clocked with no write");
+  a_first_gate_work: assert property (@(posedge clk) disable iff (!reset_n) first_load |-> beat_valid && enable_copy)
+    else $error("first stage loaded with no beat");
+  a_first_gate_needed: assert property (@(posedge clk) disable iff (!reset_n) beat_valid && enable_copy |-> first_load)
+    else $error("beat not loaded into the first stage");
+  a_second_gate_work: assert property (@(posedge clk) disable iff (!reset_n) second_load |-> first_valid && found)
+    else $error("second stage loaded with no sample");
+  a_second_gate_needed: assert property (@(posedge clk) disable iff (!reset_n) $past(enable_copy) && sample_valid |-> $past(second_load))
+    else $error("sample valid in the second stage without its data");
 
   // pattern table
   always_ff @(posedge pattern_clk) begin

@@ -40,6 +40,9 @@ module pdaf_normalizer
   logic                  gain_clk;
   logic                  product_clk;
   logic                  result_clk;
+  logic                  gain_load;
+  logic                  product_load;
+  logic                  result_load;
 
   logic                  gain_read;
   logic                  read_done;
@@ -72,46 +75,59 @@ module pdaf_normalizer
     .gated_clk   (control_clk)
   );
 
+  // each data stage loads only when a sample moves into it; the read stage with the gain read
+  assign gain_load = enable_copy & stage_valid[0];
+  assign product_load = enable_copy & stage_valid[1];
+  assign result_load = enable_copy & stage_valid[2];
+
   pdaf_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (enable_copy),
+    .enable      (gain_read),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
 
   pdaf_clock_gate u_gain_gate (
     .clk         (clk),
-    .enable      (enable_copy),
+    .enable      (gain_load),
     .test_enable (scan_en),
     .gated_clk   (gain_clk)
   );
 
   pdaf_clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (enable_copy),
+    .enable      (product_load),
     .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
 
   pdaf_clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (enable_copy),
+    .enable      (result_load),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );
 
-  // The front-end enable is the work condition of all five banks. The checks are that a frame end
-  // never waits at a stage's input.
+  // The front-end enable is the control bank's work, and a frame end never waits at a stage's input.
+  // Each data stage works when a sample moves into it, and a valid stage always holds its sample.
   a_control_gate_work: assert property (@(posedge clk) disable iff (!reset_n) sample_end || pending_end |-> enable_copy)
     else $error("frame end held in the normalizer");
-  a_read_gate_work: assert property (@(posedge clk) disable iff (!reset_n) sample_end |-> enable_copy)
-    else $error("frame end held before the read stage");
-  a_gain_gate_work: assert property (@(posedge clk) disable iff (!reset_n) stage_end[0] |-> enable_copy)
-    else $error("frame end held in the read stage");
-  a_product_gate_work: assert property (@(posedge clk) disable iff (!reset_n) stage_end[1] |-> enable_copy)
-    else $error("frame end held in the gain stage");
-  a_result_gate_work: assert property (@(posedge clk) disable iff (!reset_n) stage_end[2] |-> enable_copy)
-    else $error("frame end held in the product stage");
+  a_ends_move: assert property (@(posedge clk) disable iff (!reset_n) sample_end || (|stage_end[2:0]) |-> enable_copy)
+    else $error("frame end held in a normalizer stage");
+  a_read_gate_work: assert property (@(posedge clk) disable iff (!reset_n) gain_read |-> sample_valid && enable_copy)
+    else $error("read stage loaded with no sample");
+  a_gain_gate_work: assert property (@(posedge clk) disable iff (!reset_n) gain_load |-> stage_valid[0] && enable_copy)
+    else $error("gain stage loaded with no sample");
+  a_product_gate_work: assert property (@(posedge clk) disable iff (!reset_n) product_load |-> stage_valid[1] && enable_copy)
+    else $error("product stage loaded with no sample");
+  a_result_gate_work: assert property (@(posedge clk) disable iff (!reset_n) result_load |-> stage_valid[2] && enable_copy)
+    else $error("result stage loaded with no sample");
+  a_stages_loaded: assert property (@(posedge clk) disable iff (!reset_n) $past(enable_copy) |->
+                                    (stage_valid[0] -> $past(gain_read)) && (stage_valid[1] -> $past(gain_load))
+                                    && (stage_valid[2] -> $past(product_load)) && (stage_valid[3] -> $past(result_load)))
+    else $error("sample moved without its data");
+  a_ram_gate_work: assert property (@(posedge clk) disable iff (!reset_n) gain_write |-> !gain_read)
+    else $error("gain RAM read and write in one cycle");
 
   // stage valid and end-of-frame bits
   always_ff @(posedge control_clk) begin
@@ -133,6 +149,7 @@ module pdaf_normalizer
 
   pdaf_gain_ram u_gain_ram (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read          (gain_read),
     .read_address  (sample_cell),
     .write         (gain_write),

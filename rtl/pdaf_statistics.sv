@@ -48,6 +48,7 @@ module pdaf_statistics
     pdaf_window u_window (
       .clk             (clk),
       .reset_n         (unit_reset_n[w]),
+      .scan_en         (scan_en),
       .sample_take     (sample_take[w]),
       .sample          (sample[w]),
       .window_enable   (active_settings.window_enable[w]),

@@ -3,6 +3,7 @@ module pdaf_window
 (
   input  logic                  clk,
   input  logic                  reset_n,
+  input  logic                  scan_en,
   input  logic                  sample_take,
   input  sample_t               sample,
   input  logic                  window_enable,
@@ -125,12 +126,14 @@ module pdaf_window
   logic        read_enable;
   logic [6:0]  read_address;
 
-  assign read_enable = update_valid || readout_read;
+  // an update whose sum takes the forwarded word has no use for the read
+  assign read_enable = update_valid && !forward || readout_read;
   assign read_address = readout_read ? readout_address : update_address;
   assign bin_data = read_data;
 
   pdaf_bin_ram u_bin_ram (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (read_data),
@@ -178,5 +181,13 @@ module pdaf_window
   always_ff @(posedge clk) begin
     written_word <= write_data;
   end
+
+  // the RAM's read clock runs for reads whose data is used, its write clock for sums and clears
+  a_read_gate_work: assert property (@(posedge clk) disable iff (!reset_n) read_enable |-> readout_read || update_valid && !forward)
+    else $error("bin RAM read with no use for its data");
+  a_read_gate_needed: assert property (@(posedge clk) disable iff (!reset_n) write_valid && select_read |-> $past(read_enable))
+    else $error("sum took read data from a cycle without a read");
+  a_write_gate_work: assert property (@(posedge clk) disable iff (!reset_n) write_enable |-> write_valid || $past(readout_clear))
+    else $error("bin RAM write with no sum and no clear");
 
 endmodule
