@@ -5,21 +5,43 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 
-# the RAM clock pins (25 fF each) leave the clock net before the tree is built, because the tree builder
-# would give them a macro tree of their own that runs well ahead of the registers
-set macro_clock_pins {}
-foreach inst [concat [instances_of $bin_ram_master] [instances_of $gain_ram_master]] {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq $clock_net} {
+# Each RAM clock pin (25 fF) hangs behind a clock gate in the RAM's wrapper. The gates' clock pins leave the
+# clock net before the tree is built, because the tree builder would give the RAMs a macro tree of their own
+# that runs well ahead of the registers.
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [master_name [$driver getInst]]]} {
+    return NULL
+  }
+  return [$driver getInst]
+}
+
+set macro_clocks {}
+foreach {master pin_names} [list $bin_ram_master {rclk wclk} $gain_ram_master {clk}] {
+  foreach inst [instances_of $master] {
+    set pins {}
+    set gates {}
+    foreach name $pin_names {
+      set iterm [$inst findITerm $name]
+      set gate [clock_gate_of $iterm]
+      if {$gate eq "NULL"} {
+        error "clock tree: [$inst getName]/$name is not driven by a clock gate"
+      }
+      set gate_clock [$gate findITerm CLK]
+      if {[$gate_clock getNet] ne $clock_net} {
+        error "clock tree: the gate [$gate getName] of [$inst getName]/$name is not on [$clock_net getName]"
+      }
+      $gate_clock disconnect
+      [$iterm getNet] setSigType CLOCK
       lappend pins $iterm
-      $iterm disconnect
+      lappend gates $gate
     }
+    lappend macro_clocks $inst $pins $gates
   }
-  if {$pins eq {}} {
-    error "clock tree: [$inst getName] has no pin on [$clock_net getName]"
-  }
-  lappend macro_clock_pins $inst $pins
 }
 
 # register tree, clock gates' subtrees balanced against the free one
@@ -96,15 +118,21 @@ proc register_mean_arrival {} {
   expr {$total / $count}
 }
 
+proc pin_slew {iterm} {
+  get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max
+}
+
 proc pin_arrival {iterm} {
   get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
 }
 
-# each macro gets a buffer of its own beside its clock pins. It is driven from the input net of the nearest leaf
-# buffer, or from the net one level up, and sized, whichever brings its arrival nearest the registers' mean.
+# Each RAM's gates stand beside its clock pins. They are fed from the input net of the nearest leaf buffer, or
+# from a net up to three levels above it, and sized alike, whichever brings the RAM's clock arrival nearest the
+# registers' mean with the slew at its pins within the registers' bound; the read and write gates of a bin RAM
+# are twins on one net.
 set target [register_mean_arrival]
 puts [format "clock tree: registers' mean arrival %.1f ps at the slow corner" $target]
-foreach {macro pins} $macro_clock_pins {
+foreach {macro pins gates} $macro_clocks {
   lassign [pin_location [lindex $pins 0]] pin_x pin_y
   set nearest ""
   set nearest_distance Inf
@@ -117,47 +145,60 @@ foreach {macro pins} $macro_clock_pins {
     }
   }
   set taps [list [[input_iterm $nearest] getNet]]
-  set upper [[lindex $taps 0] getFirstOutput]
-  if {$upper ne "NULL" && [is_clock_buffer [$upper getInst]]} {
+  for {set level 0} {$level < 3} {incr level} {
+    set upper [[lindex $taps end] getFirstOutput]
+    if {$upper eq "NULL" || ![is_clock_buffer [$upper getInst]]} {
+      break
+    }
     lappend taps [[input_iterm [$upper getInst]] getNet]
   }
 
-  set name "[$macro getName]_clock"
-  set buffer [odb::dbInst_create $block [$nearest getMaster] ${name}_buffer]
-  set buffer_net [odb::dbNet_create $block $name]
-  $buffer_net setSigType CLOCK
-  [output_iterm $buffer] connect $buffer_net
-  foreach iterm $pins {
-    $iterm connect $buffer_net
-  }
   set macro_box [$macro getBBox]
-  if {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-    set buffer_x [expr {$pin_x + [dbu 0.5]}]
-  } else {
-    set buffer_x [expr {$pin_x - [dbu 0.5] - [[$buffer getMaster] getWidth]}]
+  foreach iterm $pins gate $gates {
+    lassign [pin_location $iterm] gate_pin_x gate_pin_y
+    if {$gate_pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+      set gate_x [expr {$gate_pin_x + [dbu 0.5]}]
+    } else {
+      set gate_x [expr {$gate_pin_x - [dbu 0.5] - [[$gate getMaster] getWidth]}]
+    }
+    $gate setLocation $gate_x $gate_pin_y
+    $gate setPlacementStatus PLACED
   }
-  $buffer setLocation $buffer_x $pin_y
-  $buffer setPlacementStatus PLACED
 
   set best ""
   foreach tap $taps {
-    [input_iterm $buffer] connect $tap
-    foreach size $clock_buffers {
-      $buffer swapMaster [[ord::get_db] findMaster $size]
+    foreach gate $gates {
+      [$gate findITerm CLK] connect $tap
+    }
+    foreach size $ram_clock_gates {
+      foreach gate $gates {
+        $gate swapMaster [[ord::get_db] findMaster $size]
+      }
       estimate_parasitics -placement
-      set offset [expr {[pin_arrival [lindex $pins 0]] - $target}]
-      if {$best eq "" || abs($offset) < abs([lindex $best 2])} {
-        set best [list $tap $size $offset]
+      set total 0.0
+      set slew 0.0
+      foreach iterm $pins {
+        set total [expr {$total + [pin_arrival $iterm]}]
+        set slew [expr {max($slew, [pin_slew $iterm])}]
+      }
+      set offset [expr {$total / [llength $pins] - $target}]
+      if {$slew <= $clock_max_slew && ($best eq "" || abs($offset) < abs([lindex $best 2]))} {
+        set best [list $tap $size $offset $slew]
       }
     }
   }
-  lassign $best tap size offset
-  [input_iterm $buffer] connect $tap
-  $buffer swapMaster [[ord::get_db] findMaster $size]
-  puts [format "clock tree: %s on %s from net %s, %+.1f ps from the mean" [$macro getName] $size [$tap getName] $offset]
+  if {$best eq ""} {
+    error "clock tree: no gate size keeps the clock slew at [$macro getName] within $clock_max_slew ps"
+  }
+  lassign $best tap size offset slew
+  foreach gate $gates {
+    [$gate findITerm CLK] connect $tap
+    $gate swapMaster [[ord::get_db] findMaster $size]
+  }
+  puts [format "clock tree: %s, %d gates on %s from net %s, %+.1f ps from the mean, slew %.1f ps" \
+    [$macro getName] [llength $gates] $size [$tap getName] $offset $slew]
 }
-# the RAM buffers were made by hand, so their supply pins join the grid here
-global_connect
+# the RAM gates moved, so they are legalized with the rest
 detailed_placement
 estimate_parasitics -placement
 report_stage cts_tree

@@ -20,9 +20,14 @@ foreach inst [$block getInsts] {
 set row_height 0.27
 set site_width 0.054
 set core_step 2.16
-set core_area [expr {$cell_area / $core_utilization}]
-set core_height [expr {$core_step * round(sqrt($core_area / $core_aspect) / $core_step)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+# the outline was sized once from the netlist at 52% and a 3:2 aspect, and is frozen since then
+if {[info exists frozen_core]} {
+  lassign $frozen_core core_width core_height
+} else {
+  set core_area [expr {$cell_area / $core_utilization}]
+  set core_height [expr {$core_step * round(sqrt($core_area / $core_aspect) / $core_step)}]
+  set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+}
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 puts [format "floorplan: cells and macros %.1f um2, core %.2f x %.2f um, utilization %.3f" \

@@ -12,6 +12,8 @@ set core_utilization 0.52
 set core_aspect 1.5
 set core_margin_y 2.16
 set core_margin_x 3.24
+# frozen at RTL freeze: core 173.988 x 116.64 um, die 180.468 x 120.96 um
+set frozen_core {173.988 116.64}
 set bin_ram_master fakeregfile_128x64
 set gain_ram_master fakeram7_256x32
 set bin_ram_channel 15.0
@@ -45,6 +47,7 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 30
 set clock_max_slew 60
+set ram_clock_gates {ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 set hold_margin 10
 
 # routing
