@@ -29,8 +29,8 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl
 content_hash = $(shell { cat $(1) 2>/dev/null; echo '$(2)'; } | sha256sum | cut -c1-16)
 
 SYNTH_KEY := $(call content_hash,$(RTL_FILES) $(SDC) $(TOOL_FILES),$(PARAMETERS) $(SYNTH_DONT_USE) $(notdir $(SLOW_LIBS) $(MACRO_LIBS)))
-FLOORPLAN_KEY := $(call content_hash,$(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl flow/scan_swap.tcl,$(SYNTH_KEY))
-GLOBAL_PLACE_KEY := $(call content_hash,$(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl flow/pins.tcl,$(FLOORPLAN_KEY))
+FLOORPLAN_KEY := $(call content_hash,$(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/frozen_pins.txt flow/power.tcl flow/scan_swap.tcl,$(SYNTH_KEY))
+GLOBAL_PLACE_KEY := $(call content_hash,$(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl flow/pins.tcl flow/frozen_pins.txt,$(FLOORPLAN_KEY))
 PLACE_KEY := $(call content_hash,$(FLOW_COMMON) flow/detail_place.tcl,$(GLOBAL_PLACE_KEY) $(notdir $(FAST_LIBS)))
 CTS_KEY := $(call content_hash,$(FLOW_COMMON) flow/clock_tree.tcl,$(PLACE_KEY))
 GLOBAL_ROUTE_KEY := $(call content_hash,$(FLOW_COMMON) flow/global_route.tcl,$(CTS_KEY))
@@ -256,7 +256,7 @@ SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_OUT ?= $(BUILD_ROOT)/signoff/$(TOP)
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
-OWN_CHECKS := check-final check-abstract enable-stall clock-report clock-gating xcheck gate-activity scan-flush equiv
+OWN_CHECKS := check-final check-abstract enable-stall clock-report clock-gating xcheck gate-activity ram-x scan-flush equiv
 FINAL_NETLIST_VARS := SCAN_NETLIST=$(BUILD)/route/final.v EQUIV_NETLIST=$(BUILD)/route/final.v
 
 signoff: views
@@ -285,7 +285,25 @@ signoff-bad: views
 		SIGNOFF_OUT=$(BUILD_ROOT)/signoff/fast_clock; then echo "signoff-bad: FAIL (the target passed)"; exit 1; fi
 	@echo "signoff-bad: the 400 ps clock failed the target"
 
+# release 1.0 rebuilt from its commit in a folder of its own, and the views of this layout compared with it:
+# outline, pins, M7 bands, supplies, Liberty, scan chains, clock insertion and skew, and power and IR drop
+# against the figures of the release 1.0 sign-off run. The comparison is written to doc/ for the
+# integration notes.
+RELEASE_1_0 := 387e5d2
+RELEASE_1_0_DIR := $(BUILD_ROOT)/release_1.0
+release-1.0-views:
+	@rm -rf $(RELEASE_1_0_DIR) && mkdir -p $(RELEASE_1_0_DIR)
+	@git archive $(RELEASE_1_0) | tar -x -C $(RELEASE_1_0_DIR)
+	@$(MAKE) --no-print-directory -C $(RELEASE_1_0_DIR) views
+	@sha256sum $(RELEASE_1_0_DIR)/build/$(TOP)/route/final.def
+
+compare-views: $(call stamp,views,VIEWS)
+	@python3 scripts/compare_views.py --old $(RELEASE_1_0_DIR)/build/$(TOP)/views --new $(VIEWS) \
+		--old-clock $(RELEASE_1_0_DIR)/build/$(TOP)/reports --new-clock $(BUILD)/reports \
+		--old-signoff runs/10_release_figures.csv --new-signoff $(SIGNOFF_OUT)/report.json \
+		--def $(BUILD)/route/final.def --rst doc/views_1.0_1.1.rst
+
 .PHONY: check-place check-place-bad enable-stall enable-stall-bad check-final clock-gating clock-gating-bad \
-	check-abstract check-abstract-bad closure-paths signoff signoff-bad
+	check-abstract check-abstract-bad closure-paths signoff signoff-bad release-1.0-views compare-views
 
 include tools/checks.mk

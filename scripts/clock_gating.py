@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Count the flip-flops of a gate-level netlist that are clocked through an integrated clock gate, and the
-flip-flops with an asynchronous set or reset. The clock pin of every flop is traced back through buffers and
-inverters to a clock gate or to a port. Fails when a flop has an asynchronous set or reset, when no flop is
-gated, or when a clock pin can't be traced."""
+"""Count the flip-flops of a gate-level netlist that are clocked through an integrated clock gate, the macro
+clock pins behind one, and the flip-flops with an asynchronous set or reset. The clock pin of every flop and
+macro is traced back through buffers and inverters to a clock gate or to a port. Fails when a flop has an
+asynchronous set or reset, when no flop is gated, when a macro clock pin runs on the free clock, when a gate
+drives nothing, or when a clock pin can't be traced."""
 import argparse
 import collections
 import gzip
@@ -27,6 +28,7 @@ class Library:
         self.clock_gates = set()
         self.latches = set()
         self.repeaters = set()
+        self.clock_pins = {}
 
     def read(self, path):
         opener = gzip.open if path.endswith(".gz") else open
@@ -48,6 +50,9 @@ class Library:
             pins[match.group(1)] = (direction.group(1) if direction else "internal",
                                     function.group(1).strip() if function else None)
         self.directions[name] = {pin: direction for pin, (direction, _) in pins.items()}
+        self.clock_pins[name] = [match.group(1) for index, match in enumerate(pin_starts)
+                                 if re.search(r"\bclock\s*:\s*true", body[match.end():pin_starts[index + 1].start()
+                                              if index + 1 < len(pin_starts) else len(body)])]
         if "clock_gating_integrated_cell" in body:
             self.clock_gates.add(name)
         elif re.search(r"^\s*latch\s*\(", body, re.M):
@@ -148,13 +153,31 @@ def main():
         elif source == "untraced":
             untraced.append(f"{name}: {where}")
 
+    # macros: every cell that is no flop, latch or gate and has clock pins
+    macro_pins = collections.Counter()
+    for cell, name, pins in instances:
+        if cell in library.flops or cell in library.latches or cell in library.clock_gates:
+            continue
+        for pin in library.clock_pins.get(cell, []):
+            if pin not in pins or not pins[pin]:
+                untraced.append(f"{name}/{pin}: unconnected")
+                continue
+            source, where = trace(pins[pin])
+            macro_pins[source] += 1
+            if source == "gate":
+                gate_loads[where] += 1
+            elif source == "untraced":
+                untraced.append(f"{name}/{pin}: {where}")
+
     label = f" {args.label}" if args.label else ""
     gated = sources["gate"]
     print(f"clock gating{label}: {len(flops)} flops, {gated} behind {len(gate_loads)} of {len(gates)} clock gates "
           f"({100.0 * gated / max(len(flops), 1):.1f}%), {sources['port']} on the free clock")
     if gate_loads:
         loads = sorted(gate_loads.values())
-        print(f"clock gating{label}: flops per gate {loads[0]} to {loads[-1]}, median {loads[len(loads) // 2]}")
+        print(f"clock gating{label}: flops and macro pins per gate {loads[0]} to {loads[-1]}, median {loads[len(loads) // 2]}")
+    print(f"macro clock pins{label}: {sum(macro_pins.values())}, {macro_pins['gate']} behind clock gates, "
+          f"{macro_pins['port']} on the free clock")
     print(f"asynchronous set or reset{label}: {len(async_flops)} flops {async_flops[:5]}")
     print(f"latches{label}: {len(latches)} {latches[:5]}")
 
@@ -169,9 +192,11 @@ def main():
         faults.append(f"{len(async_flops)} flops with an asynchronous set or reset")
     if not gated:
         faults.append("no flop behind a clock gate")
+    if macro_pins["port"]:
+        faults.append(f"{macro_pins['port']} macro clock pins on the free clock")
     if gates and len(gate_loads) < len(gates):
         idle = sorted(set(gates) - set(gate_loads))
-        faults.append(f"{len(idle)} clock gates drive no flop: {idle[:5]}")
+        faults.append(f"{len(idle)} clock gates drive no flop or macro: {idle[:5]}")
     if faults:
         print(f"clock gating{label}: FAIL ({'; '.join(faults)})")
         return 1

@@ -29,8 +29,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend registers $name
   }
 }
-if {[llength $registers] != 10} {
-  error "expected 5 enable and 5 stall registers, found [llength $registers]: $registers"
+if {[llength $registers] != 9} {
+  error "expected 4 enable and 5 stall registers, found [llength $registers]: $registers"
 }
 
 set report $build/reports/enable_stall_$mode.rpt

@@ -38,3 +38,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[goal]]
 figure = "ir_drop_pct"
 max = 1
+
+# release 1.1 target: the workload's power at 1.0 GHz, with the 2 mW per SRAM, at most 60 mW
+[[goal]]
+figure = "power_mw"
+max = 60

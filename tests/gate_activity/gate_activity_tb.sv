@@ -1,6 +1,6 @@
 package pdaf_gate_activity;
 
-  localparam int GATES = 32;
+  localparam int GATES = 64;
 
   int gates = 0;
   int instances = 0;
@@ -8,6 +8,8 @@ package pdaf_gate_activity;
   longint enabled_cycles [GATES];
   longint work_cycles [GATES];
   longint idle_enables [GATES];
+  longint missed_accesses [GATES];
+  longint access_cycles [GATES];
 
   function automatic int attach(string name);
     int id;
@@ -16,6 +18,8 @@ package pdaf_gate_activity;
     enabled_cycles[id] = 0;
     work_cycles[id] = 0;
     idle_enables[id] = 0;
+    missed_accesses[id] = 0;
+    access_cycles[id] = 0;
     gates = gates + 1;
     return id;
   endfunction
@@ -33,7 +37,8 @@ endmodule
 
 bind pdaf_clock_gate pdaf_gate_seen u_gate_seen ();
 
-// counts one gate's enabled cycles, its bank's work cycles and the cycles enabled with no work
+// counts one gate's enabled cycles, its bank's work cycles, the cycles enabled with no work and, for a RAM
+// port, the accesses made with the gate closed
 module pdaf_gate_counter #(
   parameter string NAME = "",
   parameter int    INDEX = -1
@@ -41,14 +46,15 @@ module pdaf_gate_counter #(
   input logic clk,
   input logic counting,
   input logic enable,
-  input logic work
+  input logic work,
+  input logic access = 1'b0
 );
 
   int id;
   string name;
 
   initial begin
-    name = (INDEX < 0) ? NAME : $sformatf("%s[%0d].u_copy_gate", NAME, INDEX);
+    name = (INDEX < 0) ? NAME : $sformatf(NAME, INDEX);
     id = pdaf_gate_activity::attach(name);
   end
 
@@ -66,6 +72,15 @@ module pdaf_gate_counter #(
           $display("gate activity: %s enabled with no work at %0t", name, $time);
         end
       end
+      if (access === 1'b1) begin
+        pdaf_gate_activity::access_cycles[id]++;
+      end
+      if (access === 1'b1 && enable !== 1'b1) begin
+        pdaf_gate_activity::missed_accesses[id]++;
+        if (pdaf_gate_activity::missed_accesses[id] <= 3) begin
+          $display("gate activity: %s closed for an access at %0t", name, $time);
+        end
+      end
     end
   end
 
@@ -75,10 +90,16 @@ module gate_activity_tb;
 
   lamoille_pdaf_tb bench ();
 
-  // testbench fault for the -bad check: the estimator's lane bank gate held open
+  // testbench faults for the -bad checks: the estimator's lane bank gate held open, or window 0's bin RAM
+  // read gate also opened for updates that take the forwarded word
   initial begin
     if ($test$plusargs("gate_fault")) begin
       force bench.dut.u_statistics.u_estimator.u_bank_gate.enable = 1'b1;
+    end
+    if ($test$plusargs("ram_gate_fault")) begin
+      force bench.dut.u_statistics.g_window[0].u_window.u_bin_ram.u_read_gate.enable =
+        bench.dut.u_statistics.g_window[0].u_window.update_valid
+        || bench.dut.u_statistics.g_window[0].u_window.readout_read;
     end
   end
 
@@ -112,41 +133,80 @@ module gate_activity_tb;
   pdaf_gate_counter #("u_stream_input.u_control_gate") u_stream_control (
     bench.clk, counting, bench.dut.u_stream_input.u_control_gate.enable,
     front_moving || !bench.dut.u_stream_input.reset_n);
+  // configuration: the shadow set works on a write, the active set at a start of frame
   pdaf_gate_counter #("u_config.u_shadow_gate") u_shadow (
     bench.clk, counting, bench.dut.u_config.u_shadow_gate.enable,
-    front_moving || !bench.dut.u_config.reset_n);
+    bench.dut.u_config.write || !bench.dut.u_config.reset_n);
   pdaf_gate_counter #("u_config.u_active_gate") u_active (
     bench.clk, counting, bench.dut.u_config.u_active_gate.enable,
-    front_moving || !bench.dut.u_config.reset_n);
+    bench.dut.u_config.start_frame || !bench.dut.u_config.reset_n);
   pdaf_gate_counter #("u_extractor.u_control_gate") u_extractor_control (
     bench.clk, counting, bench.dut.u_extractor.u_control_gate.enable,
     front_moving || !bench.dut.u_extractor.reset_n);
+  // the pattern table works on its writes, and each data stage when a sample moves into it
   pdaf_gate_counter #("u_extractor.u_pattern_gate") u_pattern (
     bench.clk, counting, bench.dut.u_extractor.u_pattern_gate.enable,
-    front_moving || !bench.dut.u_extractor.reset_n);
+    bench.dut.u_extractor.pattern_write || !bench.dut.u_extractor.reset_n);
   pdaf_gate_counter #("u_extractor.u_first_gate") u_first (
-    bench.clk, counting, bench.dut.u_extractor.u_first_gate.enable, front_moving);
+    bench.clk, counting, bench.dut.u_extractor.u_first_gate.enable,
+    front_moving && bench.dut.u_extractor.beat_valid,
+    bench.dut.u_extractor.enable_copy && bench.dut.u_extractor.beat_valid);
   pdaf_gate_counter #("u_extractor.u_second_gate") u_second (
-    bench.clk, counting, bench.dut.u_extractor.u_second_gate.enable, front_moving);
+    bench.clk, counting, bench.dut.u_extractor.u_second_gate.enable,
+    front_moving && bench.dut.u_extractor.first_valid && bench.dut.u_extractor.found,
+    bench.dut.u_extractor.enable_copy && bench.dut.u_extractor.first_valid && bench.dut.u_extractor.found);
   pdaf_gate_counter #("u_normalizer.u_control_gate") u_normalizer_control (
     bench.clk, counting, bench.dut.u_normalizer.u_control_gate.enable,
     front_moving || !bench.dut.u_normalizer.reset_n);
   pdaf_gate_counter #("u_normalizer.u_read_gate") u_read (
-    bench.clk, counting, bench.dut.u_normalizer.u_read_gate.enable, front_moving);
+    bench.clk, counting, bench.dut.u_normalizer.u_read_gate.enable,
+    front_moving && bench.dut.u_normalizer.sample_valid,
+    bench.dut.u_normalizer.enable_copy && bench.dut.u_normalizer.sample_valid);
   pdaf_gate_counter #("u_normalizer.u_gain_gate") u_gain (
-    bench.clk, counting, bench.dut.u_normalizer.u_gain_gate.enable, front_moving);
+    bench.clk, counting, bench.dut.u_normalizer.u_gain_gate.enable,
+    front_moving && bench.dut.u_normalizer.stage_valid[0],
+    bench.dut.u_normalizer.enable_copy && bench.dut.u_normalizer.stage_valid[0]);
   pdaf_gate_counter #("u_normalizer.u_product_gate") u_product (
-    bench.clk, counting, bench.dut.u_normalizer.u_product_gate.enable, front_moving);
+    bench.clk, counting, bench.dut.u_normalizer.u_product_gate.enable,
+    front_moving && bench.dut.u_normalizer.stage_valid[1],
+    bench.dut.u_normalizer.enable_copy && bench.dut.u_normalizer.stage_valid[1]);
   pdaf_gate_counter #("u_normalizer.u_result_gate") u_result (
-    bench.clk, counting, bench.dut.u_normalizer.u_result_gate.enable, front_moving);
+    bench.clk, counting, bench.dut.u_normalizer.u_result_gate.enable,
+    front_moving && bench.dut.u_normalizer.stage_valid[2],
+    bench.dut.u_normalizer.enable_copy && bench.dut.u_normalizer.stage_valid[2]);
   pdaf_gate_counter #("u_broadcast.u_control_gate") u_broadcast_control (
     bench.clk, counting, bench.dut.u_broadcast.u_control_gate.enable,
     front_moving || !bench.dut.u_broadcast.reset_n);
 
   for (genvar w = 0; w < 8; w++) begin : g_copy
-    pdaf_gate_counter #("u_broadcast.window_copy", w) u_copy (
-      bench.clk, counting, bench.dut.u_broadcast.window_copy[w].u_copy_gate.enable, front_moving);
+    pdaf_gate_counter #("u_broadcast.window_copy[%0d].u_copy_gate", w) u_copy (
+      bench.clk, counting, bench.dut.u_broadcast.window_copy[w].u_copy_gate.enable,
+      front_moving && bench.dut.u_broadcast.normal_valid,
+      bench.dut.u_broadcast.enable_copy && bench.dut.u_broadcast.normal_valid);
   end
+
+  // RAM ports: a bin RAM's read clock works for a read whose data is used (a readout read, or an update
+  // that does not take the forwarded word), its write clock for each write, the gain RAM's clock for each
+  // access. The access is the port's own enable pin, and an access with the gate closed is counted too.
+  for (genvar w = 0; w < 8; w++) begin : g_ram
+    pdaf_gate_counter #("u_statistics.g_window[%0d].u_window.u_bin_ram.u_read_gate", w) u_read (
+      bench.clk, counting, bench.dut.u_statistics.g_window[w].u_window.u_bin_ram.u_read_gate.enable,
+      bench.dut.u_statistics.g_window[w].u_window.readout_read
+      || (bench.dut.u_statistics.g_window[w].u_window.update_valid
+          && !bench.dut.u_statistics.g_window[w].u_window.forward),
+      bench.dut.u_statistics.g_window[w].u_window.u_bin_ram.u_macro.ren_in);
+    pdaf_gate_counter #("u_statistics.g_window[%0d].u_window.u_bin_ram.u_write_gate", w) u_write (
+      bench.clk, counting, bench.dut.u_statistics.g_window[w].u_window.u_bin_ram.u_write_gate.enable,
+      bench.dut.u_statistics.g_window[w].u_window.write_valid
+      || (bench.dut.u_statistics.g_window[w].u_window.write_enable
+          && !bench.dut.u_statistics.g_window[w].u_window.select_read
+          && !bench.dut.u_statistics.g_window[w].u_window.select_forward),
+      bench.dut.u_statistics.g_window[w].u_window.u_bin_ram.u_macro.wen_in);
+  end
+  pdaf_gate_counter #("u_normalizer.u_gain_ram.u_ram_gate") u_gain_ram (
+    bench.clk, counting, bench.dut.u_normalizer.u_gain_ram.u_ram_gate.enable,
+    bench.dut.u_normalizer.gain_read || bench.dut.u_normalizer.gain_write,
+    bench.dut.u_normalizer.u_gain_ram.u_ram.ce_in);
 
   // statistics: each bank works while its stage moves a valid word, a read or a lane scan
   pdaf_gate_counter #("u_statistics.u_readout.u_hold_gate") u_readout_hold (
@@ -179,15 +239,20 @@ module gate_activity_tb;
   final begin
     longint enabled_total;
     longint idle_total;
+    longint missed_total;
     enabled_total = 0;
     idle_total = 0;
+    missed_total = 0;
     for (int i = 0; i < pdaf_gate_activity::gates; i++) begin
       $display("FIGURE clock_gate_enabled_cycles.%s %0d", pdaf_gate_activity::gate_name[i],
                pdaf_gate_activity::enabled_cycles[i]);
       $display("FIGURE clock_gate_work_cycles.%s %0d", pdaf_gate_activity::gate_name[i],
                pdaf_gate_activity::work_cycles[i]);
+      $display("FIGURE clock_gate_access_cycles.%s %0d", pdaf_gate_activity::gate_name[i],
+               pdaf_gate_activity::access_cycles[i]);
       enabled_total += pdaf_gate_activity::enabled_cycles[i];
       idle_total += pdaf_gate_activity::idle_enables[i];
+      missed_total += pdaf_gate_activity::missed_accesses[i];
     end
     $display("FIGURE clock_gate_instances %0d", pdaf_gate_activity::instances);
     $display("FIGURE clock_gate_count %0d", pdaf_gate_activity::gates);
@@ -195,6 +260,7 @@ module gate_activity_tb;
     $display("FIGURE clock_gate_enabled_share %0.4f",
              real'(enabled_total) / (real'(cycles) * real'(pdaf_gate_activity::gates)));
     $display("FIGURE clock_gate_idle_enables %0d", idle_total);
+    $display("FIGURE clock_gate_missed_accesses %0d", missed_total);
   end
 
 endmodule
