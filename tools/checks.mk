@@ -72,13 +72,45 @@ xcheck-bad:
 GATE_ACTIVITY_RUN = CHECKS='$(CHECKS)' SIMULATE='$(SIM_NETLIST)' CELL_MODEL_DIR='$(PLATFORM_DIR)/verilog/stdcell' \
 	MACRO_MODELS='$(MACRO_MODELS)' scripts/gate_activity.sh
 GATE_ACTIVITY_BENCH := tb/pdaf_reference.sv tb/lamoille_pdaf_tb.sv
+GATE_ACTIVITY_BAD := $(CHECKS)/faults/rtl_ram_write_pin_high
 
 .PHONY: gate-activity gate-activity-bad
 
 gate-activity:
 	@$(GATE_ACTIVITY_RUN) workload $(RTL_FILES) $(GATE_ACTIVITY_BENCH)
 
-# deliberate test bug: the testbench forces the estimator's lane bank gate open, which no port shows
+# deliberate test bugs: the testbench forces the estimator's lane bank gate open or a bin RAM's read gate open
+# for forwarded updates, and a copy of the RTL ties the bin RAMs' write enable pins high behind their gated
+# clocks. No port shows any of them.
 gate-activity-bad:
 	@$(GATE_ACTIVITY_RUN) bank_gate_open --expect-idle u_statistics.u_estimator.u_bank_gate +gate_fault \
 		$(RTL_FILES) $(GATE_ACTIVITY_BENCH)
+	@$(GATE_ACTIVITY_RUN) ram_read_forwarded --expect-idle 'u_statistics.g_window[0].u_window.u_bin_ram.u_read_gate' \
+		+ram_gate_fault $(RTL_FILES) $(GATE_ACTIVITY_BENCH)
+	@rm -rf $(GATE_ACTIVITY_BAD) && mkdir -p $(GATE_ACTIVITY_BAD)
+	@sed 's/\.wen_in    (write_enable),/.wen_in    (1'"'"'b1),/' rtl/pdaf_bin_ram.sv > $(GATE_ACTIVITY_BAD)/pdaf_bin_ram.sv
+	@! cmp -s rtl/pdaf_bin_ram.sv $(GATE_ACTIVITY_BAD)/pdaf_bin_ram.sv || \
+		{ echo "gate-activity-bad: FAIL (the write enable pin was not found in the RTL)"; exit 1; }
+	@$(GATE_ACTIVITY_RUN) ram_write_pin_high --expect-missed 'u_statistics.g_window[6].u_window.u_bin_ram.u_write_gate' \
+		$(filter-out rtl/pdaf_bin_ram.sv,$(RTL_FILES)) $(GATE_ACTIVITY_BAD)/pdaf_bin_ram.sv $(GATE_ACTIVITY_BENCH)
+
+# the bench with RAM read data unknown after each cycle without a read, as the kit states
+RAM_X_RUN = CHECKS='$(CHECKS)' SIMULATE='$(SIM_NETLIST)' CELL_MODEL_DIR='$(PLATFORM_DIR)/verilog/stdcell' \
+	MACRO_MODELS='$(MACRO_MODELS)' scripts/ram_x.sh
+
+.PHONY: ram-x ram-x-bad
+
+ram-x:
+	@$(RAM_X_RUN) rtl $(RTL_FILES) $(GATE_ACTIVITY_BENCH)
+
+# deliberate test bug: the gain stage takes the gain RAM's output in every cycle, not only after a read, in a
+# copy of the RTL. The bench alone passes it, because the RAM model keeps its output while its clock is gated.
+RAM_X_BAD := $(CHECKS)/faults/rtl_gain_word_always
+ram-x-bad:
+	@rm -rf $(RAM_X_BAD) && mkdir -p $(RAM_X_BAD)
+	@sed 's/assign gain_source = read_done ? gain_word : gain_held;/assign gain_source = gain_word;/' \
+		rtl/pdaf_normalizer.sv > $(RAM_X_BAD)/pdaf_normalizer.sv
+	@! cmp -s rtl/pdaf_normalizer.sv $(RAM_X_BAD)/pdaf_normalizer.sv || \
+		{ echo "ram-x-bad: FAIL (the gain source select was not found in the RTL)"; exit 1; }
+	@$(RAM_X_RUN) gain_word_always --expect-fail --runs '+test=gaps' \
+		$(filter-out rtl/pdaf_normalizer.sv,$(RTL_FILES)) $(RAM_X_BAD)/pdaf_normalizer.sv $(GATE_ACTIVITY_BENCH)
