@@ -7,7 +7,8 @@ import pathlib
 import re
 import sys
 
-MACRO_PIN = r"u_bin_ram\.u_macro/|u_gain_ram\.u_macro/"
+MACRO_PIN = r"u_bin_ram\.u_macro/|u_gain_ram\.u_ram/"
+RAM_GATE = r"u_(bin|gain)_ram\.u_(read|write|ram)_gate\.u_icg/"
 GROUPS = [
     ("accumulate loop", lambda start, end: re.search(r"u_window\.(u_bin_ram|written_word|update_)", start)
      and re.search(r"u_window\.(u_bin_ram\.u_macro/wdata|written_word)", end)),
@@ -15,6 +16,7 @@ GROUPS = [
     ("enable and stall copies", lambda start, end: re.search(r"enable_copy|u_record_output\.stall\[", start)),
     ("stream ports", lambda start, end: re.match(r"s_axis_t(valid|data|user|last)", start) or end == "s_axis_tready"),
     ("record ports", lambda start, end: start == "m_axis_tready" or re.match(r"m_axis_t(valid|data|last)", end)),
+    ("RAM clock gate enables", lambda start, end: re.search(RAM_GATE, end)),
     ("RAM paths", lambda start, end: re.search(MACRO_PIN, start) or re.search(MACRO_PIN, end)),
     ("scan ports", lambda start, end: re.match(r"scan_(in|en)", start) or end.startswith("scan_out")),
     ("all", lambda start, end: True),
