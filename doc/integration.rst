@@ -4,8 +4,9 @@ Lamoille-PDAF integration notes
 ``lamoille_pdaf`` is delivered as a hardened ASAP7 block of 180.468 x 120.96 um, placed three times in the
 ISP, once per sensor pipe. Its function, ports and register map are given in the Lamoille-PDAF interface
 specification, and its plan in the Lamoille-PDAF specification. These notes give the top-level owner what is
-needed to place, route, time and test the three copies. Figures come from the closure run of the routed
-design (run 09) unless another run is named.
+needed to place, route, time and test the three copies. They describe release 1.1, and figures come from its
+record run (run 11) unless another run is named. What changed for the top since release 1.0, and what did
+not, is in the last section, with the comparison of the two releases' views.
 
 Views
 -----
@@ -121,16 +122,17 @@ rails.
 
 The specification limits static drop to 3% per rail at TT. A third of it, 7 mV per rail, is kept for the
 block's grid from its M7 pins to the cell rails, and two thirds, 14 mV per rail, are left for the ISP's grid
-that feeds the three copies. The block measured 6.4 mV (0.91%) on VSS and 5.7 mV (0.82%) on VDD with all
-straps fed, at 78.6 mW for the sustained workload. The power is an estimate on the high side, because each
-SRAM is taken at 2 mW (see Estimates).
+that feeds the three copies. The block measured 4.2 mV (0.59%) on VSS and 3.7 mV (0.53%) on VDD with all
+straps fed, at 52.4 mW for the sustained workload (release 1.0: 6.4 mV, 5.7 mV, 78.6 mW). The power is an
+estimate on the high side, because each SRAM is taken at 2 mW (see Estimates).
 
 Clock
 -----
 
 ``clk`` is the only clock, 1.0 GHz in functional mode and 100 MHz in scan shift. The tree of LVT buffers
-under a BUFx24 root reaches 12,478 registers. The nine SRAM clock pins are fed from buffers of
-their own, sized to arrive near the registers' mean arrival.
+under a BUFx24 root reaches 12,477 registers through 29 register clock gates. Each of the 17 SRAM clock pins
+has a clock gate of its own, which runs it only in cycles with an access on its port; the gates are placed at
+the pins and sized to arrive near the registers' mean arrival (within 5 ps at SS).
 
 .. list-table::
    :header-rows: 1
@@ -140,19 +142,19 @@ their own, sized to arrive near the registers' mean arrival.
      - Skew at the registers (ps)
      - Source
    * - SS
-     - 228.1
-     - 30.3
+     - 241.0
+     - 33.7
      - clock report of the final layout
    * - FF
-     - 141.3
-     - 19.9
+     - 149.8
+     - 26.4
      - clock report of the final layout
    * - SS
-     - 211.4
-     - 24.5
+     - 222.5
+     - 29.9
      - sign-off command's figures ``clock_latency_ns`` and ``clock_skew_ns``
    * - FF
-     - 132.1
+     - 139.2
      -
      - sign-off command's figure ``clock_arrival_clk_func_FF_ns``
 
@@ -205,22 +207,23 @@ asynchronous set or reset (``make clock-gating`` counts them in the final netlis
 Scan
 ----
 
-Every register is a scan flop (SDFH, 12,478 flops) on one of 16 chains. Chain ``i`` runs from ``scan_in[i]``
-on the west edge to ``scan_out[i]`` on the east edge, and holds 779 or 780 flops (chains 0 and 8 hold 779).
+Every register is a scan flop (SDFH, 12,477 flops) on one of 16 chains. Chain ``i`` runs from ``scan_in[i]``
+on the west edge to ``scan_out[i]`` on the east edge, and holds 779 or 780 flops (chains 0, 5 and 10 hold
+779).
 The order of each chain is in ``lamoille_pdaf_scan_chains.txt``. The SDFH cell has only an inverted output,
 so each flop passes on the inverse of what it took, and a chain of odd length inverts its data from input to
 output. The SRAMs are not on the chains.
 
 ``scan_en`` high selects shift. It is also the test enable of every clock gate, so that the whole tree
-clocks in shift. Shift runs at 100 MHz, and one load of the longest chain takes 7.8 us. ``scan_en`` must be
+clocks in shift, the SRAM clocks included. Shift runs at 100 MHz, and one load of the longest chain takes 7.8 us. ``scan_en`` must be
 held low in functional operation, where the block is timed with it at 0. The shift-mode timing models and
 SDC time the scan ports at SS and FF.
 
 Hold margin
 -----------
 
-Inside the block, hold is met at FF with at least 8.1 ps of slack in both modes, after 8 ps of hold
-uncertainty. Flat timing of the three copies with the top can read hold inside a block a few ps worse than
+Inside the block, hold is met at FF with at least 6.9 ps of slack in both modes, after 8 ps of hold
+uncertainty (release 1.0: 8.1 ps). Flat timing of the three copies with the top can read hold inside a block a few ps worse than
 the block alone, because the top's clock tree and parasitics take the place of the BUFx4 driver that the
 block's ``clk`` pin was closed with. The margin is kept inside the block for that, and the top should run
 flat timing at FF in both modes with the netlist and SPEF of each copy (``read_spef -path``) before
@@ -234,5 +237,30 @@ These figures rest on views that are not sign-off quality, and the top should tr
 - The SRAMs have typical-only timing views. Every path to or from a RAM pin at SS and FF is timed with the
   typical view under a 10% derate.
 - The SRAMs' power is taken at 2 mW each, 18 mW for the nine, beside their Liberty's figures. Macro power is
-  65.0 mW of the block's 78.6 mW, so the power and the IR drop are high-side estimates.
+  40.5 mW of the block's 52.4 mW, so the power and the IR drop are high-side estimates. The SRAM clock pins'
+  energy per edge is flat in slew in the typical-only view.
 - One set of RC rules serves all corners.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 gates the SRAM clocks by their accesses and clocks the configuration and front-end banks by their
+work (the Lamoille-PDAF specification, section Power). It was built anew inside the frozen outline, with the
+core size and the pin places of release 1.0 held by the flow. ``make release-1.0-views`` rebuilt release
+1.0 from its commit (its routed DEF came out byte-identical to the release, SHA-256 0314e013ab2c...), and
+``make compare-views`` set the views of the two releases side by side, file by file; the table below is its
+output, and the power and IR drop figures of release 1.0 come from its release run (run 10).
+
+For the top owner:
+
+- Unchanged, as compared: the outline (180.468 x 120.96 um), every signal pin's name, direction, layer and
+  rectangle, the pin order file, the supply pins (16 VDD and 16 VSS straps on M7, same rectangles), the four
+  M7 bands (no block shape inside them in either abstract), and the scan ports.
+- Changed: power (78.6 to 52.4 mW) and so the block's share of the ISP's drop; the Liberty models (cell
+  area, clock-to-output, setup and hold arcs of some ports by tens of ps, and the ``clk`` pin's
+  capacitance); the clock insertion delay (about 13 ps later at SS, 8 ps at FF) and the skew at the
+  registers; the scan chains' flop order and three chain lengths (one flop fewer in all); and the block's own
+  M7 obstruction shapes outside the bands, which follow its routing. The top must read
+  the 1.1 Liberty and SPEF, rebalance its tree for the new insertion delay, and run flat timing again.
+
+.. include:: views_1.0_1.1.rst

@@ -720,37 +720,51 @@ frozen.
 Final figures
 ~~~~~~~~~~~~~
 
-The closure run (run 09) and the release run (run 10) judged the same routed layout.
+Release 1.0 was judged by the closure run (run 09) and the release run (run 10) on one routed layout, and
+release 1.1 by the record run (run 11) and its release run (run 12).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Release 1.0
+     - Release 1.1
    * - Die, core
      - 180.468 x 120.96 um (21,829.4 um2), core 173.988 x 116.64 um
+     - the same, frozen
    * - Synthesized cells, placed cells, registers
      - 46,542, 52,375, 12,478
+     - 46,376, 53,220, 12,477
    * - Utilization, final
      - 55.2%
+     - 55.5%
    * - Setup slack, SS, func
      - +36.9 ps
+     - +25.7 ps (accumulate loop +46.0 ps, was +63.5 ps)
    * - Hold slack, FF, both modes
      - +8.1 ps
+     - +6.9 ps
    * - Setup slack, SS, shift
      - +5.63 ns
+     - +5.66 ns
    * - Clock insertion delay and skew (clock report)
      - SS 228.1 ps and 30.3 ps, FF 141.3 ps and 19.9 ps
-   * - Flops behind clock gates
-     - 9,529 of 12,478 (76.4%), 29 gates
+     - SS 241.0 ps and 33.7 ps, FF 149.8 ps and 26.4 ps
+   * - Flops and RAM clock pins behind clock gates
+     - 9,529 of 12,478 flops (76.4%), 29 gates; RAM clock pins on the free clock
+     - 9,529 of 12,477 flops (76.4%) and 17 of 17 RAM clock pins, 46 gates
    * - Static IR drop, worst rail
      - 6.4 mV (0.91%)
+     - 4.2 mV (0.59%)
    * - Power, sustained workload
      - 78.6 mW, of which 65.0 mW in the SRAMs
+     - 52.4 mW, of which 40.5 mW in the SRAMs
    * - SLVT share
      - 8.9%
+     - 10.9%
    * - Throughput, latency, lost samples
      - 4.0 pixels per cycle, 645 cycles, 0
+     - the same
 
 Sizing parameter
 ----------------
@@ -828,10 +842,11 @@ compares it with the model's unsaturated sums. Each word that differs counts as 
 All runs together take under 40 seconds. The RTL holds a named assertion at each clock gate that relates
 its enable to the work of its bank or RAM port, and a failing assertion fails the run. Beside the testbench,
 checks of the project cover a count of each clock gate's enabled cycles against its cycles with work over
-the workload run (for a RAM port also its access cycles, and an access with the gate closed fails), a short four-state simulation in which no control output is unknown after reset, a scan shift
-simulation through each chain, the SLVT share, and the placed design against the floorplan
-and scan targets (utilization, keep-outs, pin sides, macro orientation, chains and routing
-layers).
+the workload run (for a RAM port also its access cycles, and an access with the gate closed fails), every
+bench run again with the RAM read data unknown after each cycle without a read, as the kit states, a short
+four-state simulation in which no control output is unknown after reset, a scan shift simulation through
+each chain, the SLVT share, and the placed design against the floorplan and scan targets (utilization,
+keep-outs, pin sides, macro orientation, chains and routing layers).
 
 Results
 -------
