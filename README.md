@@ -91,9 +91,11 @@ Signed off: release 1.0 (run 10, SIGNOFF PASS with the release bars). The releas
 from its record run (run 11) and all ten own checks; its release run is to follow. The RAM paths rest on a typical-only timing view and the macro power on
 Liberty plus the specification's 2 mW per SRAM, so those figures are estimates, as the sign-off command notes.
 
-Open: `signoff/pending` holds one row of the project's own, `limits_cells`: the locked planned size of
+Open: `signoff/pending` holds three rows of the project's own. `limits_cells`: the locked planned size of
 104,000 cells is twice the requirements' estimate of about 52,000, so the configuration tightens the size
-bar to 1.5 times 52,000.
+bar to 1.5 times 52,000. `bench_ram_write_pin` and `bench_ram_stale_data`: two misses that the locked bench
+can't show since the RAM clocks are gated (a write enable pin tied high behind its gate, and a design that
+uses stale RAM data), each found by an own check instead (clock-gate activity and `ram-x`).
 
 Known weaknesses:
 
