@@ -10,3 +10,4 @@ run,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,slvt_pc
 09_closure,signoff,36.9,0,8.1,0,0,8503,52375,8.9,55.2,"same layout as 08 under the locked outline; stall sweep, clock-gate checks, make signoff verdict: SIGNOFF PASS and 9 own checks"
 10_release,signoff,36.9,0,8.1,0,0,8503,52375,8.9,55.2,"release 1.0: make signoff --release in a clean clone of 387e5d2: SIGNOFF PASS with the release bars and 9 own checks"
 11_power,signoff,25.7,0,6.9,0,0,8569,53220,10.9,55.5,"release 1.1 record run: RAM clocks gated by their accesses, configuration and front-end banks by their work; power 78.6 to 52.4 mW; SIGNOFF PASS and 10 own checks"
+12_release,signoff,25.7,0,6.9,0,0,8569,53220,10.9,55.5,"release 1.1: make signoff --release in a clean clone of 810073b: SIGNOFF PASS with the release bars and 10 own checks"

@@ -22,9 +22,12 @@ behind a clock gate run only by its port's accesses, an update that takes the fo
 the configuration sets and pattern table are clocked by their writes, and the front-end data banks load only
 with a sample (the Lamoille-PDAF specification, section Power).
 
-This commit is the release 1.1 candidate: the record run (run 11) gave SIGNOFF PASS on its layout, and every
-own check passed on the same layout. The release run, `make signoff SIGNOFF_ARGS=--release` in a clean clone,
-is to follow and be recorded in `runs/`.
+Release 1.1 is commit 810073b. `make signoff SIGNOFF_ARGS=--release` in a clean clone of it rebuilt the
+design from its sources, gave SIGNOFF PASS with the release bars (29 passed, the record matched), and passed
+all ten own checks (run 12). Later commits are documents and run records only. Signed off: every check of the
+sign-off command (function, equivalence, timing, layout, power and IR drop) within the frozen outline, with
+the power goal of at most 60 mW met at 52.4 mW. Left open: the three pending rows of the project's own and
+the weaknesses listed under Status.
 
 Release 1.0 stays at commit 387e5d2: a clean clone of it rebuilds its routed DEF byte for byte, and `make
 release-1.0-views` does so in `build/release_1.0`. Its figures are in runs 09 and 10.
@@ -87,8 +90,8 @@ The RTL changed after the freeze for release 1.1 only, with the release 1.0 powe
 (specification, section RTL freeze). The die outline of 180.468 x 120.96 um (21,829.4 um2) is held by a goal
 of the locked limits, and the core size and pins by the flow's settings.
 
-Signed off: release 1.0 (run 10, SIGNOFF PASS with the release bars). The release 1.1 layout has SIGNOFF PASS
-from its record run (run 11) and all ten own checks; its release run is to follow. The RAM paths rest on a typical-only timing view and the macro power on
+Signed off: release 1.1 (run 12) and release 1.0 (run 10), each with SIGNOFF PASS under the release bars in a
+clean clone and every own check passing on the same layout. The RAM paths rest on a typical-only timing view and the macro power on
 Liberty plus the specification's 2 mW per SRAM, so those figures are estimates, as the sign-off command notes.
 
 Open: `signoff/pending` holds three rows of the project's own. `limits_cells`: the locked planned size of
