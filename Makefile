@@ -301,7 +301,8 @@ compare-views: $(call stamp,views,VIEWS)
 	@python3 scripts/compare_views.py --old $(RELEASE_1_0_DIR)/build/$(TOP)/views --new $(VIEWS) \
 		--old-clock $(RELEASE_1_0_DIR)/build/$(TOP)/reports --new-clock $(BUILD)/reports \
 		--old-signoff runs/10_release_figures.csv --new-signoff $(SIGNOFF_OUT)/report.json \
-		--def $(BUILD)/route/final.def --rst doc/views_1.0_1.1.rst
+		--def $(BUILD)/route/final.def --old-def $(RELEASE_1_0_DIR)/build/$(TOP)/route/final.def \
+		--rst doc/views_1.0_1.1.rst
 
 .PHONY: check-place check-place-bad enable-stall enable-stall-bad check-final clock-gating clock-gating-bad \
 	check-abstract check-abstract-bad closure-paths signoff signoff-bad release-1.0-views compare-views

@@ -255,10 +255,14 @@ For the top owner:
 
 - Unchanged, as compared: the outline (180.468 x 120.96 um), every signal pin's name, direction, layer and
   rectangle, the pin order file, the supply pins (16 VDD and 16 VSS straps on M7, same rectangles), the four
-  M7 bands (no block shape inside them in either abstract), and the scan ports.
-- Changed: power (78.6 to 52.4 mW) and so the block's share of the ISP's drop; the Liberty models (cell
-  area, clock-to-output, setup and hold arcs of some ports by tens of ps, and the ``clk`` pin's
-  capacitance); the clock insertion delay (about 13 ps later at SS, 8 ps at FF) and the skew at the
+  M7 bands (the same x ranges in both routed DEFs, and no block shape inside them in either abstract), and
+  the scan ports.
+- Changed: power (78.6 to 52.4 mW) and so the block's share of the ISP's drop (4.2 mV against 6.4 mV in the
+  block); the Liberty models: cell area (+66 um2), the ``clk`` pin's capacitance (-0.27 fF), ``scan_en``'s
+  pin load (58% less), setup arcs by up to 96 ps at SS (shorter, on ``rst_n``), hold arcs by up to 28 ps,
+  and clock-to-output arcs by up to 99 ps at SS and 35 ps at FF, the largest being the early arc of
+  ``s_axis_tready``, which now leaves the block sooner and so tightens the top's hold on that path; the
+  clock insertion delay (about 13 ps later at SS, 8 ps at FF) and the skew at the
   registers; the scan chains' flop order and three chain lengths (one flop fewer in all); and the block's own
   M7 obstruction shapes outside the bands, which follow its routing. The top must read
   the 1.1 Liberty and SPEF, rebalance its tree for the new insertion delay, and run flat timing again.

@@ -375,6 +375,7 @@ def main():
     parser.add_argument("--old-signoff")
     parser.add_argument("--new-signoff")
     parser.add_argument("--def", dest="def_file")
+    parser.add_argument("--old-def", dest="old_def_file")
     parser.add_argument("--rst")
     args = parser.parse_args()
     if bool(args.old_clock) != bool(args.new_clock) or bool(args.old_signoff) != bool(args.new_signoff):
@@ -438,7 +439,15 @@ def main():
     new_shapes = [shape for pin in new_pins.values() for shape in pin["shapes"]] + new_obstructions
     if bands:
         ranges = ", ".join(f"{number_text(band[0])} to {number_text(band[2])}" for band in bands)
-        rows.append((f"{LAYER} bands in the new DEF, x (um)", "no old DEF", f"{len(bands)}: {ranges}", "new only"))
+        if args.old_def_file:
+            old_die, old_bands = read_def(args.old_def_file)
+            old_ranges = ", ".join(f"{number_text(band[0])} to {number_text(band[2])}" for band in old_bands)
+            rows.append((f"{LAYER} bands in the DEFs, x (um)", f"{len(old_bands)}: {old_ranges}",
+                         f"{len(bands)}: {ranges}", "same" if old_bands == bands else "changed"))
+        else:
+            rows.append((f"{LAYER} bands in the new DEF, x (um)", "no old DEF", f"{len(bands)}: {ranges}",
+                         "new only"))
+            not_compared.append(f"{LAYER} bands of the old DEF (no --old-def)")
         old_count = band_intrusions(old_shapes, bands)
         new_count = band_intrusions(new_shapes, bands)
         rows.append((f"{LAYER} pin and obstruction rectangles inside a band (must be 0)", str(old_count),
