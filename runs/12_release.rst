@@ -45,7 +45,8 @@ Continuous integration
 
 ``bash .ci/run`` on a clean clone of commit 975c995 (the same sources as 810073b but for the pending rows and
 the README), with an empty home folder: 14 passed, 0 failed, in 17 minutes, the two steps of the RAM
-read-data check included.
+read-data check included. Again on a clean clone of afe78fa, the commit that declares the release: 14
+passed, 0 failed, in 16 minutes.
 
 Release 1.0
 -----------

@@ -24,7 +24,8 @@ with a sample (the Lamoille-PDAF specification, section Power).
 
 Release 1.1 is commit 810073b. `make signoff SIGNOFF_ARGS=--release` in a clean clone of it rebuilt the
 design from its sources, gave SIGNOFF PASS with the release bars (29 passed, the record matched), and passed
-all ten own checks (run 12). Later commits are documents and run records only. Signed off: every check of the
+all ten own checks (run 12). Later commits change only documents, run records and the views comparison
+(`scripts/compare_views.py` and its make target); the design, flow, constraints and checks are as released. Signed off: every check of the
 sign-off command (function, equivalence, timing, layout, power and IR drop) within the frozen outline, with
 the power goal of at most 60 mW met at 52.4 mW. Left open: the three pending rows of the project's own and
 the weaknesses listed under Status.
