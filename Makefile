@@ -223,7 +223,7 @@ enable-stall: $(call stamp,eco,ECO)
 # deliberate test bug: a clock of 400 ps, which the enable and stall paths can't meet
 enable-stall-bad: $(call stamp,eco,ECO)
 	@mkdir -p $(BAD_SDC)
-	@sed 's/set clock_period 1000/set clock_period 400/' $(SDC) > $(BAD_SDC)/fast_clock.sdc
+	@sed 's/set clock_period 909/set clock_period 400/' $(SDC) > $(BAD_SDC)/fast_clock.sdc
 	@if $(FLOW_ENV) SDC=$(BAD_SDC)/fast_clock.sdc ENABLE_STALL_MODE=func $(PNR_RUN) -log $(BUILD)/logs/enable_stall_bad.log \
 		scripts/enable_stall_report.tcl > /dev/null 2>&1; then echo "enable-stall-bad: FAIL (passed)"; exit 1; fi
 	@echo "enable-stall-bad: the 400 ps clock failed the check"
@@ -277,7 +277,7 @@ signoff: views
 BAD_SIGNOFF := $(BUILD)/reports/bad_signoff
 signoff-bad: views
 	@rm -rf $(BAD_SIGNOFF) && mkdir -p $(BAD_SIGNOFF)
-	@sed 's/set clock_period 1000/set clock_period 400/' $(SDC) > $(BAD_SIGNOFF)/$(TOP).sdc
+	@sed 's/set clock_period 909/set clock_period 400/' $(SDC) > $(BAD_SIGNOFF)/$(TOP).sdc
 	@sed 's|"$(SDC)"|"$(BAD_SIGNOFF)/$(TOP).sdc"|' signoff/$(TOP).toml > $(BAD_SIGNOFF)/$(TOP).toml
 	@! cmp -s $(SDC) $(BAD_SIGNOFF)/$(TOP).sdc && ! cmp -s signoff/$(TOP).toml $(BAD_SIGNOFF)/$(TOP).toml \
 		|| { echo "signoff-bad: the copies are unchanged"; exit 1; }
