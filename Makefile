@@ -233,6 +233,16 @@ enable-stall-bad: $(call stamp,eco,ECO)
 closure-paths:
 	@python3 scripts/closure_paths.py $(SIGNOFF_OUT)
 
+# the worst setup path of each group at SS in func mode split into clock, clock to output, logic, wire, setup,
+# uncertainty and port delay, on a stage of the flow (global_route by default, wires estimated; extracted once
+# routed)
+BUDGET_STAGE ?= global_route
+path-budget: $(if $(filter final,$(BUDGET_STAGE)),$(call stamp,eco,ECO),$(call stamp,global_route,GLOBAL_ROUTE))
+	@case "$(BUDGET_STAGE)" in global_route|final) ;; *) echo "path-budget: BUDGET_STAGE is global_route or final"; exit 1;; esac
+	@$(FLOW_ENV) BUDGET_STAGE=$(BUDGET_STAGE) $(PNR_RUN) -log $(BUILD)/logs/budget_$(BUDGET_STAGE).log \
+		scripts/path_budget.tcl > /dev/null || { grep -E 'rror' $(BUILD)/logs/budget_$(BUDGET_STAGE).log; exit 1; }
+	@python3 scripts/path_budget.py $(BUILD)/reports/budget_$(BUDGET_STAGE).rpt | tee $(BUILD)/reports/budget_$(BUDGET_STAGE).rst
+
 # the floorplan and scan targets and the SLVT share on the final layout
 check-final: $(call stamp,eco,ECO)
 	$(CHECK_FLOORPLAN) --floorplan $(BUILD)/floorplan/floorplan.def --placed $(BUILD)/route/final.def
@@ -305,6 +315,6 @@ compare-views: $(call stamp,views,VIEWS)
 		--rst doc/views_1.0_1.1.rst
 
 .PHONY: check-place check-place-bad enable-stall enable-stall-bad check-final clock-gating clock-gating-bad \
-	check-abstract check-abstract-bad closure-paths signoff signoff-bad release-1.0-views compare-views
+	check-abstract check-abstract-bad closure-paths path-budget signoff signoff-bad release-1.0-views compare-views
 
 include tools/checks.mk
