@@ -64,6 +64,14 @@ proc output_iterm {inst} {
   return NULL
 }
 
+proc clock_input {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock ne "NULL"} {
+    return $clock
+  }
+  input_iterm $inst
+}
+
 proc input_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
@@ -126,10 +134,10 @@ proc pin_arrival {iterm} {
   get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
 }
 
-# Each RAM's gates stand beside its clock pins. They are fed from the input net of the nearest leaf buffer, or
-# from a net up to three levels above it, and sized alike, whichever brings the RAM's clock arrival nearest the
-# registers' mean with the slew at its pins within the registers' bound; the read and write gates of a bin RAM
-# are twins on one net.
+# Each RAM's gates stand beside its clock pins, fed from the input net of the nearest leaf buffer or from a net
+# up to three levels above it. Of the taps and sizes within ram_clock_tolerance of the registers' mean arrival,
+# with the slew at the pins within the registers' bound, the one with the shortest gate delay wins, because the
+# read and write clocks part at the twin gates and their on-chip variation grows with that delay.
 set target [register_mean_arrival]
 puts [format "clock tree: registers' mean arrival %.1f ps at the slow corner" $target]
 foreach {macro pins gates} $macro_clocks {
@@ -165,10 +173,34 @@ foreach {macro pins gates} $macro_clocks {
     $gate setPlacementStatus PLACED
   }
 
+  # twin gates part behind a buffer of their own beside them, so that the read and write clocks share every
+  # pin up to that buffer's output and differ only by the gates and a few um of wire
+  set feed $gates
+  if {[llength $gates] > 1} {
+    set name [string map {. _ / _ [ _ ] _ \\ {}} [$macro getName]]_clock_split
+    set split [odb::dbInst_create $block [[ord::get_db] findMaster $ram_clock_split_buffer] $name]
+    set split_net [odb::dbNet_create $block $name]
+    $split_net setSigType CLOCK
+    [output_iterm $split] connect $split_net
+    foreach gate $gates {
+      [$gate findITerm CLK] connect $split_net
+    }
+    set x 0
+    set y 0
+    foreach gate $gates {
+      lassign [$gate getLocation] gate_x gate_y
+      incr x $gate_x
+      incr y $gate_y
+    }
+    $split setLocation [expr {$x / [llength $gates]}] [expr {$y / [llength $gates]}]
+    $split setPlacementStatus PLACED
+    set feed [list $split]
+  }
+
   set best ""
   foreach tap $taps {
-    foreach gate $gates {
-      [$gate findITerm CLK] connect $tap
+    foreach cell $feed {
+      [clock_input $cell] connect $tap
     }
     foreach size $ram_clock_gates {
       foreach gate $gates {
@@ -177,28 +209,47 @@ foreach {macro pins gates} $macro_clocks {
       estimate_parasitics -placement
       set total 0.0
       set slew 0.0
-      foreach iterm $pins {
-        set total [expr {$total + [pin_arrival $iterm]}]
+      set gate_delay 0.0
+      foreach iterm $pins gate $gates {
+        set arrival [pin_arrival $iterm]
+        set total [expr {$total + $arrival}]
         set slew [expr {max($slew, [pin_slew $iterm])}]
+        set gate_delay [expr {max($gate_delay, $arrival - [pin_arrival [$gate findITerm CLK]])}]
       }
       set offset [expr {$total / [llength $pins] - $target}]
-      if {$slew <= $clock_max_slew && ($best eq "" || abs($offset) < abs([lindex $best 2]))} {
-        set best [list $tap $size $offset $slew]
+      if {$slew > $clock_max_slew} {
+        continue
+      }
+      set fits [expr {abs($offset) <= $ram_clock_tolerance}]
+      if {$best eq ""} {
+        set better 1
+      } elseif {$fits != [lindex $best 4]} {
+        set better $fits
+      } elseif {$fits} {
+        set better [expr {$gate_delay < [lindex $best 5]}]
+      } else {
+        set better [expr {abs($offset) < abs([lindex $best 2])}]
+      }
+      if {$better} {
+        set best [list $tap $size $offset $slew $fits $gate_delay]
       }
     }
   }
   if {$best eq ""} {
     error "clock tree: no gate size keeps the clock slew at [$macro getName] within $clock_max_slew ps"
   }
-  lassign $best tap size offset slew
+  lassign $best tap size offset slew fits gate_delay
+  foreach cell $feed {
+    [clock_input $cell] connect $tap
+  }
   foreach gate $gates {
-    [$gate findITerm CLK] connect $tap
     $gate swapMaster [[ord::get_db] findMaster $size]
   }
-  puts [format "clock tree: %s, %d gates on %s from net %s, %+.1f ps from the mean, slew %.1f ps" \
-    [$macro getName] [llength $gates] $size [$tap getName] $offset $slew]
+  puts [format "clock tree: %s, %d gates on %s from net %s, %+.1f ps from the mean, gate delay %.1f ps, slew %.1f ps" \
+    [$macro getName] [llength $gates] $size [$tap getName] $offset $gate_delay $slew]
 }
-# the RAM gates moved, so they are legalized with the rest
+# the RAM gates moved and the split buffers are new, so they are legalized with the rest and join the grid
+global_connect
 detailed_placement
 estimate_parasitics -placement
 report_stage cts_tree
@@ -206,6 +257,7 @@ report_stage cts_tree
 # timing repair with the tree in place, hold at both corners; the RAM inputs' 50 ps hold is in their Liberty
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring

@@ -15,6 +15,7 @@ report_stage global_route_first
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

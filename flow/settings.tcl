@@ -47,8 +47,12 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 30
 set clock_max_slew 60
-set ram_clock_gates {ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+set ram_clock_gates {ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
+set ram_clock_split_buffer BUFx6f_ASAP7_75t_L
+set ram_clock_tolerance 6
 set hold_margin 10
+# hold repair's first pass pads only paths with this much setup slack, to keep delay cells off the accumulate loop
+set hold_setup_margin 80
 
 # routing
 set route_adjustments {M2-M7 0.25}
