@@ -698,6 +698,125 @@ The window registers beside the bin RAMs (about 1,600 flops on the free clock, 2
 are left as they are: their largest part, the settings copy, loads an unchanged value, so their cost is
 clock pin power of about 1 mW.
 
+Speed grade
+-----------
+
+Release 1.2 is a 1.1 GHz speed grade of the same block: the func clock is 909 ps at SS (0.63 V, 100 C),
+and the function, outline, pins, M7 bands and testbench are those of release 1.1. Uncertainty (30 ps setup,
+8 ps hold) and the derates are unchanged. The port delays stay at the requirements' absolute 450 ps in and
+550 ps out, because the wire across the ISP does not get faster, so every internal port budget falls by
+91 ps. Scan shift stays at 100 MHz in 16 chains. The configuration holds ``period_ns`` at most 0.9091 as a
+goal, under the locked limit of 1.0 ns.
+
+.. list-table:: Port budgets at 909 ps
+   :header-rows: 1
+
+   * - Port
+     - Outside the block, ps
+     - Left inside, ps (release 1.1)
+   * - Stream inputs, ``rst_n``, ``scan_en``, ``scan_in``
+     - 450
+     - 429 to the first register (520)
+   * - ``m_axis_tready``
+     - 550
+     - 329 to its register (420)
+   * - ``m_axis_*``, ``s_axis_tready``, ``scan_out``
+     - 550
+     - 329 from the clock (420)
+
+Budget at 909 ps
+~~~~~~~~~~~~~~~~
+
+The budget comes from a run of release 1.1's RTL and flow with the clock set to 909 ps (run 13): synthesis
+ran again for the new clock, and the design was placed, given its clock tree and routed globally. The table
+splits the worst setup path of each group at SS in func mode, with wires estimated from the placement. Clock
+to output includes the RAMs' read access; logic is the cells' delay with their wire load, wire the RC delay
+from pin to pin; port delay is the SDC's delay outside the block. The last column is the part of these
+delays that the 5% derates (10% on the RAMs) add, less the common clock path's credit. It comes from
+``make path-budget`` (``scripts/path_budget.py``).
+
+.. include:: ../runs/13_budget_global_route.rst
+
+No group misses at 909 ps. Synthesis, run again for the 909 ps clock, built the arithmetic wider where the
+new clock asks for it: the normalizer's 6 x 16 partial product, which synthesis had built as a ripple of
+full adders for the 1.0 ns clock and which would have missed by about 65 ps, now keeps +19.3 ps, and the
+correlator sums and the estimator's products keep +8 to +15 ps.
+
+The accumulate loop stays one cycle, and its budget at 909 ps is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Accumulate loop at 909 ps
+     - ps
+   * - Period
+     - 909
+   * - Setup uncertainty
+     - -30
+   * - Read data valid after the clock, 218 ps with the 10% derate
+     - -240
+   * - Write-data setup
+     - -50
+   * - Left for mux, adder and wire, derated
+     - 589
+   * - Used in run 13, window 0 (logic and wire)
+     - 543
+   * - of which delay cells of hold repair
+     - 89
+   * - Read clock after the write clock at their gates, run 13
+     - 13
+
+Two costs stand in the loop that its function does not need. Hold repair pads the write data of each bin
+RAM (50 ps hold in the RAM's view) against the short paths from the sum's addend, select and forward
+registers, and it put the delay cells after the last gate of the sum, where the loop's path shares them: 46
+to 89 ps in the worst loop path of six of the eight windows. The read and write clocks part at the
+RAM's two clock gates, whose delay (62 to 72 ps at SS, with the slew of a long wire at their clock pins)
+varies by 5% each way, so the read clock is 13 ps later than the write clock on the worst path.
+
+Changes for the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 20 35
+
+   * - No.
+     - Change
+     - Expected gain
+     - Cost (latency, flops, power, SLVT)
+   * - S1
+     - Synthesis for the 909 ps clock, no RTL change.
+     - Every group met at 909 ps in run 13 (worst +3.5 ps at global route).
+     - None in cycles or flops; 82 more cells; power scales with the clock (below); SLVT 10.0%.
+   * - S2
+     - Each bin RAM's twin clock gates are fed by a buffer of their own (BUFx6f) beside them, so that the
+       read and write clocks share every pin up to that buffer and part only at the gates. Of the taps and
+       sizes that bring the RAM's clock within 6 ps of the registers' mean, the one with the shortest gate
+       delay is taken (ICGx8DC, LVT or SLVT).
+     - Gate delay about halved (62 to 72 ps to about 35 ps), so the read clock's lead over the write clock
+       falls from 13 ps to about 6 ps on the loop.
+     - None in cycles or flops; 8 buffers; under 0.2 mW; up to 18 SLVT gates (0.03% of the cells).
+   * - S3
+     - Hold repair runs twice after the tree and after global routing: first with 80 ps of setup slack kept
+       in hand, so that delay cells go on the short branches (the addend, select and forward registers'
+       outputs) and not on the loop's shared segment, then without, for what is left.
+     - Up to 89 ps on the loop (46 to 89 ps in six windows).
+     - None in cycles or flops; the same hold cells on other nets.
+   * - S4
+     - The tree builder keeps its 30 ps skew bound. With S2 each bin RAM hangs on its tap by one buffer input,
+       not by two gates at the end of a long wire, which is expected to bring the clock report's spread of
+       the late, derated arrivals over all registers (31.9 ps in run 13) back within the tree's 30 ps target.
+     - Skew within 30 ps in the clock report.
+     - None.
+
+No RTL change is needed: the 909 ps report of run 13 shows no group that misses, so the RTL stays frozen
+as in release 1.1, and the latency stays 645 cycles. A pipeline stage in the normalizer (one cycle, about
+100 flops) was held in reserve in case the normalizer's product missed after routing.
+
+Power at 1.1 GHz is expected at about 56 mW on the same workload: the instance power of release 1.1
+without its leakage (33.2 mW) times 1.1, plus its leakage (1.25 mW) and the nine SRAMs' fixed 18 mW, against
+the 60 mW target. The SLVT share stays near release 1.1's 10.9%, under the 25% limit.
+
 RTL freeze
 ----------
 
