@@ -295,26 +295,33 @@ signoff-bad: views
 		SIGNOFF_OUT=$(BUILD_ROOT)/signoff/fast_clock; then echo "signoff-bad: FAIL (the target passed)"; exit 1; fi
 	@echo "signoff-bad: the 400 ps clock failed the target"
 
-# release 1.0 rebuilt from its commit in a folder of its own, and the views of this layout compared with it:
-# outline, pins, M7 bands, supplies, Liberty, scan chains, clock insertion and skew, and power and IR drop
-# against the figures of the release 1.0 sign-off run. The comparison is written to doc/ for the
-# integration notes.
-RELEASE_1_0 := 387e5d2
-RELEASE_1_0_DIR := $(BUILD_ROOT)/release_1.0
-release-1.0-views:
-	@rm -rf $(RELEASE_1_0_DIR) && mkdir -p $(RELEASE_1_0_DIR)
-	@git archive $(RELEASE_1_0) | tar -x -C $(RELEASE_1_0_DIR)
-	@$(MAKE) --no-print-directory -C $(RELEASE_1_0_DIR) views
-	@sha256sum $(RELEASE_1_0_DIR)/build/$(TOP)/route/final.def
+# an earlier release rebuilt from its commit in a folder of its own (make release-1.0-views, release-1.1-views),
+# and the views of this layout compared with one of them: outline, pins, M7 bands, supplies, Liberty, the views'
+# constraints, scan chains, clock insertion and skew, and power and IR drop against the figures of that
+# release's sign-off run. The comparison is written to doc/ for the integration notes.
+RELEASE_COMMIT_1.0 := 387e5d2
+RELEASE_COMMIT_1.1 := 810073b
+RELEASE_FIGURES_1.0 := runs/10_release_figures.csv
+RELEASE_FIGURES_1.1 := runs/11_power_figures.csv
+COMPARE_RELEASE ?= 1.1
+THIS_RELEASE := 1.2
+release-%-views:
+	@test -n "$(RELEASE_COMMIT_$*)" || { echo "release-$*-views: no such release"; exit 1; }
+	@rm -rf $(BUILD_ROOT)/release_$* && mkdir -p $(BUILD_ROOT)/release_$*
+	@git archive $(RELEASE_COMMIT_$*) | tar -x -C $(BUILD_ROOT)/release_$*
+	@$(MAKE) --no-print-directory -C $(BUILD_ROOT)/release_$* views
+	@sha256sum $(BUILD_ROOT)/release_$*/build/$(TOP)/route/final.def
 
+COMPARE_DIR := $(BUILD_ROOT)/release_$(COMPARE_RELEASE)/build/$(TOP)
 compare-views: $(call stamp,views,VIEWS)
-	@python3 scripts/compare_views.py --old $(RELEASE_1_0_DIR)/build/$(TOP)/views --new $(VIEWS) \
-		--old-clock $(RELEASE_1_0_DIR)/build/$(TOP)/reports --new-clock $(BUILD)/reports \
-		--old-signoff runs/10_release_figures.csv --new-signoff $(SIGNOFF_OUT)/report.json \
-		--def $(BUILD)/route/final.def --old-def $(RELEASE_1_0_DIR)/build/$(TOP)/route/final.def \
-		--rst doc/views_1.0_1.1.rst
+	@python3 scripts/compare_views.py --old $(COMPARE_DIR)/views --new $(VIEWS) \
+		--old-label $(COMPARE_RELEASE) --new-label $(THIS_RELEASE) \
+		--old-clock $(COMPARE_DIR)/reports --new-clock $(BUILD)/reports \
+		--old-signoff $(RELEASE_FIGURES_$(COMPARE_RELEASE)) --new-signoff $(SIGNOFF_OUT)/report.json \
+		--def $(BUILD)/route/final.def --old-def $(COMPARE_DIR)/route/final.def \
+		--rst doc/views_$(COMPARE_RELEASE)_$(THIS_RELEASE).rst
 
 .PHONY: check-place check-place-bad enable-stall enable-stall-bad check-final clock-gating clock-gating-bad \
-	check-abstract check-abstract-bad closure-paths path-budget signoff signoff-bad release-1.0-views compare-views
+	check-abstract check-abstract-bad closure-paths path-budget signoff signoff-bad compare-views
 
 include tools/checks.mk

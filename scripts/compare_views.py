@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Compare the hand-off views of two releases of lamoille_pdaf: outline, pin order and LEF pins, the M7 bands,
-supply pins, Liberty models, scan chains, clock tree and power figures. Every row comes from reading both
+supply pins, Liberty models, the views' constraints (period, uncertainty, port delays and the budgets they leave
+inside), scan chains, clock tree and power figures. Every row comes from reading both
 files. Prints one row per item (item | old | new | same/changed) and can write them as an RST list-table."""
 import argparse
 import json
@@ -22,7 +23,11 @@ CAP_UNITS = {"ff": 1.0, "pf": 1000.0}
 POWER_UNITS = {"1pw": 1e-3, "10pw": 1e-2, "100pw": 0.1, "1nw": 1.0, "10nw": 10.0, "100nw": 100.0, "1uw": 1e3,
                "1mw": 1e6}
 TABLES = ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint")
-FIGURES = ["power_mw", "macro_power_mw", "ir_drop_pct", "ir_drop_mv"]
+FIGURES = ["period_ns", "power_mw", "macro_power_mw", "ir_drop_pct", "ir_drop_mv"]
+MODES = ["func", "shift"]
+SDC_CLOCK = re.compile(r"^create_clock .*-period (\S+)", re.M)
+SDC_UNCERTAINTY = re.compile(r"^set_clock_uncertainty -(setup|hold) (\S+)", re.M)
+SDC_DELAY = re.compile(r"^set_(input|output)_delay (\S+) .*-(max|min) .*?(?:-reference_pin \[get_pins \{(\S+)\}\] )?\[get_ports \{([^}]*)\}\]", re.M)
 
 
 def fail(message):
@@ -316,6 +321,61 @@ def chain_summary(chains):
     return f"{min(lengths)} to {max(lengths)}, {sum(lengths)} flops"
 
 
+def read_sdc(path):
+    """Clock period, uncertainty, port delays and their reference pins of a view SDC."""
+    text = read_text(path)
+    clocks = SDC_CLOCK.findall(text)
+    if len(clocks) != 1:
+        fail(f"{len(clocks)} create_clock lines in {path}")
+    uncertainty = dict(SDC_UNCERTAINTY.findall(text))
+    delays = {"input": {}, "output": {}}
+    references = set()
+    for kind, value, side, reference, ports in SDC_DELAY.findall(text):
+        for port in ports.split():
+            delays[kind].setdefault(port, {})[side] = float(value)
+        if reference:
+            references.add(reference)
+    counted = len(re.findall(r"^set_(input|output)_delay ", text, re.M))
+    if counted != len(SDC_DELAY.findall(text)):
+        fail(f"unparsed port delay lines in {path}")
+    if not delays["input"] or not delays["output"] or set(uncertainty) != {"setup", "hold"}:
+        fail(f"no port delays or clock uncertainty in {path}")
+    return {"period": float(clocks[0]), "uncertainty": {side: float(value) for side, value in uncertainty.items()},
+            "delays": delays, "references": references}
+
+
+def delay_summary(delays, side, offset=None):
+    counts = {}
+    for values in delays.values():
+        if side in values:
+            value = values[side] if offset is None else offset - values[side]
+            counts[value] = counts.get(value, 0) + 1
+    return ", ".join(f"{number_text(value)} on {count} port{'' if count == 1 else 's'}" for value, count in sorted(counts.items()))
+
+
+def compare_sdc(rows, mode, old, new):
+    compare_numbers(rows, f"SDC {mode} clock period", old["period"], new["period"], " ps")
+    for side in ("setup", "hold"):
+        compare_numbers(rows, f"SDC {mode} clock uncertainty, {side}", old["uncertainty"][side],
+                        new["uncertainty"][side], " ps")
+    for kind in ("input", "output"):
+        old_ports, new_ports = set(old["delays"][kind]), set(new["delays"][kind])
+        rows.append((f"SDC {mode} ports with an {kind} delay", f"{len(old_ports)} ports", f"{len(new_ports)} ports",
+                     "same" if old_ports == new_ports else "changed"))
+        for side in ("max", "min"):
+            old_text = delay_summary(old["delays"][kind], side)
+            new_text = delay_summary(new["delays"][kind], side)
+            rows.append((f"SDC {mode} {kind} delays, {side} (ps)", old_text, new_text,
+                         "same" if old_text == new_text else "changed"))
+        old_text = delay_summary(old["delays"][kind], "max", old["period"] - old["uncertainty"]["setup"])
+        new_text = delay_summary(new["delays"][kind], "max", new["period"] - new["uncertainty"]["setup"])
+        rows.append((f"SDC {mode} {kind} budget inside the block, period less delay and setup uncertainty (ps)",
+                     old_text, new_text, "same" if old_text == new_text else "changed"))
+    old_text, new_text = " ".join(sorted(old["references"])), " ".join(sorted(new["references"]))
+    rows.append((f"SDC {mode} reference pin of the port delays (register nearest the mean clock arrival)",
+                 old_text or "none", new_text or "none", "same" if old_text == new_text else "changed"))
+
+
 def read_clock(path):
     figures = {}
     for line in read_text(path).splitlines():
@@ -491,6 +551,10 @@ def main():
     for name in CORNER_MODES:
         if name in old_libs and name in new_libs:
             compare_liberty(rows, name, view(args.old, f"_{name}.lib"), view(args.new, f"_{name}.lib"))
+
+    # constraints of the views
+    for mode in MODES:
+        compare_sdc(rows, mode, read_sdc(view(args.old, f"_{mode}.sdc")), read_sdc(view(args.new, f"_{mode}.sdc")))
 
     # scan chains
     old_chains = read_scan_chains(view(args.old, "_scan_chains.txt"))
