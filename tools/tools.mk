@@ -9,9 +9,10 @@ SYNTH_RUN = SYNTH_TOP='$(TOP)' SYNTH_OUT='$(BUILD)/synth' SYNTH_THREADS='$(SYNTH
 	SYNTH_SOURCES='$(RTL_FILES)' SYNTH_SDC='$(SDC)' TIMING_MODE=implement \
 	$(SYNTH_TOOL) $(SYNTH_SCRIPT)
 
-# place and route
+# place and route; the hook holds options of the tool's own, which the flow's scripts take from hold_repair_options
 PNR_TOOL := laypnr
 PNR_RUN = $(PNR_TOOL) -no_init -no_splash -exit
+PNR_HOOK := tools/pnr_hook.tcl
 
 # equivalence
 EQ_TOOL := eqcheck
