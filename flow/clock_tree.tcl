@@ -179,7 +179,7 @@ foreach {macro pins gates} $macro_clocks {
   if {[llength $gates] > 1} {
     set name [string map {. _ / _ [ _ ] _ \\ {}} [$macro getName]]_clock_split
     set split [odb::dbInst_create $block [[ord::get_db] findMaster $ram_clock_split_buffer] $name]
-    set split_net [odb::dbNet_create $block $name]
+    set split_net [odb::dbNet_create $block ${name}_net]
     $split_net setSigType CLOCK
     [output_iterm $split] connect $split_net
     foreach gate $gates {
@@ -257,8 +257,9 @@ report_stage cts_tree
 # timing repair with the tree in place, hold at both corners; the RAM inputs' 50 ps hold is in their Liberty
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+
+pad_ram_write_data placement
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 optimize_mirroring
 check_placement -verbose

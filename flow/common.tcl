@@ -1,5 +1,10 @@
 source [file join [file dirname [info script]] settings.tcl]
 
+# options of the layout tool's own, beyond OpenROAD's (tools/)
+if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
+  source $::env(PNR_HOOK)
+}
+
 set top $::env(TOP)
 set build $::env(BUILD)
 set reports $build/reports
@@ -112,4 +117,33 @@ proc scan_twin {master} {
     return SDF${edge}x${size}_$suffix
   }
   return ""
+}
+
+# Each bin RAM's write data must hold 50 ps after the write clock (the RAM's view). The short paths to it start
+# at the sum's addend, select and forward registers, and hold repair pads them after the sum's last gate, on the
+# net that the accumulate loop shares. The outputs of those registers get the delay instead, where the loop
+# from the read data doesn't pass; hold repair then finishes what is left. Wires are estimated from the
+# placement or the global routes, as the stage has them.
+proc pad_ram_write_data {wires} {
+  set data_pins [get_pins *u_bin_ram.u_macro/wdata_in*]
+  for {set round 0} {$round < 3} {incr round} {
+    set registers {}
+    foreach path [find_timing_paths -path_delay min -corner fast -to $data_pins -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max $::hold_margin] {
+      set register [get_property [get_property $path startpoint] instance]
+      if {![string match fake* [get_property $register ref_name]]} {
+        dict set registers [get_full_name $register] $register
+      }
+    }
+    if {[dict size $registers] == 0} {
+      break
+    }
+    dict for {name register} $registers {
+      set output [get_pins -of_objects $register -filter "direction==output"]
+      insert_buffer -buffer_cell $::ram_data_hold_buffer -net [get_full_name [get_nets -of_objects $output]] \
+        -buffer_name ram_data_hold -net_name ram_data_hold
+    }
+    estimate_parasitics -$wires
+    puts "ram write data: round $round, [dict size $registers] registers ahead of the RAM write data delayed"
+  }
 }

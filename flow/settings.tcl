@@ -51,8 +51,8 @@ set ram_clock_gates {ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L 
 set ram_clock_split_buffer BUFx6f_ASAP7_75t_L
 set ram_clock_tolerance 6
 set hold_margin 10
-# hold repair's first pass pads only paths with this much setup slack, to keep delay cells off the accumulate loop
-set hold_setup_margin 80
+set hold_repair_options {}
+set ram_data_hold_buffer BUFx2_ASAP7_75t_R
 
 # routing
 set route_adjustments {M2-M7 0.25}
