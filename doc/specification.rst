@@ -311,13 +311,15 @@ The clock tree is built for the registers alone. It uses LVT buffers from BUFx4 
 under a BUFx24 root, with its wires estimated on M5, a 30 ps skew bound and a 60 ps slew bound at
 the registers. The clock gates' subtrees are balanced against the ungated tree by the tree
 builder. The clock gates of the nine RAMs are taken off the clock net while the tree is built.
-Each RAM's gates are then placed beside its clock pins, fed from the nearest leaf buffer's input
-net or a net up to three levels above it, and sized alike (ICGx2 to ICGx5, LVT) so that the RAM's
-clock arrives nearest the registers' mean arrival. A bin RAM's read and write gates are twins on
-one net, so that the accumulate loop from the read clock to the write clock sees only their
-placement skew. Skew and
-insertion delay at SS and FF are reported by the clock report of the flow, and the run record
-of the routed design holds them.
+Each RAM's gates are then placed beside its clock pins and fed from the nearest leaf buffer's input
+net or a net up to three levels above it. A bin RAM's read and write gates hang on that net through
+one BUFx6f of their own beside them, so that the read and write clocks share every pin down to that
+buffer and part only at the two gates. Of the taps and gate sizes (ICGx4 to ICGx8DC, LVT, and ICGx6p67DC
+and ICGx8DC in SLVT) that bring the RAM's clock within 6 ps of the registers' mean arrival at SS with a
+slew of at most 60 ps at its pins, the one with the shortest gate delay is taken, because the on-chip
+variation between the twin gates, which the accumulate loop from the read clock to the write clock
+carries, grows with that delay. Skew and insertion delay at SS and FF are reported by the clock report
+of the flow, and the run record of the routed design holds them.
 
 Reset is synchronous and active low. Its behaviour at the ports is given in the interface
 specification (section Reset). ``rst_n`` is registered once at the root of the reset tree,
@@ -337,13 +339,16 @@ RTL and connected when the chains are stitched. The macros are not in the chains
 Timing budget
 -------------
 
+The values below are those of release 1.2, the 1.1 GHz speed grade; release 1.0 and 1.1 ran at 1000 ps,
+with 91 ps more inside the block on each port path (section Speed grade).
+
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value (ps)
    * - Period (shift mode 10,000)
-     - 1000
+     - 909
    * - Setup uncertainty (hold 8)
      - 30
    * - Derates, early and late, on cells and nets
@@ -351,50 +356,28 @@ Timing budget
    * - Derates on the SRAMs
      - 10%
    * - Input delay of the stream inputs, ``rst_n``, ``scan_en`` and ``scan_in``
-     - 450, leaving 520 to the first register
+     - 450, leaving 429 to the first register
    * - Input delay of ``m_axis_tready``
-     - 550, leaving 420 to its register
+     - 550, leaving 329 to its register
    * - Output delay of ``m_axis_*``, ``s_axis_tready`` and ``scan_out``
-     - 550, leaving 420 from the clock
+     - 550, leaving 329 from the clock
 
 In shift mode each port has 4000 ps outside the block. Hold is met at the fast corner as
 well, with the same 8 ps uncertainty.
 
 Two port paths cross the die. ``m_axis_tready`` enters on the west edge and reaches the record
-output at the east edge within 420 ps. The east ``s_axis_tready`` register decodes inputs from
-west pins, and its decode and the wire across the die share the 520 ps input budget.
+output at the east edge within 329 ps. The east ``s_axis_tready`` register decodes inputs from
+west pins, and its decode and the wire across the die share the 429 ps input budget.
 
 The accumulate loop can't be pipelined away, because the next update of a bin needs the sum
 just written. It runs from the registered read data of the bin RAM through the forward mux and
-a saturating 24-bit add to the write data of the same RAM.
+a saturating 24-bit add to the write data of the same RAM. Its budget at 909 ps is in section
+Speed grade.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Accumulate loop
-     - ps
-   * - Period
-     - 1000
-   * - Setup uncertainty
-     - -30
-   * - Read data valid after the clock, 218 ps with the 10% derate
-     - -240
-   * - Write-data setup
-     - -50
-   * - Left for mux, adder and wire, derated
-     - 680
-   * - The same before the 5% derate
-     - 648
-   * - Planned for mux, adder and wire
-     - 620
-
-The planned figure keeps about 30 ps for skew between the macro's clock pins and the slew of
-the loaded read-data pins. The adder is a parallel-prefix adder placed at the macro's pin
-edge. The sample broadcast to the eight windows, the left-value broadcast to the lanes and
-the enable and stall copies each get a full cycle from a register.
-
-SLVT cells are used only on these paths and the two port paths that cross the die. At most
-25% of the cells may be SLVT.
+The sample broadcast to the eight windows, the left-value broadcast to the lanes and the enable and
+stall copies each get a full cycle from a register. SLVT cells are chosen by synthesis and timing
+repair where a path needs them, and for the RAM clock gates where they give the shortest gate delay.
+At most 25% of the cells may be SLVT, which the floorplan check holds on the final layout.
 
 Floorplan
 ---------
