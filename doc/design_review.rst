@@ -242,3 +242,75 @@ the front-end enable low; scan, where ``scan_en`` opens all 17 gates in shift; X
 load less often, since every enable is ANDed with a valid bit under reset; the ICG enable setup (tens of ps
 tighter than the RAM pin, against hundreds of ps of slack); RAM hold at FF; the accumulate loop with twin
 gates; and the savings (recomputed to about 25 mW).
+
+Speed grade of release 1.2
+--------------------------
+
+The plan of release 1.2 (the Lamoille-PDAF specification, section Speed grade, changes S1 to S4) closes the
+same block at 909 ps. It was checked against the requirements with the sections that it touches, the
+constraints, the clock tree and routing steps, the accumulate loop's RTL and the RAM wrapper, and the
+reports of run 13 and of the trial builds that followed it. The budgets were recomputed at 909 ps (ports,
+accumulate loop with the RAM's derate, setup and hold, hold into the SRAMs at FF, the twin gates and what the
+derates and the common-path credit cover, the clock skew target, power at 1.1 GHz, the SLVT share, the
+latency, scan shift and IR drop). Rows 21 to 24 are the cases that failed in the plan as first written; row
+25 came from the first record run of the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 14 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - Release 1.2's first change S3 ran hold repair twice, first with 80 ps of setup slack kept in hand. On
+       the flow of that plan the worst loop path of the whole design, window 5's, still carried two delay
+       cells after the sum's last gate (77 ps), and it kept +35.0 ps after extraction against +35.5 ps in
+       run 13 without the change: the first pass can't pad that end within its margin, so the second pass
+       padded it at the pin as before.
+     - Moderate. The change aimed at the loop, the risk that the requirements name, gave it nothing.
+     - Before each hold repair the registers that start a write-data path under the hold margin at FF (the
+       sum's addend, select and forward registers) get a delay buffer on their output, and hold repair pads
+       only the ends that miss the margin.
+     - Run 14: delay cells on each window's worst loop path, and the loop slack of each window
+   * - 22
+     - The two-pass hold repair cost 911 more delay cells than run 13 (4,282 against 3,371) and 748 more
+       cells in all, where the plan said the same cells would only move.
+     - Minor. Area and power stay inside their targets, but the plan's cost was wrong.
+     - The change of row 21 pads only ends that miss the margin; its cost is stated from the run.
+     - Run 14: placed cells and delay cells of hold repair
+   * - 23
+     - The loop budget quoted 543 ps of window 2's path under window 0's name, 89 ps of delay cells from
+       another report, and left out the read clock's 12.8 ps lead over the write clock, so that it implied
+       46 ps of slack where the run had +33.4 ps.
+     - Minor. The budget did not add up to the run it cites.
+     - The table is restated against window 2's path with the clock lead and the slack.
+     - ``make path-budget`` on run 13 (``runs/13_budget_global_route.rst``)
+   * - 24
+     - The sections on clocking and on the timing budget still described release 1.1: RAM gates ICGx2 to
+       ICGx5 in LVT, twins on one net, a 1000 ps budget, and SLVT cells only on named paths, where change S2
+       takes SLVT gates for the RAM clocks and synthesis puts SLVT cells on other paths. S2 counted up to 18
+       SLVT gates for 17 RAM clock gates.
+     - Minor. A reader finds two clocks and a rule that the design breaks.
+     - Both sections describe release 1.2, and the SLVT rule is the 25% share.
+     - ``check-final`` (SLVT share on the final layout)
+   * - 25
+     - The split buffer of each bin RAM and its output net were created with one name, and the sign-off
+       command's netlist reader refused the final netlist (a cell and a wire of the same name), so the
+       netlist, crossings and every later check could not run (first record run of release 1.2).
+     - Serious. Sign-off can't run on the layout.
+     - The net is named apart from the buffer (``_net``).
+     - Run 14, sign-off netlist and crossings
+
+For release 1.2 these cases were worked through and hold: the port budgets at 909 ps (429 ps inside for the
+inputs and 329 ps for ``m_axis_tready`` and the outputs, with about 100 ps of slack on each in run 13); the
+loop's clocks after S2, where the common-path credit covers every pin down to the split buffer and the
+derates act only on the two gates and about 1 um of wire (the read clock's lead falls to about 4 ps); hold
+into the SRAMs at FF after S2 and S3; the clock report's skew within 30 ps with the builder's 30 ps bound (a
+20 ps bound gave a wider spread); power at 1.1 GHz at about 56 mW; the static drop at about 0.64%; the SLVT
+share near 11%; the latency of 645 cycles; scan shift at 100 MHz; the enable and stall copies. The concern
+that the workload still ran at 1.0 ns does not hold: the sign-off command appends ``+period_ns`` of the
+first clock in ``design.json`` (0.909) to every bench run, and its power check runs the workload at the
+SDC's period.

@@ -725,7 +725,8 @@ new clock asks for it: the normalizer's 6 x 16 partial product, which synthesis 
 full adders for the 1.0 ns clock and which would have missed by about 65 ps, now keeps +19.3 ps, and the
 correlator sums and the estimator's products keep +8 to +15 ps.
 
-The accumulate loop stays one cycle, and its budget at 909 ps is:
+The accumulate loop stays one cycle. Its budget at 909 ps, against the worst loop path of run 13 at global
+routing (window 2, from the table above):
 
 .. list-table::
    :header-rows: 1
@@ -740,21 +741,24 @@ The accumulate loop stays one cycle, and its budget at 909 ps is:
      - -240
    * - Write-data setup
      - -50
-   * - Left for mux, adder and wire, derated
+   * - Left for the read clock's lead over the write clock, mux, adder and wire, derated
      - 589
-   * - Used in run 13, window 0 (logic and wire)
-     - 543
-   * - of which delay cells of hold repair
-     - 89
-   * - Read clock after the write clock at their gates, run 13
-     - 13
+   * - Read clock after the write clock at their gates (window 2)
+     - 12.8
+   * - Mux, adder and wire (window 2)
+     - 543.0
+   * - of which a delay cell of hold repair
+     - 51.4
+   * - Slack (window 2)
+     - 33.4
 
 Two costs stand in the loop that its function does not need. Hold repair pads the write data of each bin
 RAM (50 ps hold in the RAM's view) against the short paths from the sum's addend, select and forward
-registers, and it put the delay cells after the last gate of the sum, where the loop's path shares them: 46
-to 89 ps in the worst loop path of six of the eight windows. The read and write clocks part at the
-RAM's two clock gates, whose delay (62 to 72 ps at SS, with the slew of a long wire at their clock pins)
-varies by 5% each way, so the read clock is 13 ps later than the write clock on the worst path.
+registers, and it put the delay cells after the last gate of the sum, where the loop's path shares them: 47
+to 88 ps in the worst loop path of six of the eight windows after routing (run 13's record). The read and
+write clocks part at the RAM's two clock gates, whose delay (62 to 72 ps at SS, with the slew of a long wire
+at their clock pins) varies by 5% each way, so the read clock is 13 ps later than the write clock on the
+worst path.
 
 Changes for the speed grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -778,13 +782,15 @@ Changes for the speed grade
        delay is taken (ICGx8DC, LVT or SLVT).
      - Gate delay about halved (62 to 72 ps to about 35 ps), so the read clock's lead over the write clock
        falls from 13 ps to about 6 ps on the loop.
-     - None in cycles or flops; 8 buffers; under 0.2 mW; up to 18 SLVT gates (0.03% of the cells).
+     - None in cycles or flops; 8 buffers; under 0.2 mW; up to 17 SLVT gates (0.03% of the cells).
    * - S3
-     - Hold repair runs twice after the tree and after global routing: first with 80 ps of setup slack kept
-       in hand, so that delay cells go on the short branches (the addend, select and forward registers'
-       outputs) and not on the loop's shared segment, then without, for what is left.
-     - Up to 89 ps on the loop (46 to 89 ps in six windows).
-     - None in cycles or flops; the same hold cells on other nets.
+     - Before each hold repair (after the tree and after global routing), the registers that start a path
+       into a bin RAM's write data under the 10 ps hold margin at FF (the sum's addend, select and forward
+       registers) get a BUFx2 on their output, in up to three rounds, where the loop from the read data
+       does not pass. Hold repair then pads only the ends that still miss the margin.
+     - Up to 88 ps on the loop (47 to 88 ps in six windows in run 13).
+     - None in cycles or flops; some hundreds of delay cells fewer than run 13's 3,371, since ends that
+       meet the margin are no longer padded.
    * - S4
      - The tree builder keeps its 30 ps skew bound. With S2 each bin RAM hangs on its tap by one buffer input,
        not by two gates at the end of a long wire, which is expected to bring the clock report's spread of
