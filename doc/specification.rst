@@ -825,11 +825,16 @@ forwarded update, the configuration sets and the pattern table clocked by their 
 data banks loaded only with a sample. The outline, the pins, the RAM placement and the M7 bands stay as
 frozen.
 
+Release 1.2, the 1.1 GHz speed grade, changes no RTL: the 909 ps timing report of run 13 shows no path group
+that misses (section Speed grade). Synthesis runs again for the new clock, and the layout is built anew inside
+the frozen outline with the pins and M7 bands of release 1.1.
+
 Final figures
 ~~~~~~~~~~~~~
 
-Release 1.0 was judged by the closure run (run 09) and the release run (run 10) on one routed layout, and
-release 1.1 by the record run (run 11) and its release run (run 12).
+Release 1.0 was judged by the closure run (run 09) and the release run (run 10) on one routed layout,
+release 1.1 by the record run (run 11) and its release run (run 12), and release 1.2 by the record run
+(run 14) and its release run (run 15).
 
 .. list-table::
    :header-rows: 1

@@ -6,15 +6,15 @@ lamoille_pdaf,bench_stall_offsets,645
 lamoille_pdaf,bench_stall_offsets_covered,645
 lamoille_pdaf,bench_stall_onsets,7
 lamoille_pdaf,bench_stall_onsets_covered,7
-lamoille_pdaf,cell_area_um2,8568.61
+lamoille_pdaf,cell_area_um2,8498.96
 lamoille_pdaf,core_area_um2,20294
 lamoille_pdaf,die_area_um2,21829.4
 lamoille_pdaf,excepted_endpoints,0
 lamoille_pdaf,exceptions,2
-lamoille_pdaf,hold_slack_ns,0.006859
-lamoille_pdaf,period_ns,1
-lamoille_pdaf,power_mw,52.4368
-lamoille_pdaf,setup_slack_ns,0.025699
-lamoille_pdaf,synth_cells,46376
+lamoille_pdaf,hold_slack_ns,0.006955
+lamoille_pdaf,period_ns,0.909
+lamoille_pdaf,power_mw,55.662
+lamoille_pdaf,setup_slack_ns,0.034308
+lamoille_pdaf,synth_cells,46449
 lamoille_pdaf,timed_endpoints,51530
-lamoille_pdaf,wire_length_um,225928
+lamoille_pdaf,wire_length_um,227791

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Split the worst setup path of each group in a path budget report (scripts/path_budget.tcl) into its parts:
 launch and capture clock, clock to output, logic, wire, setup, uncertainty and port delays, with the share of
-the on-chip variation derates that the delays hold. Writes a reStructuredText table. Fails on an unparsed line,
+the on-chip variation derates that the delays hold and the delay of the hold-repair cells, which logic
+includes. Writes a reStructuredText table. Fails on an unparsed line,
 a group without a path, or parts that don't add up to the reported slack."""
 import argparse
 import pathlib
@@ -13,7 +14,9 @@ TOTAL = re.compile(r"^\s*(-?\d+\.\d+)\s+(data (arrival|required) time)$")
 SLACK = re.compile(r"^\s*(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)")
 LATE, EARLY, MACRO_LATE = 1.05, 0.95, 1.10
 COLUMNS = ["slack", "launch clock", "capture clock", "clock to output", "logic", "wire", "setup", "uncertainty",
-           "port delay", "derates held"]
+           "port delay", "derates held", "hold cells"]
+# cells that hold repair adds, by the names that the flow's repair gives them; their delay is part of logic
+HOLD_CELL = re.compile(r"^(ram_data_)?hold\d+$")
 
 
 def instance(description):
@@ -74,6 +77,8 @@ def split_path(name, lines, period):
             parts["clock to output"] += delay
         elif owner == previous and not description.endswith(("(in)", "(out)")):
             parts["logic"] += delay
+            if HOLD_CELL.match(owner):
+                parts["hold cells"] += delay
         else:
             parts["wire"] += delay
         data_derate += delay * (1 - 1 / factor)

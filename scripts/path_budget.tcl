@@ -51,6 +51,13 @@ set groups [list \
   "RAM inputs" [list -to [get_pins -of_objects [registers_matching {*u_bin_ram.u_macro *u_gain_ram.u_ram}] -filter "direction==input && name!~*clk*"]] \
   "all" {}]
 
+# the accumulate loop of each window
+foreach macro [get_cells *u_bin_ram.u_macro] {
+  regexp {g_window\[([0-9]+)\]} [get_full_name $macro] -> window
+  lappend groups "accumulate loop, window $window" \
+    [list -from $macro -to [get_pins -of_objects $macro -filter "name=~wdata_in*"]]
+}
+
 set report $::reports/budget_$stage.rpt
 set file [open $report w]
 puts $file "path budget, stage $stage, corner slow, func mode, wires $wires, period [get_property [get_clocks clk] period]"
