@@ -4,9 +4,10 @@ Lamoille-PDAF integration notes
 ``lamoille_pdaf`` is delivered as a hardened ASAP7 block of 180.468 x 120.96 um, placed three times in the
 ISP, once per sensor pipe. Its function, ports and register map are given in the Lamoille-PDAF interface
 specification, and its plan in the Lamoille-PDAF specification. These notes give the top-level owner what is
-needed to place, route, time and test the three copies. They describe release 1.1, and figures come from its
-record run (run 11) unless another run is named. What changed for the top since release 1.0, and what did
-not, is in the last section, with the comparison of the two releases' views.
+needed to place, route, time and test the three copies. They describe release 1.2, the 1.1 GHz speed grade,
+and figures come from its record run (run 14) unless another run is named. What changed for the top since
+release 1.1, and what did not, is in the section Changes from release 1.1, with the comparison of the two
+releases' views; the changes of release 1.1 from release 1.0 follow it.
 
 Views
 -----
@@ -122,17 +123,18 @@ rails.
 
 The specification limits static drop to 3% per rail at TT. A third of it, 7 mV per rail, is kept for the
 block's grid from its M7 pins to the cell rails, and two thirds, 14 mV per rail, are left for the ISP's grid
-that feeds the three copies. The block measured 4.2 mV (0.59%) on VSS and 3.7 mV (0.53%) on VDD with all
-straps fed, at 52.4 mW for the sustained workload (release 1.0: 6.4 mV, 5.7 mV, 78.6 mW). The power is an
-estimate on the high side, because each SRAM is taken at 2 mW (see Estimates).
+that feeds the three copies. The block measured 4.4 mV (0.63%) on VSS and 4.0 mV (0.56%) on VDD with all
+straps fed, at 55.7 mW for the sustained workload at 1.1 GHz (release 1.1 at 1.0 GHz: 4.2 mV, 3.7 mV,
+52.4 mW). The power is an estimate on the high side, because each SRAM is taken at 2 mW (see Estimates).
 
 Clock
 -----
 
-``clk`` is the only clock, 1.0 GHz in functional mode and 100 MHz in scan shift. The tree of LVT buffers
-under a BUFx24 root reaches 12,477 registers through 29 register clock gates. Each of the 17 SRAM clock pins
-has a clock gate of its own, which runs it only in cycles with an access on its port; the gates are placed at
-the pins and sized to arrive near the registers' mean arrival (within 5 ps at SS).
+``clk`` is the only clock, 1.1 GHz (909 ps) in functional mode and 100 MHz in scan shift. The tree of LVT
+buffers under a BUFx24 root reaches 12,477 registers through 29 register clock gates. Each of the 17 SRAM
+clock pins has a clock gate of its own, which runs it only in cycles with an access on its port; the gates
+are placed at the pins, a bin RAM's two gates behind a buffer of their own, and sized to arrive within 6 ps
+of the registers' mean arrival at SS, as the tree step estimates it.
 
 .. list-table::
    :header-rows: 1
@@ -142,19 +144,19 @@ the pins and sized to arrive near the registers' mean arrival (within 5 ps at SS
      - Skew at the registers (ps)
      - Source
    * - SS
-     - 241.0
-     - 33.7
+     - 237.1
+     - 27.7
      - clock report of the final layout
    * - FF
-     - 149.8
-     - 26.4
+     - 147.4
+     - 20.2
      - clock report of the final layout
    * - SS
-     - 222.5
-     - 29.9
+     - 220.3
+     - 25.9
      - sign-off command's figures ``clock_latency_ns`` and ``clock_skew_ns``
    * - FF
-     - 139.2
+     - 138.2
      -
      - sign-off command's figure ``clock_arrival_clk_func_FF_ns``
 
@@ -181,14 +183,16 @@ the budgets do not depend on where the top's tree delivers the clock.
        earlier than that edge.
    * - ``m_axis_tready``
      - 550 ps input delay (max), 0 (min)
-     - As above with 550 ps. Inside the block 420 ps remain for the wire across the die to the record
+     - As above with 550 ps. Inside the block 329 ps remain for the wire across the die to the record
        output.
    * - ``s_axis_tready``, ``m_axis_*``, ``scan_out``
      - 550 ps output delay (max), 0 (min)
      - The top's path from the pin to its capturing register, with its setup and uncertainty, takes at most
        550 ps. The block's outputs change no earlier than the clock edge at its registers.
 
-In shift mode every port has 4,000 ps outside the block. Each input was timed with a BUFx4 driver and each
+The port delays are those of release 1.1, so each budget inside the block is 91 ps shorter at 909 ps: 429 ps
+from an input pin to its register, and 329 ps from ``m_axis_tready`` and to an output pin. In shift mode every
+port has 4,000 ps outside the block. Each input was timed with a BUFx4 driver and each
 output with a 4 fF load. Hold was met with zero minimum delay at every port, with 8 ps of hold uncertainty.
 
 Reset
@@ -222,8 +226,8 @@ SDC time the scan ports at SS and FF.
 Hold margin
 -----------
 
-Inside the block, hold is met at FF with at least 6.9 ps of slack in both modes, after 8 ps of hold
-uncertainty (release 1.0: 8.1 ps). Flat timing of the three copies with the top can read hold inside a block a few ps worse than
+Inside the block, hold is met at FF with at least 7.0 ps of slack in both modes, after 8 ps of hold
+uncertainty (release 1.1: 6.9 ps, release 1.0: 8.1 ps). Flat timing of the three copies with the top can read hold inside a block a few ps worse than
 the block alone, because the top's clock tree and parasitics take the place of the BUFx4 driver that the
 block's ``clk`` pin was closed with. The margin is kept inside the block for that, and the top should run
 flat timing at FF in both modes with the netlist and SPEF of each copy (``read_spef -path``) before
@@ -237,9 +241,38 @@ These figures rest on views that are not sign-off quality, and the top should tr
 - The SRAMs have typical-only timing views. Every path to or from a RAM pin at SS and FF is timed with the
   typical view under a 10% derate.
 - The SRAMs' power is taken at 2 mW each, 18 mW for the nine, beside their Liberty's figures. Macro power is
-  40.5 mW of the block's 52.4 mW, so the power and the IR drop are high-side estimates. The SRAM clock pins'
+  42.6 mW of the block's 55.7 mW, so the power and the IR drop are high-side estimates. The SRAM clock pins'
   energy per edge is flat in slew in the typical-only view.
 - One set of RC rules serves all corners.
+
+Changes from release 1.1
+------------------------
+
+Release 1.2 is a 1.1 GHz speed grade of the same block: the func clock is 909 ps, and the RTL, outline, pins,
+M7 bands and testbench are those of release 1.1 (the Lamoille-PDAF specification, section Speed grade). It
+was built anew from synthesis inside the frozen outline. ``make release-1.1-views`` rebuilt release 1.1 from
+its commit (its routed DEF came out byte-identical to the release, SHA-256 7a5b9933af1d...), and ``make
+compare-views`` set the views of the two releases side by side; the table below is its output, and the power
+and IR drop figures of release 1.1 come from its record run (run 11).
+
+For the top owner:
+
+- Unchanged, as compared: the outline (180.468 x 120.96 um), every signal pin's name, direction, layer and
+  rectangle, the pin order file, the supply pins (16 VDD and 16 VSS straps on M7, same rectangles), the four
+  M7 bands (the same x ranges in both routed DEFs, and no block shape inside them in either abstract), the
+  port delays outside the block (450 ps in, 550 ps out and on ``m_axis_tready``, 0 minimum), the clock
+  uncertainty, the scan ports and chain lengths, and the shift-mode constraints.
+- Changed: the SDC's func period (1000 to 909 ps), and so the budget each port leaves inside the block (520 to
+  429 ps for inputs, 420 to 329 ps for ``m_axis_tready`` and the outputs); the Liberty models: cell area (-70
+  um2), ``scan_en``'s pin load (46% less at SS), the ``clk`` minimum period, setup arcs by up to 32 ps at SS
+  (shorter, on ``rst_n``), hold arcs by up to 24 ps (longer, on ``m_axis_tready``) and clock-to-output arcs
+  by up to 42 ps at SS (shorter); the clock insertion delay (3.9 ps earlier at SS, 2.4 ps at FF) and the skew
+  at the registers (27.7 ps at SS, from 33.7); the reference pin of the port delays; the scan chains' flop
+  order; the block's own M7 obstruction shapes outside the bands; power (52.4 mW at 1.0 GHz to 55.7 mW at
+  1.1 GHz) and so the block's share of the ISP's drop (4.4 mV against 4.2 mV). The top must read the 1.2
+  Liberty, SDC and SPEF, rebalance its tree for the new insertion delay, and run flat timing again at 909 ps.
+
+.. include:: views_1.1_1.2.rst
 
 Changes from release 1.0
 ------------------------

@@ -3,15 +3,17 @@ Lamoille-PDAF specification
 
 ``lamoille_pdaf`` collects phase-detection autofocus statistics from a staggered-HDR RAW
 stream and sends one phase estimate per focus window and frame to the statistics DMA. It is
-one flat ASAP7 block with a single 1.0 GHz clock, about 52,000 placed cells and nine SRAM
-macros, and the ISP places three copies of it, one per sensor pipe. The ports, registers and
+one flat ASAP7 block with a single clock, about 52,000 placed cells and nine SRAM macros, and
+the ISP places three copies of it, one per sensor pipe. It was signed off at 1.0 GHz (releases
+1.0 and 1.1) and at 1.1 GHz (release 1.2, the speed grade). The ports, registers and
 arithmetic are specified in the Lamoille-PDAF interface and are not repeated here.
 
 Throughput
 ----------
 
-The block takes one beat of four pixels per cycle, which is 4.0 Gpixel/s at 1.0 GHz. A 50 MP
-sensor at 30 fps with two exposures delivers 3.0 Gpixel/s, so 25% of the cycles are blanking.
+The block takes one beat of four pixels per cycle, which is 4.0 Gpixel/s at 1.0 GHz (4.4 Gpixel/s
+at 1.1 GHz). A 50 MP sensor at 30 fps with two exposures delivers 3.0 Gpixel/s, so at 1.0 GHz 25% of the
+cycles are blanking.
 A frame of that sensor takes 25 million beats in a frame time of 33.3 million cycles. The
 block needs about 590 cycles with ``s_axis_tready`` low after each frame, and one cycle per
 configuration beat, which is a small part of the 8.3 million cycles of blanking.
@@ -806,6 +808,12 @@ Power at 1.1 GHz is expected at about 56 mW on the same workload: the instance p
 without its leakage (33.2 mW) times 1.1, plus its leakage (1.25 mW) and the nine SRAMs' fixed 18 mW, against
 the 60 mW target. The SLVT share stays near release 1.1's 10.9%, under the 25% limit.
 
+The record run of the speed grade (run 14) met every target at 909 ps: setup +34.3 ps at SS (accumulate
+loop +39.2 ps), hold +7.0 ps at FF, 55.7 mW on the workload at 1.1 GHz, 52,071 placed cells and 10.9% SLVT.
+On its final layout (``runs/14_budget_final.rst``) the read clock leads the write clock by 3.8 to 6.4 ps on
+the eight loops (S2), the worst loop path of one window of eight holds a delay cell of hold repair, and the
+design 2,414 of them against 3,371 in run 13 (S3), and the clock report's skew is 27.7 ps at SS (S4).
+
 RTL freeze
 ----------
 
@@ -842,41 +850,58 @@ release 1.1 by the record run (run 11) and its release run (run 12), and release
    * - Figure
      - Release 1.0
      - Release 1.1
+     - Release 1.2
+   * - Clock, func mode
+     - 1000 ps
+     - 1000 ps
+     - 909 ps
    * - Die, core
      - 180.468 x 120.96 um (21,829.4 um2), core 173.988 x 116.64 um
+     - the same, frozen
      - the same, frozen
    * - Synthesized cells, placed cells, registers
      - 46,542, 52,375, 12,478
      - 46,376, 53,220, 12,477
+     - 46,449, 52,071, 12,477
    * - Utilization, final
      - 55.2%
      - 55.5%
+     - 55.2%
    * - Setup slack, SS, func
      - +36.9 ps
      - +25.7 ps (accumulate loop +46.0 ps, was +63.5 ps)
+     - +34.3 ps (accumulate loop +39.2 ps)
    * - Hold slack, FF, both modes
      - +8.1 ps
      - +6.9 ps
+     - +7.0 ps
    * - Setup slack, SS, shift
      - +5.63 ns
      - +5.66 ns
+     - +5.65 ns
    * - Clock insertion delay and skew (clock report)
      - SS 228.1 ps and 30.3 ps, FF 141.3 ps and 19.9 ps
      - SS 241.0 ps and 33.7 ps, FF 149.8 ps and 26.4 ps
+     - SS 237.1 ps and 27.7 ps, FF 147.4 ps and 20.2 ps
    * - Flops and RAM clock pins behind clock gates
      - 9,529 of 12,478 flops (76.4%), 29 gates; RAM clock pins on the free clock
      - 9,529 of 12,477 flops (76.4%) and 17 of 17 RAM clock pins, 46 gates
+     - the same as release 1.1
    * - Static IR drop, worst rail
      - 6.4 mV (0.91%)
      - 4.2 mV (0.59%)
+     - 4.4 mV (0.63%)
    * - Power, sustained workload
      - 78.6 mW, of which 65.0 mW in the SRAMs
      - 52.4 mW, of which 40.5 mW in the SRAMs
+     - 55.7 mW at 1.1 GHz, of which 42.6 mW in the SRAMs
    * - SLVT share
      - 8.9%
      - 10.9%
+     - 10.9%
    * - Throughput, latency, lost samples
      - 4.0 pixels per cycle, 645 cycles, 0
+     - the same
      - the same
 
 Sizing parameter
