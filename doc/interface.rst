@@ -21,7 +21,8 @@ Ports
      - in
      - 1
      - west
-     - Clock, 1.0 GHz in functional mode, 100 MHz in scan shift.
+     - Clock, 1.1 GHz (909 ps) in functional mode in release 1.2 (1.0 GHz in releases 1.0 and 1.1), 100 MHz
+       in scan shift.
    * - ``rst_n``
      - in
      - 1
