@@ -316,7 +316,7 @@ With ``SADL`` and ``SADS`` the long and short sums of a lane, and ``T`` the satu
 - ``k0`` is the lane with the least ``C``, the lowest lane on a tie, and ``Cmin``, ``Cmax`` are
   the least and greatest values of ``C``,
 - the curve is flat when ``Cmax - Cmin <= FLAT_THRESHOLD``,
-- the minimum is at the search edge when ``k0`` is 0 or ``LANES - 1``,
+- the minimum is at the search edge when ``k0`` is 0 or ``LANES - 1``; the fit is skipped there,
 - away from the edge, with ``cm = C[k0 - 1]``, ``c0 = C[k0]``, ``cp = C[k0 + 1]`` and
   ``D = cm + cp - 2 c0``, the fit offset is ``floor((64 (cm - cp) + D) / (2 D))`` in 1/64 bin
   (the parabola's vertex, rounded half up, within -32 to 32). At the edge, or where ``D = 0``,
@@ -325,8 +325,14 @@ With ``SADL`` and ``SADS`` the long and short sums of a lane, and ``T`` the satu
 - defocus ``= floor((phase CONV_GAIN + 128) / 256)``, saturated to s16 (rounded half up),
 - confidence ``= min(floor(256 (Cmax - Cmin) / Cmax), 255)``, and 0 when ``Cmax`` is 0.
 
-A flat curve gives phase, defocus and confidence of 0. Because its least value is then at
-lane 0, a flat curve, and so an empty window, also has the search-edge flag set.
+A flat curve gives phase, defocus and confidence of 0. A flat curve has no minimum, so it never
+sets the search-edge flag: the flag is set when ``k0`` is 0 or ``LANES - 1`` **and the curve is not
+flat** (release 1.3). An empty window's curve is all zeros, and so flat: its record has the flat flag
+and not the search-edge flag.
+
+Up to release 1.2 the search-edge flag followed ``k0`` alone, so a flat curve whose least value
+lay at lane 0, every empty window among them, set it too, and a consumer had to mask bit 4 with
+bit 5. The change moves no other field, no latency and no flow control.
 
 Records
 ~~~~~~~
@@ -348,7 +354,8 @@ window 7's.
      - The window's sample count is 0
    * - 4
      - search edge
-     - The minimum is at the search edge
+     - The minimum is at the search edge (``k0`` is 0 or ``LANES - 1``) and the curve is not flat.
+       Up to release 1.2 it was set on flat curves too (section Estimation)
    * - 5
      - flat
      - The curve is flat
