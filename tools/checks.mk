@@ -2,19 +2,27 @@
 CHECKS := $(BUILD_ROOT)/checks
 CHECK_THREADS := 4
 
-# equivalence
+# equivalence; the synthesis stages give the proof its hints (those of release 1.2's synthesis for its patched
+# netlists)
 EQUIV_NETLIST ?= $(BUILD)/place/placed.v
+EQUIV_SYNTH ?= $(BUILD)/synth/$(TOP).v
+EQUIV_STAGES ?= $(BUILD)/synth/stages
 EQUIV_RUN = TOP='$(TOP)' RTL_FILES='$(RTL_FILES)' EQUIV_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' \
-	STAGES='$(BUILD)/synth/stages' CHECKS='$(CHECKS)' EQUIV_THREADS='$(CHECK_THREADS)' EQUIV_BUDGET_S=1800 \
+	STAGES='$(EQUIV_STAGES)' CHECKS='$(CHECKS)' EQUIV_THREADS='$(CHECK_THREADS)' EQUIV_BUDGET_S=1800 \
 	tools/equiv.sh
 
-.PHONY: equiv equiv-synth equiv-bad
+.PHONY: equiv equiv-synth equiv-synth-bad equiv-bad
 
 equiv:
 	@$(EQUIV_RUN) $(basename $(notdir $(EQUIV_NETLIST))) $(EQUIV_NETLIST) --drop-scan-out
 
 equiv-synth:
-	@$(EQUIV_RUN) synth $(BUILD)/synth/$(TOP).v
+	@$(EQUIV_RUN) $(basename $(notdir $(EQUIV_SYNTH))) $(EQUIV_SYNTH)
+
+# a synthesized netlist that the RTL no longer matches (release 1.2's against the RTL of release 1.3) must not
+# pass; the proof refutes it or ends with no answer
+equiv-synth-bad:
+	@$(EQUIV_RUN) $(basename $(notdir $(EQUIV_SYNTH)))_unproved $(EQUIV_SYNTH) --expect-unproved
 
 # deliberate test bug: the buffer that drives m_axis_tlast in the placed netlist becomes an inverter, and the
 # check must find it. An AND2 turned OR2 deep inside (--swap-cell) is found too, but as no answer after 15 minutes.

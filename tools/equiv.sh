@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: tools/equiv.sh NAME NETLIST [--drop-scan-out] [--expect-fail]
+# usage: tools/equiv.sh NAME NETLIST [--drop-scan-out] [--expect-fail | --expect-unproved]
 # environment: TOP, RTL_FILES, EQUIV_LIBS, STAGES, CHECKS, EQUIV_THREADS, EQUIV_BUDGET_S
 set -u
 
@@ -8,10 +8,12 @@ netlist=$2
 shift 2
 drop_scan_out=0
 expect_fail=0
+expect_unproved=0
 for option in "$@"; do
   case $option in
     --drop-scan-out) drop_scan_out=1 ;;
     --expect-fail) expect_fail=1 ;;
+    --expect-unproved) expect_unproved=1 ;;
     *) echo "equiv $name: FAIL (unknown option $option)"; exit 1 ;;
   esac
 done
@@ -77,6 +79,16 @@ if [ $expect_fail = 1 ]; then
     exit 0
   fi
   echo "equiv $name: FAIL (planted fault not found: $verdict, exit $status, log $work/run.log)"
+  exit 1
+fi
+if [ $expect_unproved = 1 ]; then
+  # a netlist that the RTL no longer matches must not pass: a proven difference (exit 1) or no answer (exit 2),
+  # never a pass, a refused input or a crash
+  if [ $status = 1 ] || [ $status = 2 ]; then
+    echo "equiv $name: PASS (not proved equal: $verdict, exit $status, ${seconds} s)"
+    exit 0
+  fi
+  echo "equiv $name: FAIL (expected no proof: $verdict, exit $status, log $work/run.log)"
   exit 1
 fi
 if [ $status = 0 ]; then
