@@ -109,42 +109,60 @@ $(call stamp,eco,ECO): | $(call stamp,route,ROUTE)
 	$(call run_stage,eco,flow/eco.tcl)
 	$(call clock_report,final)
 
-# the clock report again, after the tree and on the routed design
-clock-report: $(call stamp,eco,ECO)
-	$(call clock_report,cts)
-	$(call clock_report,final)
+# the clock report again, after the tree and on the routed design. The own checks on the final layout read
+# it through FINAL_STAMP and VIEWS_STAMP, which the ECO's checks leave empty, since its layout is built apart.
+FINAL_STAMP ?= $(call stamp,eco,ECO)
+VIEWS_STAMP ?= $(call stamp,views,VIEWS)
+CLOCK_REPORT_STAGES ?= cts final
+
+clock-report: $(FINAL_STAMP)
+	@for stage in $(CLOCK_REPORT_STAGES); do for corner in slow fast; do \
+		$(FLOW_ENV) CLOCK_STAGE=$$stage CLOCK_CORNER=$$corner $(PNR_RUN) -log $(BUILD)/logs/clock_$${stage}_$$corner.log \
+			scripts/clock_report.tcl > /dev/null || exit 1; \
+		grep -E "^clock $$stage " $(BUILD)/logs/clock_$${stage}_$$corner.log; \
+	done; done
 
 # the kit has no layout for the SRAMs, so their cells stay empty in the GDS
 GDS_ALLOW_EMPTY := fake.*
-GDS := $(BUILD)/route/final.gds
+
+# stream_gds FOLDER: route/final.def of a build folder to route/final.gds
+define stream_gds
+	@echo "gds: flow/stream_gds.py, log in $(1)/logs/gds.log"
+	@klayout -zz -r flow/stream_gds.py -rd def_file=$(1)/route/final.def -rd out_file=$(1)/route/final.gds \
+		-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
+		-rd gds_files='$(GDS_FILES)' -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(1)/logs/gds.log 2>&1 \
+		|| { tail -5 $(1)/logs/gds.log; exit 1; }
+	@grep '^stream: wrote' $(1)/logs/gds.log
+endef
 
 gds: $(call stamp,gds,GDS)
 $(call stamp,gds,GDS): | $(call stamp,eco,ECO)
 	@rm -f $(STAMPS)/gds-*
-	@echo "gds: flow/stream_gds.py, log in $(BUILD)/logs/gds.log"
-	@klayout -zz -r flow/stream_gds.py -rd def_file=$(BUILD)/route/final.def -rd out_file=$(GDS) \
-		-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
-		-rd gds_files='$(GDS_FILES)' -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(BUILD)/logs/gds.log 2>&1 \
-		|| { tail -5 $(BUILD)/logs/gds.log; exit 1; }
-	@grep '^stream: wrote' $(BUILD)/logs/gds.log
+	$(call stream_gds,$(BUILD))
 	@touch $@
 
 # hand-off views: Liberty and SPEF for each corner, SDC for each mode, LEF, netlist, GDS and pin order
 VIEWS := $(BUILD)/views
-VIEW_SDC := $(BUILD)/reports/$(TOP)_undriven.sdc
+
+# write_views FOLDER ENVIRONMENT: the views of a build folder's final layout, with the flow's environment
+# named by the second argument
+define write_views
+	@rm -rf $(1)/views && mkdir -p $(1)/views
+	@grep -v '^ *set_driving_cell' $(SDC) > $(1)/reports/$(TOP)_undriven.sdc
+	@for view in slow:func slow:shift typical:func typical:shift fast:func fast:shift; do \
+		echo "views: $$view, log in $(1)/logs/views_$${view%:*}_$${view#*:}.log"; \
+		$($(2)) VIEW_SDC=$(1)/reports/$(TOP)_undriven.sdc VIEW_CORNER=$${view%:*} VIEW_MODE=$${view#*:} \
+			$(PNR_RUN) -log $(1)/logs/views_$${view%:*}_$${view#*:}.log flow/views.tcl > /dev/null || exit 1; \
+	done
+	@cp $(1)/route/final.gds $(1)/views/$(TOP).gds
+	@python3 scripts/scan_chains.py $(1)/views/$(TOP).v --top $(TOP) --chains 16 --order $(1)/views/$(TOP)_scan_chains.txt
+	@python3 scripts/views_manifest.py $(1)/views --top $(TOP) --source "$(SOURCE_COMMIT)"
+endef
 
 views: $(call stamp,views,VIEWS)
 $(call stamp,views,VIEWS): | $(call stamp,gds,GDS)
-	@rm -f $(STAMPS)/views-* && rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	@grep -v '^ *set_driving_cell' $(SDC) > $(VIEW_SDC)
-	@for view in slow:func slow:shift typical:func typical:shift fast:func fast:shift; do \
-		echo "views: $$view, log in $(BUILD)/logs/views_$${view%:*}_$${view#*:}.log"; \
-		$(FLOW_ENV) VIEW_SDC=$(VIEW_SDC) VIEW_CORNER=$${view%:*} VIEW_MODE=$${view#*:} \
-			$(PNR_RUN) -log $(BUILD)/logs/views_$${view%:*}_$${view#*:}.log flow/views.tcl > /dev/null || exit 1; \
-	done
-	@cp $(GDS) $(VIEWS)/$(TOP).gds
-	@python3 scripts/scan_chains.py $(VIEWS)/$(TOP).v --top $(TOP) --chains 16 --order $(VIEWS)/$(TOP)_scan_chains.txt
-	@python3 scripts/views_manifest.py $(VIEWS) --top $(TOP) --source "$(SOURCE_COMMIT)"
+	@rm -f $(STAMPS)/views-*
+	$(call write_views,$(BUILD),FLOW_ENV)
 	@touch $@
 
 SOURCE_COMMIT = $(shell git describe --always --dirty --abbrev=12 2>/dev/null || echo "an unversioned tree")
@@ -152,11 +170,11 @@ SOURCE_COMMIT = $(shell git describe --always --dirty --abbrev=12 2>/dev/null ||
 # the abstract against the routed DEF: size, pins, and no M7 shape inside the bands kept for the top's buses
 CHECK_ABSTRACT = python3 scripts/check_abstract.py --macro $(TOP) --def $(BUILD)/route/final.def
 
-check-abstract: $(call stamp,views,VIEWS)
+check-abstract: $(VIEWS_STAMP)
 	@$(CHECK_ABSTRACT) --lef $(VIEWS)/$(TOP).lef
 
 # deliberate test bug: an M7 obstruction inside the second band, in a copy of the abstract
-check-abstract-bad: $(call stamp,views,VIEWS)
+check-abstract-bad: $(VIEWS_STAMP)
 	@mkdir -p $(BUILD)/reports/bad_views
 	@sed '/^  OBS/a\    LAYER M7 ;\n      RECT 60.0 10.0 61.0 20.0 ;' $(VIEWS)/$(TOP).lef > $(BUILD)/reports/bad_views/band.lef
 	@! cmp -s $(VIEWS)/$(TOP).lef $(BUILD)/reports/bad_views/band.lef || { echo "check-abstract-bad: LEF unchanged"; exit 1; }
@@ -212,7 +230,7 @@ check-place-bad: $(call stamp,place,PLACE)
 	done
 
 # worst setup and hold of the front-end enable and stall copies at SS and FF on the final layout
-enable-stall: $(call stamp,eco,ECO)
+enable-stall: $(FINAL_STAMP)
 	@for mode in func shift; do \
 		$(FLOW_ENV) ENABLE_STALL_MODE=$$mode $(PNR_RUN) -log $(BUILD)/logs/enable_stall_$$mode.log \
 			scripts/enable_stall_report.tcl > /dev/null \
@@ -221,7 +239,7 @@ enable-stall: $(call stamp,eco,ECO)
 	done
 
 # deliberate test bug: a clock of 400 ps, which the enable and stall paths can't meet
-enable-stall-bad: $(call stamp,eco,ECO)
+enable-stall-bad: $(FINAL_STAMP)
 	@mkdir -p $(BAD_SDC)
 	@sed 's/set clock_period 909/set clock_period 400/' $(SDC) > $(BAD_SDC)/fast_clock.sdc
 	@if $(FLOW_ENV) SDC=$(BAD_SDC)/fast_clock.sdc ENABLE_STALL_MODE=func $(PNR_RUN) -log $(BUILD)/logs/enable_stall_bad.log \
@@ -244,14 +262,15 @@ path-budget: $(if $(filter final,$(BUDGET_STAGE)),$(call stamp,eco,ECO),$(call s
 	@python3 scripts/path_budget.py $(BUILD)/reports/budget_$(BUDGET_STAGE).rpt | tee $(BUILD)/reports/budget_$(BUDGET_STAGE).rst
 
 # the floorplan and scan targets and the SLVT share on the final layout
-check-final: $(call stamp,eco,ECO)
-	$(CHECK_FLOORPLAN) --floorplan $(BUILD)/floorplan/floorplan.def --placed $(BUILD)/route/final.def
+FLOORPLAN_DEF ?= $(BUILD)/floorplan/floorplan.def
+check-final: $(FINAL_STAMP)
+	$(CHECK_FLOORPLAN) --floorplan $(FLOORPLAN_DEF) --placed $(BUILD)/route/final.def
 
 # flops behind clock gates, and flops with an asynchronous set or reset, in the final netlist
 CLOCK_GATING = python3 scripts/clock_gating.py
 CLOCK_GATING_LIBS = --lib $(SLOW_LIBS) $(MACRO_LIBS)
 
-clock-gating: $(call stamp,eco,ECO)
+clock-gating: $(FINAL_STAMP)
 	@$(CLOCK_GATING) $(BUILD)/route/final.v --label final $(CLOCK_GATING_LIBS)
 
 # deliberate test bug: a small netlist with a flop on an asynchronous reset
@@ -259,22 +278,148 @@ clock-gating-bad:
 	@! $(CLOCK_GATING) tests/cases/clock_gating_bad.v --label bad $(CLOCK_GATING_LIBS)
 	@echo "clock-gating-bad: the asynchronous reset failed the check"
 
+# Release 1.3: a functional ECO on the routed layout of release 1.2, which the flow above rebuilds byte for byte.
+# The RTL and bench changes are patches in eco/, applied to a copy. Release 1.2's netlists are patched by
+# script, its routed database takes the patched netlist, and the flow's ECO stage times the result and repairs
+# only where a path misses. The ECO's copy, netlists, layout, views and checks are in build/eco.
+RELEASE_1.2_DEF_SHA256 := 7d1ad46edbd054ea51bbf3fd206a013350a59633bf0402d565be7189573791b9
+ECO_ROOT := $(BUILD_ROOT)/eco
+ECO_HOOK := tools/eco_hook.tcl
+ECO_BUILD := $(ECO_ROOT)/$(TOP)
+ECO_SRC := $(ECO_ROOT)/src
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_BENCH_FILES := tb/pdaf_reference.sv tb/lamoille_pdaf_tb.sv
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_BENCH := $(addprefix $(ECO_SRC)/,$(ECO_BENCH_FILES))
+eco_stamp = $(ECO_STAMPS)/$(1)-$($(2)_KEY)
+
+ECO_SRC_KEY := $(call content_hash,$(RTL_FILES) $(ECO_BENCH_FILES) $(ECO_PATCHES),)
+ECO_NETLIST_KEY := $(call content_hash,eco/patch_netlist.py,$(ECO_KEY))
+ECO_LAYOUT_KEY := $(call content_hash,$(FLOW_COMMON) $(ECO_HOOK) eco/layout.tcl flow/eco.tcl,$(ECO_NETLIST_KEY))
+ECO_GDS_KEY := $(call content_hash,flow/stream_gds.py,$(ECO_LAYOUT_KEY) $(notdir $(GDS_FILES)))
+ECO_VIEWS_KEY := $(call content_hash,$(FLOW_COMMON) flow/views.tcl $(SDC) scripts/scan_chains.py scripts/views_manifest.py,$(ECO_GDS_KEY) $(notdir $(TYPICAL_LIBS)))
+ECO_FLOW_ENV = $(FLOW_ENV) BUILD='$(ECO_BUILD)' ECO_HOOK='$(ECO_HOOK)' ECO_BASE='$(BUILD)/route/final.odb' \
+	ECO_NETLIST='$(ECO_BUILD)/netlist/final.v'
+
+# the RTL and bench of release 1.3: a copy with the patches
+eco-src: $(call eco_stamp,src,ECO_SRC)
+$(call eco_stamp,src,ECO_SRC):
+	@rm -rf $(ECO_SRC) $(ECO_STAMPS)/src-* && mkdir -p $(ECO_SRC) $(ECO_STAMPS)
+	@cp --parents $(RTL_FILES) $(ECO_BENCH_FILES) $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+		patch --quiet --forward -p1 -d $(ECO_SRC) < $$patch || { echo "eco-src: $$patch does not apply"; exit 1; }; \
+		echo "eco-src: $$patch applied"; \
+	done
+	@touch $@
+
+# the rule of release 1.3 patched into release 1.2's synthesized and final netlists; each diff is the whole change
+ECO_PATCH_NETLIST = python3 eco/patch_netlist.py
+eco-netlist: $(call eco_stamp,netlist,ECO_NETLIST)
+$(call eco_stamp,netlist,ECO_NETLIST): | $(call stamp,eco,ECO)
+	@rm -f $(ECO_STAMPS)/netlist-* && mkdir -p $(ECO_BUILD)/netlist $(ECO_STAMPS)
+	@echo "$(RELEASE_1.2_DEF_SHA256)  $(BUILD)/route/final.def" | sha256sum --check --quiet \
+		|| { echo "eco-netlist: the routed DEF is not release 1.2's"; exit 1; }
+	@echo "eco-netlist: the routed DEF is release 1.2's, byte for byte (SHA-256 $(RELEASE_1.2_DEF_SHA256))"
+	@$(ECO_PATCH_NETLIST) $(BUILD)/synth/$(TOP).v $(ECO_BUILD)/netlist/$(TOP).v --report $(ECO_BUILD)/netlist/synth.rpt
+	@$(ECO_PATCH_NETLIST) $(BUILD)/route/final.v $(ECO_BUILD)/netlist/final.v --report $(ECO_BUILD)/netlist/final.rpt
+	@diff -u $(BUILD)/synth/$(TOP).v $(ECO_BUILD)/netlist/$(TOP).v > $(ECO_BUILD)/netlist/synth.diff; [ $$? = 1 ]
+	@diff -u $(BUILD)/route/final.v $(ECO_BUILD)/netlist/final.v > $(ECO_BUILD)/netlist/final.diff; [ $$? = 1 ]
+	@touch $@
+
+# release 1.2's routed database takes the patched netlist, then the flow's ECO stage and the clock report
+eco-layout: $(call eco_stamp,layout,ECO_LAYOUT)
+$(call eco_stamp,layout,ECO_LAYOUT): | $(call eco_stamp,netlist,ECO_NETLIST)
+	@rm -f $(ECO_STAMPS)/layout-* $(ECO_STAMPS)/gds-* $(ECO_STAMPS)/views-* && mkdir -p $(ECO_BUILD)/logs
+	@echo "eco-layout: eco/layout.tcl, log in $(ECO_BUILD)/logs/eco_layout.log"
+	@$(ECO_FLOW_ENV) $(PNR_RUN) -log $(ECO_BUILD)/logs/eco_layout.log eco/layout.tcl > /dev/null
+	@grep -E '^eco layout|: wns ' $(ECO_BUILD)/logs/eco_layout.log
+	@echo "eco-layout: flow/eco.tcl, log in $(ECO_BUILD)/logs/eco.log"
+	@$(ECO_FLOW_ENV) $(PNR_RUN) -log $(ECO_BUILD)/logs/eco.log flow/eco.tcl > /dev/null
+	@grep -E '^eco: |^final' $(ECO_BUILD)/logs/eco.log
+	@$(MAKE) --no-print-directory clock-report BUILD=$(ECO_BUILD) FINAL_STAMP= CLOCK_REPORT_STAGES=final
+	@touch $@
+
+eco-gds: $(call eco_stamp,gds,ECO_GDS)
+$(call eco_stamp,gds,ECO_GDS): | $(call eco_stamp,layout,ECO_LAYOUT)
+	$(call stream_gds,$(ECO_BUILD))
+	@touch $@
+
+eco-views: $(call eco_stamp,views,ECO_VIEWS)
+$(call eco_stamp,views,ECO_VIEWS): | $(call eco_stamp,gds,ECO_GDS)
+	$(call write_views,$(ECO_BUILD),ECO_FLOW_ENV)
+	@touch $@
+
+# the ECO's footprint from release 1.2's routed DEF: cells added, removed, resized and moved, and nets rerouted,
+# by name. It fails unless the cells added are those of the netlist patch, and the power grid and the M7 bands
+# are unchanged; placement, tree, pins and outline are the sign-off command's frozen check.
+ECO_FINAL_STAMP ?= $(call eco_stamp,layout,ECO_LAYOUT)
+ECO_ADDED = $(shell sed -n 's/^  added *\([^ ]*\) \([^ ]*\) .*/\2:\1/p' $(ECO_BUILD)/netlist/final.rpt 2>/dev/null)
+ECO_FOOTPRINT = python3 eco/footprint.py $(BUILD_ROOT)/$(TOP)/route/final.def
+eco-footprint: $(ECO_FINAL_STAMP)
+	@test -n "$(ECO_ADDED)" || { echo "eco-footprint: FAIL (no added cell in $(ECO_BUILD)/netlist/final.rpt)"; exit 1; }
+	@$(ECO_FOOTPRINT) $(ECO_BUILD)/route/final.def --added $(ECO_ADDED) --label-old 1.2 --label-new 1.3 \
+		--rst $(ECO_BUILD)/reports/eco_footprint.rst
+
+# deliberate test bugs, each in a copy of the ECO's DEF: a cell that the patch did not add, a power strap moved,
+# and an M7 wire inside a band; each must fail the footprint
+ECO_BAD := $(ECO_BUILD)/reports/bad_footprint
+eco-footprint-bad: $(ECO_FINAL_STAMP)
+	@rm -rf $(ECO_BAD) && mkdir -p $(ECO_BAD)
+	@python3 eco/def_fault.py $(ECO_BUILD)/route/final.def $(ECO_BAD)
+	@for bad in $(ECO_BAD)/*.def; do \
+		if $(ECO_FOOTPRINT) $$bad --added $(ECO_ADDED) > $$bad.log 2>&1; then \
+			echo "eco-footprint-bad: FAIL ($$(basename $$bad) passed)"; exit 1; fi; \
+		echo "eco-footprint-bad: $$(basename $$bad): $$(grep -m1 'FAIL' $$bad.log)"; \
+	done
+
+# release 1.2's synthesized netlist, patched and proved against the RTL of release 1.3, and the same netlist
+# unpatched, which must not pass (the proof ended with no answer after 14 minutes in run 17, so this one is
+# left out of continuous integration); these need no layout
+eco-netlist-synth: eco-src synth
+	@mkdir -p $(ECO_BUILD)/netlist
+	@$(ECO_PATCH_NETLIST) $(BUILD)/synth/$(TOP).v $(ECO_BUILD)/netlist/synth_only.v
+	@$(MAKE) --no-print-directory equiv-synth RTL_FILES='$(ECO_RTL_FILES)' CHECKS=$(ECO_ROOT)/checks \
+		EQUIV_SYNTH=$(ECO_BUILD)/netlist/synth_only.v
+
+eco-netlist-synth-bad: eco-src synth
+	@$(MAKE) --no-print-directory equiv-synth-bad RTL_FILES='$(ECO_RTL_FILES)' CHECKS=$(ECO_ROOT)/checks
+
 # everything from a clean checkout to GDS and the views, the sign-off command, and the project's own checks on
 # the same layout. Every check runs, and the target fails unless the verdict is SIGNOFF PASS and each own
-# check passed.
-SIGNOFF_CONFIG ?= signoff/$(TOP).toml
-SIGNOFF_OUT ?= $(BUILD_ROOT)/signoff/$(TOP)
+# check passed. Release 1.3 is signed off on the ECO's layout; SIGNOFF_LAYOUT=frozen signs off release 1.2's
+# layout, as built by the flow above.
+SIGNOFF_LAYOUT ?= eco
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 OWN_CHECKS := check-final check-abstract enable-stall clock-report clock-gating xcheck gate-activity ram-x scan-flush equiv
+ifeq ($(SIGNOFF_LAYOUT),eco)
+SIGNOFF_CONFIG ?= signoff/$(TOP)_eco.toml
+SIGNOFF_OUT ?= $(BUILD_ROOT)/signoff/$(TOP)_eco
+SIGNOFF_VIEWS := eco-views
+SIGNOFF_LOGS := $(ECO_BUILD)/logs
+# The proof of the ECO's final netlist against its RTL ends with no answer (run 17), so the patched
+# synthesized netlist is proved against the RTL, and the sign-off command's equivalence check proves the final
+# netlist against that one.
+OWN_CHECKS := $(filter-out equiv,$(OWN_CHECKS)) equiv-synth eco-footprint
+FINAL_NETLIST_VARS := BUILD=$(ECO_BUILD) CHECKS=$(ECO_ROOT)/checks FINAL_STAMP= VIEWS_STAMP= ECO_FINAL_STAMP= \
+	FLOORPLAN_DEF=$(BUILD)/floorplan/floorplan.def CLOCK_REPORT_STAGES=final RTL_FILES='$(ECO_RTL_FILES)' \
+	GATE_ACTIVITY_BENCH='$(ECO_BENCH)' EQUIV_STAGES=$(BUILD)/synth/stages \
+	SCAN_NETLIST=$(ECO_BUILD)/route/final.v EQUIV_SYNTH=$(ECO_BUILD)/netlist/$(TOP).v
+else
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+SIGNOFF_OUT ?= $(BUILD_ROOT)/signoff/$(TOP)
+SIGNOFF_VIEWS := views
+SIGNOFF_LOGS := $(BUILD)/logs
 FINAL_NETLIST_VARS := SCAN_NETLIST=$(BUILD)/route/final.v EQUIV_NETLIST=$(BUILD)/route/final.v
+endif
 
-signoff: views
-	@mkdir -p $(BUILD)/logs
+signoff: $(SIGNOFF_VIEWS) $(if $(filter eco,$(SIGNOFF_LAYOUT)),eco-src)
+	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 \
-		| tee $(BUILD)/logs/signoff.log; \
-	verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(BUILD)/logs/signoff.log | tail -n 1); \
+		| tee $(SIGNOFF_LOGS)/signoff.log; \
+	verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(SIGNOFF_LOGS)/signoff.log | tail -n 1); \
 	[ "$$verdict" = "SIGNOFF PASS" ] || failed="$$failed sign-off($${verdict:-no verdict})"; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check $(FINAL_NETLIST_VARS) || failed="$$failed $$check"; \
@@ -285,11 +430,11 @@ signoff: views
 # deliberate test bug: a copy of the configuration whose constraints have a 400 ps clock. The whole target
 # runs on it and must fail.
 BAD_SIGNOFF := $(BUILD)/reports/bad_signoff
-signoff-bad: views
+signoff-bad: $(SIGNOFF_VIEWS) $(if $(filter eco,$(SIGNOFF_LAYOUT)),eco-src)
 	@rm -rf $(BAD_SIGNOFF) && mkdir -p $(BAD_SIGNOFF)
 	@sed 's/set clock_period 909/set clock_period 400/' $(SDC) > $(BAD_SIGNOFF)/$(TOP).sdc
-	@sed 's|"$(SDC)"|"$(BAD_SIGNOFF)/$(TOP).sdc"|' signoff/$(TOP).toml > $(BAD_SIGNOFF)/$(TOP).toml
-	@! cmp -s $(SDC) $(BAD_SIGNOFF)/$(TOP).sdc && ! cmp -s signoff/$(TOP).toml $(BAD_SIGNOFF)/$(TOP).toml \
+	@sed 's|"$(SDC)"|"$(BAD_SIGNOFF)/$(TOP).sdc"|' $(SIGNOFF_CONFIG) > $(BAD_SIGNOFF)/$(TOP).toml
+	@! cmp -s $(SDC) $(BAD_SIGNOFF)/$(TOP).sdc && ! cmp -s $(SIGNOFF_CONFIG) $(BAD_SIGNOFF)/$(TOP).toml \
 		|| { echo "signoff-bad: the copies are unchanged"; exit 1; }
 	@if $(MAKE) --no-print-directory signoff SIGNOFF_CONFIG=$(BAD_SIGNOFF)/$(TOP).toml \
 		SIGNOFF_OUT=$(BUILD_ROOT)/signoff/fast_clock; then echo "signoff-bad: FAIL (the target passed)"; exit 1; fi
@@ -301,10 +446,12 @@ signoff-bad: views
 # release's sign-off run. The comparison is written to doc/ for the integration notes.
 RELEASE_COMMIT_1.0 := 387e5d2
 RELEASE_COMMIT_1.1 := 810073b
+RELEASE_COMMIT_1.2 := 353f497
 RELEASE_FIGURES_1.0 := runs/10_release_figures.csv
 RELEASE_FIGURES_1.1 := runs/11_power_figures.csv
-COMPARE_RELEASE ?= 1.1
-THIS_RELEASE := 1.2
+RELEASE_FIGURES_1.2 := runs/15_release_figures.csv
+COMPARE_RELEASE ?= 1.2
+THIS_RELEASE := 1.3
 release-%-views:
 	@test -n "$(RELEASE_COMMIT_$*)" || { echo "release-$*-views: no such release"; exit 1; }
 	@rm -rf $(BUILD_ROOT)/release_$* && mkdir -p $(BUILD_ROOT)/release_$*
@@ -312,16 +459,18 @@ release-%-views:
 	@$(MAKE) --no-print-directory -C $(BUILD_ROOT)/release_$* views
 	@sha256sum $(BUILD_ROOT)/release_$*/build/$(TOP)/route/final.def
 
-COMPARE_DIR := $(BUILD_ROOT)/release_$(COMPARE_RELEASE)/build/$(TOP)
-compare-views: $(call stamp,views,VIEWS)
-	@python3 scripts/compare_views.py --old $(COMPARE_DIR)/views --new $(VIEWS) \
+# release 1.2 is the layout that the flow itself builds, and release 1.3 the ECO's
+COMPARE_DIR := $(if $(filter 1.2,$(COMPARE_RELEASE)),$(BUILD),$(BUILD_ROOT)/release_$(COMPARE_RELEASE)/build/$(TOP))
+compare-views: $(call eco_stamp,views,ECO_VIEWS) $(call stamp,views,VIEWS)
+	@python3 scripts/compare_views.py --old $(COMPARE_DIR)/views --new $(ECO_BUILD)/views \
 		--old-label $(COMPARE_RELEASE) --new-label $(THIS_RELEASE) \
-		--old-clock $(COMPARE_DIR)/reports --new-clock $(BUILD)/reports \
+		--old-clock $(COMPARE_DIR)/reports --new-clock $(ECO_BUILD)/reports \
 		--old-signoff $(RELEASE_FIGURES_$(COMPARE_RELEASE)) --new-signoff $(SIGNOFF_OUT)/report.json \
-		--def $(BUILD)/route/final.def --old-def $(COMPARE_DIR)/route/final.def \
+		--def $(ECO_BUILD)/route/final.def --old-def $(COMPARE_DIR)/route/final.def \
 		--rst doc/views_$(COMPARE_RELEASE)_$(THIS_RELEASE).rst
 
 .PHONY: check-place check-place-bad enable-stall enable-stall-bad check-final clock-gating clock-gating-bad \
-	check-abstract check-abstract-bad closure-paths path-budget signoff signoff-bad compare-views
+	check-abstract check-abstract-bad closure-paths path-budget signoff signoff-bad compare-views eco-src eco-netlist \
+	eco-layout eco-gds eco-views eco-footprint eco-footprint-bad eco-netlist-synth eco-netlist-synth-bad
 
 include tools/checks.mk

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Compare the hand-off views of two releases of lamoille_pdaf: outline, pin order and LEF pins, the M7 bands,
 supply pins, Liberty models, the views' constraints (period, uncertainty, port delays and the budgets they leave
-inside), scan chains, clock tree and power figures. Every row comes from reading both
+inside), the netlist (instances, cells and connections), the parasitics of each corner by net, scan chains, clock
+tree and power figures. Every row comes from reading both
 files. Prints one row per item (item | old | new | same/changed) and can write them as an RST list-table."""
 import argparse
 import json
@@ -403,6 +404,70 @@ def read_figures(path):
         fail(f"cannot read the figures of {path}: {error}")
 
 
+def read_netlist(path):
+    """Instances of a flat gate netlist: name -> (cell, {pin: net})."""
+    text = read_text(path)
+    instances = {}
+    body = text[text.index(";", text.index("module ")) + 1:]
+    for match in re.finditer(r"^\s*((?:\\\S+|[\w$]+))\s+((?:\\\S+|[\w$\[\]]+))\s*\((.*?)\);", body, re.M | re.S):
+        cell, name, pins = match.groups()
+        if cell in ("input", "output", "inout", "wire", "assign", "module"):
+            continue
+        instances[name] = (cell, tuple(sorted(re.findall(r"\.(\w+)\s*\(\s*((?:\\\S+\s)|[^()]*?)\s*\)", pins))))
+    if not instances:
+        fail(f"no instance in {path}")
+    return instances
+
+
+def compare_netlists(rows, old_path, new_path):
+    old, new = read_netlist(old_path), read_netlist(new_path)
+    added = sorted(set(new) - set(old))
+    removed = sorted(set(old) - set(new))
+    common = set(old) & set(new)
+    recelled = sorted(name for name in common if old[name][0] != new[name][0])
+    rewired = sorted(name for name in common if old[name][0] == new[name][0] and old[name][1] != new[name][1])
+    rows.append(("netlist instances", f"{len(old)}", f"{len(new)}",
+                 "same" if not added and not removed else
+                 f"changed ({len(added)} added: {', '.join(f'{n} {new[n][0]}' for n in added[:3])}; "
+                 f"{len(removed)} removed {removed[:3]})"))
+    rows.append(("netlist instances with another cell", f"{len(common)} in both", f"{len(recelled)} differ",
+                 "same" if not recelled else f"changed ({', '.join(recelled[:3])})"))
+    rows.append(("netlist instances with other connections", f"{len(common)} in both", f"{len(rewired)} differ",
+                 "same" if not rewired else f"changed ({', '.join(rewired[:3])})"))
+
+
+def read_spef(path):
+    """Each net's parasitics: name -> (total capacitance, hash of its section), with the name map applied."""
+    names = {}
+    nets = {}
+    text = read_text(path)
+    name_map = re.search(r"^\*NAME_MAP\s*$(.*?)^\*(?:PORTS|D_NET)", text, re.M | re.S)
+    if name_map:
+        for index, name in re.findall(r"^(\*\d+) (\S+)", name_map.group(1), re.M):
+            names[index] = name
+    for match in re.finditer(r"^\*D_NET (\S+) (\S+)\s*$(.*?)^\*END", text, re.M | re.S):
+        net = names.get(match.group(1), match.group(1))
+        section = re.sub(r"\*\d+", lambda m: names.get(m.group(0), m.group(0)), match.group(3))
+        nets[net] = (float(match.group(2)), hash(section))
+    if not nets:
+        fail(f"no *D_NET in {path}")
+    return nets
+
+
+def compare_spef(rows, corner, old_path, new_path):
+    old, new = read_spef(old_path), read_spef(new_path)
+    added = sorted(set(new) - set(old))
+    removed = sorted(set(old) - set(new))
+    common = set(old) & set(new)
+    changed = sorted(name for name in common if old[name] != new[name])
+    largest = sorted(changed, key=lambda name: -abs(new[name][0] - old[name][0]))[:3]
+    detail = ", ".join(f"{name} {old[name][0]:.4g} to {new[name][0]:.4g}" for name in largest)
+    rows.append((f"SPEF {corner} nets", f"{len(old)}", f"{len(new)}",
+                 "same" if not added and not removed and not changed else
+                 f"changed ({len(added)} added {added[:3]}, {len(removed)} removed {removed[:3]}, "
+                 f"{len(changed)} with other parasitics: {detail})"))
+
+
 def band_intrusions(shapes, bands):
     return sum(1 for layer, box in shapes if layer == LAYER and any(
         box[0] < band[2] and box[2] > band[0] and box[1] < band[3] and box[3] > band[1] for band in bands))
@@ -555,6 +620,11 @@ def main():
     # constraints of the views
     for mode in MODES:
         compare_sdc(rows, mode, read_sdc(view(args.old, f"_{mode}.sdc")), read_sdc(view(args.new, f"_{mode}.sdc")))
+
+    # netlist and parasitics
+    compare_netlists(rows, view(args.old, ".v"), view(args.new, ".v"))
+    for corner in ("ss", "tt", "ff"):
+        compare_spef(rows, corner, view(args.old, f"_{corner}.spef"), view(args.new, f"_{corner}.spef"))
 
     # scan chains
     old_chains = read_scan_chains(view(args.old, "_scan_chains.txt"))

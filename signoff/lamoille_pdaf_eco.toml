@@ -1,0 +1,81 @@
+include = "signoff/lamoille_pdaf.limits.toml"
+name = "lamoille_pdaf-eco"
+design = "eco/design.json"
+
+# the locked planned size is twice the requirements' estimate, so the bar is held at 1.5 x 52,000
+[limits]
+size_ratio = 0.75
+
+# release 1.3, a functional ECO on release 1.2's routed layout: the netlist that the layout is proved against is
+# release 1.2's synthesized netlist with the same patch as its final one
+[files]
+synth = "build/eco/lamoille_pdaf/netlist/lamoille_pdaf.v"
+def = "build/eco/lamoille_pdaf/route/final.def"
+gds = "build/eco/lamoille_pdaf/route/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lamoille_pdaf.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lamoille_pdaf.sdc"]
+vars = { MODE = "shift" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# the block keeps a third of the 3% drop, the ISP's grid the rest
+[[goal]]
+figure = "ir_drop_pct"
+max = 1
+
+# release 1.1 target, held at 1.1 GHz: the workload power with the 2 mW per SRAM, at most 60 mW
+[[goal]]
+figure = "power_mw"
+max = 60
+
+# release 1.2 target: the 1.1 GHz speed grade, inside the locked 1.0 ns limit
+[[goal]]
+figure = "period_ns"
+max = 0.9091
+
+# the ECO keeps release 1.2's layout, which the flow rebuilds byte for byte
+[frozen]
+start = "build/lamoille_pdaf/route/final.def"
+keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+reason = "release 1.3 is a functional ECO on the routed layout of release 1.2"
+
+# the ECO's targets: the cell that the rule needs, no cell removed, resized or moved, and no net rerouted but
+# the three whose pins the patch changed (the new gate's two inputs and its output)
+[[goal]]
+figure = "cells_added"
+max = 1
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3
