@@ -588,6 +588,13 @@ def main():
                  "same" if old_blocked == new_blocked else
                  f"changed ({len(set(old_blocked) ^ set(new_blocked))} in one only)"))
 
+    changed_layers = sorted({layer for layer, box in set(old_obstructions) ^ set(new_obstructions)})
+    rows.append(("LEF obstruction rectangles, all layers", f"{len(old_obstructions)} rectangles",
+                 f"{len(new_obstructions)} rectangles",
+                 "same" if sorted(old_obstructions) == sorted(new_obstructions) else
+                 f"changed ({len(set(old_obstructions) ^ set(new_obstructions))} in one only, on "
+                 f"{' '.join(changed_layers)})"))
+
     # supply pins
     def supplies(pins):
         return {name: pin for name, pin in pins.items() if pin["use"] in ("POWER", "GROUND")}
