@@ -14,3 +14,5 @@ run,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,slvt_pc
 13_speed_grade_placed,ECO and views,12.1,0,7.7,,,,53173,10.0,,"release 1.1's RTL and flow at 909 ps, flow's extraction, no sign-off: every group met; the 909 ps budget; trials A to F of the clock tree and hold repair"
 14_speed_grade,signoff,34.3,0,7.0,0,0,8499,52071,10.9,55.2,"release 1.2 record run at 909 ps: split buffer at the twin RAM gates, write data's short paths padded at their registers; power 55.7 mW; SIGNOFF PASS and 10 own checks"
 15_release,signoff,34.3,0,7.0,0,0,8499,52071,10.9,55.2,"release 1.2: make signoff --release in a clean clone of 353f497: SIGNOFF PASS with the release bars and 10 own checks, same routed DEF as run 14"
+16_search_edge_reason,bench,,,,,,,,,,"release 1.3's bench (new search-edge rule, directed cases of bits 4 and 5) on release 1.2's RTL: 5 of 12 runs fail, the reason for the RTL change; with the RTL patch 12 of 12 pass; 8 of 8 mutants of the changed line killed"
+17_eco_record,signoff,34.3,0,7.0,0,0,8499,52072,10.9,55.2,"release 1.3 record run: the search-edge ECO on release 1.2's routed layout, 1 cell added, 3 nets rerouted, nothing repaired; SIGNOFF PASS; own proof of the final netlist no answer, of the patched synthesized netlist EQUIVALENT"
