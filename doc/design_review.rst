@@ -314,3 +314,94 @@ share near 11%; the latency of 645 cycles; scan shift at 100 MHz; the enable and
 that the workload still ran at 1.0 ns does not hold: the sign-off command appends ``+period_ns`` of the
 first clock in ``design.json`` (0.909) to every bench run, and its power check runs the workload at the
 SDC's period.
+
+ECO of release 1.3
+------------------
+
+The change of release 1.3 (the search-edge flag set only on curves that are not flat) and its plan as an ECO on
+release 1.2's layout (the Lamoille-PDAF specification, section ECO) were checked against the requirements, with
+the patches, the netlist and layout scripts, the ECO's sign-off configuration, the make targets and the built
+netlists and logs of the first ECO layout. Cases worked through: a disabled window, an enabled empty window, a
+flat curve with its least value at lane 0, curves that are not flat with the minimum at lane 0, at lane
+``LANES - 1`` and inside, the flag register's hold when the record does not load, the scan path through the
+registers, the other readers of the gate and nets that the patch touches, mutants of the changed line, and a
+netlist whose nets have escaped names. Row 26 came from the first ECO layout, rows 27 to 33 from the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 14 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - The first patched netlist named the new AND gate and its output net alike (``eco_search_edge``). The
+       router renamed the cell to ``eco_search_edge_eco7747`` to keep the names apart, and the sign-off
+       command's frozen check could not read the final netlist (a cell and a signal of one name), the case of
+       row 25 again.
+     - Serious. Sign-off can't run on the layout, and layout and netlist disagree on the cell's name.
+     - The net is ``eco_search_edge_net``; the footprint fails unless the cells added carry the patch's names
+       and masters.
+     - Run 17, frozen check; ``make eco-footprint``
+   * - 27
+     - The notes on the tools still named the targets and files of an earlier form of the plan (a rebuild of
+       release 1.2 from its commit in a folder of its own, ``function_eco``, ``scripts/eco_netlist.py``), so
+       ``make base`` stopped with no rule.
+     - Moderate. A reader could not rebuild the ECO from the notes.
+     - The table names ``eco-src``, ``eco-netlist``, ``eco-layout``, ``eco-gds``, ``eco-views``,
+       ``eco-footprint`` and their scripts, and the hook file of the ECO.
+     - ``make -n`` of every target named there
+   * - 28
+     - Nothing bounded the nets that the ECO reroutes: the frozen check reported ``nets_rerouted`` (3), but a
+       run whose incremental route ripped up 40 neighbours would have passed every goal and the footprint,
+       against the plan's promise of a SPEF that differs by the change alone.
+     - Moderate.
+     - A goal of the ECO's configuration holds ``nets_rerouted`` at 3 at most (the new gate's two inputs and
+       its output).
+     - Sign-off goals on the ECO layout (run 17)
+   * - 29
+     - The netlist script wrote ``.B(\u_x.flat_n),`` for a net with an escaped name, which ends only at
+       whitespace, so the patched netlist would not parse (shown on a six-cell netlist). Release 1.3's nets
+       have plain names; a later ECO may not.
+     - Minor.
+     - An escaped name is written with its closing space.
+     - A six-cell netlist with escaped register outputs, read by the Verilog compiler after the patch
+   * - 30
+     - The plan said that the record takes ``at_edge`` and ``flat`` three stages after they load; it is 14
+       cycles, after both dividers.
+     - Minor. The argument holds, since neither register loads again before the next window's fit.
+     - Corrected in the section ECO.
+     - None needed
+   * - 31
+     - Run 16's table of mutants of the changed line was unfinished, it left out ``at_edge ^ flat`` (the one
+       that differs from the rule only on flat curves with an interior minimum), and the plan said that the
+       directed runs fail on release 1.2, where ``shifts`` passes there (its curves are not flat).
+     - Minor.
+     - The table holds every mutant with the runs that kill it, ``at_edge ^ flat`` among them; the plan names
+       the five runs that fail.
+     - Run 16
+   * - 32
+     - The footprint's check of the M7 bands read only plain segments, so an M7 wire written with ``TAPER``,
+       ``TAPERRULE``, ``STYLE`` or ``MASK`` inside a band would pass.
+     - Minor. The abstract check covers the bands in part.
+     - Those words are read, and a fourth planted fault is a tapered M7 wire in a band.
+     - ``make eco-footprint-bad``
+   * - 33
+     - The plan named only the netlist, SPEF and GDS as changed for the top, where the abstract loses one M5
+       obstruction at the new gate and the Liberty arcs move by up to 0.04 ps through the rerouted nets'
+       coupling; two usage lines and the footprint table's header named scripts that no longer exist.
+     - Minor.
+     - The section ECO and the integration notes name the abstract and Liberty deltas from the views
+       comparison; the strings are corrected.
+     - ``make compare-views`` against release 1.2
+
+For release 1.3 these cases were worked through and hold: the patched gate gives the new rule in every case
+above, and the flag register keeps its value when the record does not load, since the gate's other term is
+the register's own output; the AND gate drives the flag's data gate alone, and ``at_edge`` still reaches its
+own hold and ``fit_skip`` unchanged; the scan chains and the pin order are byte-identical to release 1.2's;
+the new path (``flat`` through the AND gate into the record flag) has the depth of the path into the flat flag
+beside it, and setup and hold did not move; one RVT cell leaves the SLVT share, power and the drop unchanged;
+the make targets patch a fresh copy, check the routed DEF's checksum before patching, and stop on a patch that
+does not apply.

@@ -4,15 +4,17 @@ Lamoille-PDAF integration notes
 ``lamoille_pdaf`` is delivered as a hardened ASAP7 block of 180.468 x 120.96 um, placed three times in the
 ISP, once per sensor pipe. Its function, ports and register map are given in the Lamoille-PDAF interface
 specification, and its plan in the Lamoille-PDAF specification. These notes give the top-level owner what is
-needed to place, route, time and test the three copies. They describe release 1.2, the 1.1 GHz speed grade,
-and figures come from its record run (run 14) unless another run is named. What changed for the top since
-release 1.1, and what did not, is in the section Changes from release 1.1, with the comparison of the two
-releases' views; the changes of release 1.1 from release 1.0 follow it.
+needed to place, route, time and test the three copies. They describe release 1.3, an ECO on the layout of
+release 1.2, the 1.1 GHz speed grade, and figures come from the record run of release 1.3 (run 17) or of
+release 1.2 (run 14) where the ECO left them as they were. What changed for the top since release 1.2, and
+what did not, is in the section Changes from release 1.2, with the comparison of the two releases' views; the
+changes of the earlier releases follow it.
 
 Views
 -----
 
-``make views`` writes the views into ``build/lamoille_pdaf/views``, together with ``MANIFEST.txt``, which
+``make eco-views`` writes the views of release 1.3 into ``build/eco/lamoille_pdaf/views`` (``make views``
+those of release 1.2 into ``build/lamoille_pdaf/views``), together with ``MANIFEST.txt``, which
 lists each file with its kind, corner, mode, size and SHA-256, and names the commit the views were built
 from. Each timing model and each SPEF is written in a session that has only its own corner loaded, so that
 a fast view never takes the slow corner's delays. The timing models are written from the constraints
@@ -244,6 +246,50 @@ These figures rest on views that are not sign-off quality, and the top should tr
   42.6 mW of the block's 55.7 mW, so the power and the IR drop are high-side estimates. The SRAM clock pins'
   energy per edge is flat in slew in the typical-only view.
 - One set of RC rules serves all corners.
+
+Changes from release 1.2
+------------------------
+
+Release 1.3 changes one rule of the record: the search-edge flag (bit 4) is set when the minimum is at lane 0
+or ``LANES - 1`` and the curve is not flat (the Lamoille-PDAF interface specification, sections Estimation and
+Records). Up to release 1.2 a flat curve, and so every empty window, set it as well. The change went into
+release 1.2's routed layout as an ECO (the Lamoille-PDAF specification, section ECO): one AND gate was added
+in a free site, three nets were routed again, and every other cell kept its place and master. ``make
+compare-views`` set the views of release 1.2, as the flow rebuilds it here byte for byte, beside the ECO's; the
+table below is its output, and the power and IR drop figures of release 1.2 come from its release run
+(run 15).
+
+For the firmware: a record with bit 5 (flat) set now has bit 4 clear. Firmware that masked bit 4 with bit 5
+keeps working unchanged. Firmware that took bit 4 as a sign of an empty window must read bit 3 (empty) or
+bit 5 instead. Records of curves that are not flat are as they were, bit for bit.
+
+For the top owner:
+
+- Unchanged, as compared: the outline, every signal pin's name, direction, layer and rectangle, the pin order
+  file, the supply pins and their rectangles, the four M7 bands and every M7 obstruction of the abstract, the
+  views' constraints of both modes (period, uncertainty, port delays and budgets), the scan ports, chain
+  lengths and flop order, the clock insertion delay and skew (SS 237.1 ps and 27.7 ps, FF 147.4 ps and
+  20.2 ps), and the static drop (4.4 mV, 0.63%). The sign-off command's frozen check shows the clock tree's
+  cells, places and sinks unchanged too.
+- Changed, and small: the gate netlist gains one instance (``eco_search_edge``, ``AND2x2_ASAP7_75t_R``) and its
+  net ``eco_search_edge_net``, one pin of one gate (``_053574_``, the search-edge flag's data gate) reads
+  that net, three fillers gave way and a net with no pin was dropped; the SPEF of each corner gains that net
+  and has other parasitics on 58 nets, the two whose pins changed (``_012323_``, ``_016926_``) and 56
+  neighbours through their coupling; the abstract has one M5 obstruction of the block's own split by the new
+  cell (3 rectangles differ, none on M7); the Liberty models have 0.087 um2 more cell area and arcs that
+  moved by 0.03 ps at most (through that coupling); power rose by 15 nW. The top may keep its floorplan, pin
+  plan, tree and constraints, and should read the 1.3 netlist, SPEF, LEF, Liberty and GDS for its sign-off.
+
+The netlists' own diffs (``build/eco/lamoille_pdaf/netlist/*.diff``) hold the whole change of each netlist,
+and ``make eco-footprint`` lists the layout's change by name.
+
+A later ECO of this kind is applied in the same way: its RTL and bench changes go into ``eco/`` as patches of
+the frozen sources, the netlist script takes the rule with the registers that it names, and ``make
+eco-views`` and ``make signoff`` rebuild the frozen layout, check its routed DEF's checksum, patch the
+netlists, have the routed database take the patched netlist, repair timing only where a path misses, and sign
+off the result with the ECO's configuration, whose frozen table and goals hold the footprint.
+
+.. include:: views_1.2_1.3.rst
 
 Changes from release 1.1
 ------------------------

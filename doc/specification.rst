@@ -227,7 +227,8 @@ Estimator
 The estimator takes a window once both of its arrays are done. It walks the lanes one per
 cycle, forms the blended curve value and keeps the least and greatest values, the index of the
 least and the curve values on either side of it. It then forms the fit offset and the
-confidence with restoring dividers, the phase and the defocus, and the flags. A window takes
+confidence with restoring dividers, the phase and the defocus, and the flags; the search-edge flag is
+the registered ``at_edge`` of the fit's first stage masked by the registered ``flat`` (release 1.3). A window takes
 about ``LANES + 20`` cycles. This fits in one 64-cycle slot for all accepted values of
 ``LANES``, and the estimator keeps pace with the arrays. It holds the long results of two
 windows and the short results of one.
@@ -814,6 +815,93 @@ On its final layout (``runs/14_budget_final.rst``) the read clock leads the writ
 the eight loops (S2), the worst loop path of one window of eight holds a delay cell of hold repair, and the
 design 2,414 of them against 3,371 in run 13 (S3), and the clock report's skew is 27.7 ps at SS (S4).
 
+ECO
+---
+
+Release 1.3 changes one rule of the record, as an ECO on the routed layout of release 1.2.
+
+The change
+~~~~~~~~~~
+
+Up to release 1.2 the search-edge flag (record bit 4) followed ``k0`` alone. A flat curve, and so every
+empty window, has its least value at lane 0, so its record said both "no minimum" (flat, bit 5) and "the
+minimum lies at the edge of the search range". A consumer that answers the edge flag by stepping the lens
+across the search range did so on every empty or flat window unless it masked bit 4 with bit 5. From
+release 1.3 the flag is set when ``k0`` is 0 or ``LANES - 1`` **and the curve is not flat** (the
+Lamoille-PDAF interface specification, sections Estimation and Records). Nothing else changes: the fit is
+still skipped at the edge, a flat curve still gives phase, defocus and confidence of 0, and every other
+field, the latency and the flow control stay as they are.
+
+In the RTL the change is the estimator's record flag, ``record.flags.search_edge <= at_edge && !flat``.
+``at_edge`` and ``flat`` are registered together in the fit's first stage, and the record takes both 14
+cycles later, after the dividers, while both still hold (neither loads again before the next window's fit),
+so no register is added. The design of release 1.2 stays frozen: its RTL, bench, constraints
+and flow are unchanged, so that ``make`` rebuilds release 1.2's routed database byte for byte, and the RTL and
+bench changes are patches (``eco/search_edge_rtl.patch``, ``eco/search_edge_bench.patch``) that ``make``
+applies to a copy.
+
+Why an ECO
+~~~~~~~~~~
+
+The change comes after release 1.2 was signed off and handed to the top. A new layout would move every cell
+and wire and give the top new views to close against; the ECO keeps release 1.2's layout, so that the top
+takes a netlist, a SPEF and a GDS that differ by the change alone, with an abstract and timing models that
+follow from it (one M5 obstruction of the abstract and the Liberty arcs by hundredths of a picosecond, through
+the coupling of the rerouted nets), and its timing against the block stays as it was. The design keeps no spare cells: every cell serves the function, and spare gates would have cost area
+and leakage in every release for a change that might never come. So the ECO is an all-layer one: the new
+cells are placed in free sites and the changed nets routed on any layer, while every other cell keeps its
+place and master.
+
+Method
+~~~~~~
+
+1. **Bench first.** The reference model takes the new rule, and directed cases check bits 4 and 5 together:
+   an empty window, a window with samples whose curve is flat, curves that are not flat with the minimum at
+   lane 0, at lane ``LANES - 1`` and inside. On release 1.2's RTL the bench fails in five runs, ``empty_flat``
+   among them (the ``shifts`` cases, whose curves are not flat, pass on both); that failing test is the reason
+   for the RTL change (section RTL freeze).
+2. **Netlist by patch.** A script (``eco/patch_netlist.py``) takes release 1.2's synthesized and final
+   netlists, finds the search-edge flag register (``record[4]``) and the ``at_edge`` and ``flat`` registers
+   by their RTL names, follows ``at_edge`` through buffers and inverters to the one gate pin where it
+   enters the flag's data cone, checks that this gate drives the flag alone, and puts one AND gate in front
+   of that pin, its second input the ``flat`` register's inverted output. Both netlists gain one
+   ``AND2x2_ASAP7_75t_R`` (``eco_search_edge``) and one net, and one pin moves; a diff of each netlist with
+   release 1.2's shows the whole change. Synthesis does not run. The equivalence check proves the patched
+   netlists equal to the changed RTL, and it refutes release 1.2's netlist against the changed RTL.
+3. **Layout by ECO.** The flow rebuilds release 1.2, whose routed DEF must equal the released one byte for
+   byte (its SHA-256 is checked). Its routed database takes the patched final netlist:
+   the cells and wires that still serve stay, the new cell is legalized into a free site beside the gate that it
+   drives, and the changed nets are routed again by an incremental detailed route. The flow's ECO stage then
+   extracts and times both corners and repairs only if a path misses setup or the 6 ps hold margin.
+4. **Footprint.** The ECO has a sign-off configuration of its own with the same locked limits and goals as
+   release 1.2, the patched netlists and the ECO's layout. Its frozen table compares the final layout with
+   release 1.2's routed DEF (placement, clock tree, ports, pins, pin order and outline), and its goals hold
+   the frozen check's figures: one cell added, none removed, resized or moved, and three nets rerouted at
+   most (the new gate's two inputs and its output). A script
+   (``eco/footprint.py``) lists what changed by name, and checks what the frozen check leaves out: the cells
+   added are those of the patch, and the power grid and the M7 bands are unchanged.
+5. **Sign-off** of the ECO layout with every target of release 1.2, then views and the comparison with
+   release 1.2's views.
+
+Each step is a target of the Makefile (``eco-src``, ``eco-netlist``, ``eco-layout``, ``eco-gds`` and
+``eco-views``, after the flow's own stages), so a clean clone rebuilds release 1.3 from committed files, and
+``make signoff`` signs off the ECO's layout. A later ECO of the same kind adds its patches to ``eco/``, writes
+its rule into the netlist script with the registers that it names, and runs the same targets on the layout
+that the flow rebuilds.
+
+Footprint of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO adds ``eco_search_edge`` (``AND2x2_ASAP7_75t_R``, at 130.194, 72.360 um, between the ``at_edge``
+register and the gate that it drives) and its output net; it removes no cell and moves or resizes none. The
+router rerouted the two nets whose pins changed (``at_edge`` on its way to the gate, and ``flat``'s inverted
+output, which gained the AND gate as a load) and dropped one net of release 1.2 that had no pin. Three fillers
+gave way to the new cell. The flow's timing of the layout is that of release 1.2 to the tenth of a
+picosecond (setup +27.4 ps, hold +7.1 ps on the flow's extraction), so the ECO stage repaired nothing
+(run 17). The equivalence check proves the patched synthesized netlist equal to the RTL of release 1.3; its
+proof of the final netlist ended with no answer, and the sign-off command's equivalence check proves the final
+netlist equal to the patched synthesized one.
+
 RTL freeze
 ----------
 
@@ -837,12 +925,21 @@ Release 1.2, the 1.1 GHz speed grade, changes no RTL: the 909 ps timing report o
 that misses (section Speed grade). Synthesis runs again for the new clock, and the layout is built anew inside
 the frozen outline with the pins and M7 bands of release 1.1.
 
+Release 1.3 changes one line of the estimator, the record's search-edge flag (section ECO). Its reason is a
+failing test: the bench with the new rule in its reference model and the directed cases of bits 4 and 5 fails
+on release 1.2's RTL (run 16), in five of its twelve runs. The frozen RTL stays as it is, and the change is a
+patch that ``make`` applies to a copy. The layout is not built anew: the change goes into release 1.2's routed
+layout as an ECO.
+
 Final figures
 ~~~~~~~~~~~~~
 
 Release 1.0 was judged by the closure run (run 09) and the release run (run 10) on one routed layout,
-release 1.1 by the record run (run 11) and its release run (run 12), and release 1.2 by the record run
-(run 14) and its release run (run 15).
+release 1.1 by the record run (run 11) and its release run (run 12), release 1.2 by the record run (run 14)
+and its release run (run 15), and release 1.3, the ECO on release 1.2's layout, by its record run (run 17)
+and its release run (run 18). Release 1.3 has release 1.2's figures in every row of the table below but
+these: 46,450 synthesized and 52,072 placed cells, a cell area 0.087 um2 larger, and power 15 nW higher
+(55.7 mW either way).
 
 .. list-table::
    :header-rows: 1
@@ -967,7 +1064,14 @@ compares it with the model's unsaturated sums. Each word that differs counts as 
        records so that the stall starts at each of its seven possible points, with equal left and
        right gains so that one lost word moves the fit.
    * - ``shifts``
-     - Profiles with known shifts of ``-LANES/2``, 0 and ``LANES/2 - 1``.
+     - Profiles with known shifts of ``-LANES/2``, 0 and ``LANES/2 - 1``; the first frame holds the
+       directed cases of the search-edge flag on curves that are not flat (minimum at lane 0, inside and at
+       lane ``LANES - 1``).
+   * - ``empty_flat``
+     - Empty, flat and disabled windows, defocus saturation, contrast above ``2^18`` and the flat threshold
+       at a window's contrast; its first frame holds the directed cases of an empty window and of a window
+       with samples whose curve is flat, both with the least value at lane 0, which set the flat flag and
+       not the search-edge flag.
    * - ``config``
      - Configuration between frames, and a start of frame or a configuration beat offered in the
        cycle after an end of frame.
