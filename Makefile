@@ -201,10 +201,6 @@ images: $(call stamp,eco,ECO)
 		echo "wrote $(BUILD)/reports/$$(basename $$stage).png"; \
 	done
 
-# the README's picture: the routed layout's image reduced to 64 colours
-readme-picture: images
-	convert $(BUILD)/reports/final.png -colors 64 PNG8:doc/images/routed.png
-
 clean:
 	rm -rf $(BUILD)
 # the placed design: constraints clean in both modes, macros fixed and legal, supplies connected
@@ -349,6 +345,13 @@ eco-views: $(call eco_stamp,views,ECO_VIEWS)
 $(call eco_stamp,views,ECO_VIEWS): | $(call eco_stamp,gds,ECO_GDS)
 	$(call write_views,$(ECO_BUILD),ECO_FLOW_ENV)
 	@touch $@
+
+# the README's picture: the routed layout's image of the current release (the ECO's) reduced to 64 colours
+readme-picture: $(call eco_stamp,layout,ECO_LAYOUT)
+	@TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' IMAGE_DEF=$(ECO_BUILD)/route/final.def \
+		IMAGE_PNG=$(ECO_BUILD)/reports/final.png IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/image.tcl > $(ECO_BUILD)/logs/image.log 2>&1
+	convert $(ECO_BUILD)/reports/final.png -colors 64 PNG8:doc/images/routed.png
 
 # the ECO's footprint from release 1.2's routed DEF: cells added, removed, resized and moved, and nets rerouted,
 # by name. It fails unless the cells added are those of the netlist patch, and the power grid and the M7 bands
