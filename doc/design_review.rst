@@ -360,7 +360,7 @@ netlist whose nets have escaped names. Row 26 came from the first ECO layout, ro
      - Moderate.
      - A goal of the ECO's configuration holds ``nets_rerouted`` at 3 at most (the new gate's two inputs and
        its output).
-     - Sign-off goals on the ECO layout (run 17)
+     - Sign-off goals on the ECO layout (run 18)
    * - 29
      - The netlist script wrote ``.B(\u_x.flat_n),`` for a net with an escaped name, which ends only at
        whitespace, so the patched netlist would not parse (shown on a six-cell netlist). Release 1.3's nets
