@@ -274,11 +274,10 @@ clock-gating-bad:
 	@! $(CLOCK_GATING) tests/cases/clock_gating_bad.v --label bad $(CLOCK_GATING_LIBS)
 	@echo "clock-gating-bad: the asynchronous reset failed the check"
 
-# Release 1.3: a functional ECO on the routed layout of release 1.2, which the flow above rebuilds byte for byte.
-# The RTL and bench changes are patches in eco/, applied to a copy. Release 1.2's netlists are patched by
-# script, its routed database takes the patched netlist, and the flow's ECO stage times the result and repairs
-# only where a path misses. The ECO's copy, netlists, layout, views and checks are in build/eco.
-RELEASE_1.2_DEF_SHA256 := 7d1ad46edbd054ea51bbf3fd206a013350a59633bf0402d565be7189573791b9
+# A functional ECO on the routed layout that the flow above builds: the RTL and bench changes are patches in eco/,
+# applied to a copy. The layout's netlists are patched by a script that holds the ECO's rule, its routed database
+# takes the patched netlist, and the flow's ECO stage times the result and repairs only where a path misses.
+# The ECO's copy, netlists, layout, views and checks are in build/eco. Release 1.3 was made so (commit 596888f).
 ECO_ROOT := $(BUILD_ROOT)/eco
 ECO_HOOK := tools/eco_hook.tcl
 ECO_BUILD := $(ECO_ROOT)/$(TOP)
@@ -288,6 +287,8 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_BENCH_FILES := tb/pdaf_reference.sv tb/lamoille_pdaf_tb.sv
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_BENCH := $(addprefix $(ECO_SRC)/,$(ECO_BENCH_FILES))
+ECO_LABEL_OLD ?= 1.4
+ECO_LABEL_NEW ?= eco
 eco_stamp = $(ECO_STAMPS)/$(1)-$($(2)_KEY)
 
 ECO_SRC_KEY := $(call content_hash,$(RTL_FILES) $(ECO_BENCH_FILES) $(ECO_PATCHES),)
@@ -298,9 +299,10 @@ ECO_VIEWS_KEY := $(call content_hash,$(FLOW_COMMON) flow/views.tcl $(SDC) script
 ECO_FLOW_ENV = $(FLOW_ENV) BUILD='$(ECO_BUILD)' ECO_HOOK='$(ECO_HOOK)' ECO_BASE='$(BUILD)/route/final.odb' \
 	ECO_NETLIST='$(ECO_BUILD)/netlist/final.v'
 
-# the RTL and bench of release 1.3: a copy with the patches
+# the ECO's RTL and bench: a copy with the patches. With no patch in eco/ no ECO is pending, and the target fails.
 eco-src: $(call eco_stamp,src,ECO_SRC)
 $(call eco_stamp,src,ECO_SRC):
+	@test -n "$(ECO_PATCHES)" || { echo "eco-src: no ECO is pending (no patch in eco/)"; exit 1; }
 	@rm -rf $(ECO_SRC) $(ECO_STAMPS)/src-* && mkdir -p $(ECO_SRC) $(ECO_STAMPS)
 	@cp --parents $(RTL_FILES) $(ECO_BENCH_FILES) $(ECO_SRC)/
 	@for patch in $(ECO_PATCHES); do \
@@ -309,21 +311,18 @@ $(call eco_stamp,src,ECO_SRC):
 	done
 	@touch $@
 
-# the rule of release 1.3 patched into release 1.2's synthesized and final netlists; each diff is the whole change
+# the ECO's rule patched into the layout's synthesized and final netlists; each diff is the whole change
 ECO_PATCH_NETLIST = python3 eco/patch_netlist.py
 eco-netlist: $(call eco_stamp,netlist,ECO_NETLIST)
-$(call eco_stamp,netlist,ECO_NETLIST): | $(call stamp,eco,ECO)
+$(call eco_stamp,netlist,ECO_NETLIST): | $(call eco_stamp,src,ECO_SRC) $(call stamp,eco,ECO)
 	@rm -f $(ECO_STAMPS)/netlist-* && mkdir -p $(ECO_BUILD)/netlist $(ECO_STAMPS)
-	@echo "$(RELEASE_1.2_DEF_SHA256)  $(BUILD)/route/final.def" | sha256sum --check --quiet \
-		|| { echo "eco-netlist: the routed DEF is not release 1.2's"; exit 1; }
-	@echo "eco-netlist: the routed DEF is release 1.2's, byte for byte (SHA-256 $(RELEASE_1.2_DEF_SHA256))"
 	@$(ECO_PATCH_NETLIST) $(BUILD)/synth/$(TOP).v $(ECO_BUILD)/netlist/$(TOP).v --report $(ECO_BUILD)/netlist/synth.rpt
 	@$(ECO_PATCH_NETLIST) $(BUILD)/route/final.v $(ECO_BUILD)/netlist/final.v --report $(ECO_BUILD)/netlist/final.rpt
 	@diff -u $(BUILD)/synth/$(TOP).v $(ECO_BUILD)/netlist/$(TOP).v > $(ECO_BUILD)/netlist/synth.diff; [ $$? = 1 ]
 	@diff -u $(BUILD)/route/final.v $(ECO_BUILD)/netlist/final.v > $(ECO_BUILD)/netlist/final.diff; [ $$? = 1 ]
 	@touch $@
 
-# release 1.2's routed database takes the patched netlist, then the flow's ECO stage and the clock report
+# the routed database takes the patched netlist, then the flow's ECO stage and the clock report
 eco-layout: $(call eco_stamp,layout,ECO_LAYOUT)
 $(call eco_stamp,layout,ECO_LAYOUT): | $(call eco_stamp,netlist,ECO_NETLIST)
 	@rm -f $(ECO_STAMPS)/layout-* $(ECO_STAMPS)/gds-* $(ECO_STAMPS)/views-* && mkdir -p $(ECO_BUILD)/logs
@@ -346,14 +345,14 @@ $(call eco_stamp,views,ECO_VIEWS): | $(call eco_stamp,gds,ECO_GDS)
 	$(call write_views,$(ECO_BUILD),ECO_FLOW_ENV)
 	@touch $@
 
-# the README's picture: the routed layout's image of the current release (the ECO's) reduced to 64 colours
-readme-picture: $(call eco_stamp,layout,ECO_LAYOUT)
-	@TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' IMAGE_DEF=$(ECO_BUILD)/route/final.def \
-		IMAGE_PNG=$(ECO_BUILD)/reports/final.png IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
-		openroad -no_init -no_splash -exit flow/image.tcl > $(ECO_BUILD)/logs/image.log 2>&1
-	convert $(ECO_BUILD)/reports/final.png -colors 64 PNG8:doc/images/routed.png
+# the README's picture: the routed layout's image reduced to 64 colours
+readme-picture: $(call stamp,eco,ECO)
+	@TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' IMAGE_DEF=$(BUILD)/route/final.def \
+		IMAGE_PNG=$(BUILD)/reports/final.png IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD)/logs/image.log 2>&1
+	convert $(BUILD)/reports/final.png -colors 64 PNG8:doc/images/routed.png
 
-# the ECO's footprint from release 1.2's routed DEF: cells added, removed, resized and moved, and nets rerouted,
+# the ECO's footprint from the flow's routed DEF: cells added, removed, resized and moved, and nets rerouted,
 # by name. It fails unless the cells added are those of the netlist patch, and the power grid and the M7 bands
 # are unchanged; placement, tree, pins and outline are the sign-off command's frozen check.
 ECO_FINAL_STAMP ?= $(call eco_stamp,layout,ECO_LAYOUT)
@@ -361,7 +360,7 @@ ECO_ADDED = $(shell sed -n 's/^  added *\([^ ]*\) \([^ ]*\) .*/\2:\1/p' $(ECO_BU
 ECO_FOOTPRINT = python3 eco/footprint.py $(BUILD_ROOT)/$(TOP)/route/final.def
 eco-footprint: $(ECO_FINAL_STAMP)
 	@test -n "$(ECO_ADDED)" || { echo "eco-footprint: FAIL (no added cell in $(ECO_BUILD)/netlist/final.rpt)"; exit 1; }
-	@$(ECO_FOOTPRINT) $(ECO_BUILD)/route/final.def --added $(ECO_ADDED) --label-old 1.2 --label-new 1.3 \
+	@$(ECO_FOOTPRINT) $(ECO_BUILD)/route/final.def --added $(ECO_ADDED) --label-old $(ECO_LABEL_OLD) --label-new $(ECO_LABEL_NEW) \
 		--rst $(ECO_BUILD)/reports/eco_footprint.rst
 
 # deliberate test bugs, each in a copy of the ECO's DEF: a cell that the patch did not add, a power strap moved,
@@ -376,9 +375,8 @@ eco-footprint-bad: $(ECO_FINAL_STAMP)
 		echo "eco-footprint-bad: $$(basename $$bad): $$(grep -m1 'FAIL' $$bad.log)"; \
 	done
 
-# release 1.2's synthesized netlist, patched and proved against the RTL of release 1.3, and the same netlist
-# unpatched, which must not pass (the proof ended with no answer after 14 minutes in run 17, so this one is
-# left out of continuous integration); these need no layout
+# the flow's synthesized netlist, patched and proved against the ECO's RTL, and the same netlist unpatched, which
+# must not pass; these need no layout
 eco-netlist-synth: eco-src synth
 	@mkdir -p $(ECO_BUILD)/netlist
 	@$(ECO_PATCH_NETLIST) $(BUILD)/synth/$(TOP).v $(ECO_BUILD)/netlist/synth_only.v
@@ -390,9 +388,9 @@ eco-netlist-synth-bad: eco-src synth
 
 # everything from a clean checkout to GDS and the views, the sign-off command, and the project's own checks on
 # the same layout. Every check runs, and the target fails unless the verdict is SIGNOFF PASS and each own
-# check passed. Release 1.3 is signed off on the ECO's layout; SIGNOFF_LAYOUT=frozen signs off release 1.2's
-# layout, as built by the flow above.
-SIGNOFF_LAYOUT ?= eco
+# check passed. SIGNOFF_LAYOUT=eco signs off a pending ECO's layout with its own configuration, which the ECO
+# writes from eco/signoff.toml.
+SIGNOFF_LAYOUT ?= flow
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 OWN_CHECKS := check-final check-abstract enable-stall clock-report clock-gating xcheck gate-activity ram-x scan-flush equiv
@@ -401,14 +399,11 @@ SIGNOFF_CONFIG ?= signoff/$(TOP)_eco.toml
 SIGNOFF_OUT ?= $(BUILD_ROOT)/signoff/$(TOP)_eco
 SIGNOFF_VIEWS := eco-views
 SIGNOFF_LOGS := $(ECO_BUILD)/logs
-# The proof of the ECO's final netlist against its RTL ends with no answer (run 17), so the patched
-# synthesized netlist is proved against the RTL, and the sign-off command's equivalence check proves the final
-# netlist against that one.
-OWN_CHECKS := $(filter-out equiv,$(OWN_CHECKS)) equiv-synth eco-footprint
+OWN_CHECKS += eco-footprint
 FINAL_NETLIST_VARS := BUILD=$(ECO_BUILD) CHECKS=$(ECO_ROOT)/checks FINAL_STAMP= VIEWS_STAMP= ECO_FINAL_STAMP= \
 	FLOORPLAN_DEF=$(BUILD)/floorplan/floorplan.def CLOCK_REPORT_STAGES=final RTL_FILES='$(ECO_RTL_FILES)' \
 	GATE_ACTIVITY_BENCH='$(ECO_BENCH)' EQUIV_STAGES=$(BUILD)/synth/stages \
-	SCAN_NETLIST=$(ECO_BUILD)/route/final.v EQUIV_SYNTH=$(ECO_BUILD)/netlist/$(TOP).v
+	SCAN_NETLIST=$(ECO_BUILD)/route/final.v EQUIV_NETLIST=$(ECO_BUILD)/route/final.v
 else
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_OUT ?= $(BUILD_ROOT)/signoff/$(TOP)
@@ -443,37 +438,50 @@ signoff-bad: $(SIGNOFF_VIEWS) $(if $(filter eco,$(SIGNOFF_LAYOUT)),eco-src)
 		SIGNOFF_OUT=$(BUILD_ROOT)/signoff/fast_clock; then echo "signoff-bad: FAIL (the target passed)"; exit 1; fi
 	@echo "signoff-bad: the 400 ps clock failed the target"
 
-# an earlier release rebuilt from its commit in a folder of its own (make release-1.0-views, release-1.1-views),
-# and the views of this layout compared with one of them: outline, pins, M7 bands, supplies, Liberty, the views'
+# an earlier release rebuilt from its commit in a folder of its own (make release-1.3-views and so on), and the
+# views of this layout compared with one of them: outline, pins, M7 bands, supplies, Liberty, the views'
 # constraints, scan chains, clock insertion and skew, and power and IR drop against the figures of that
-# release's sign-off run. The comparison is written to doc/ for the integration notes.
+# release's sign-off run. The comparison is written to doc/ for the integration notes. Release 1.3 is an ECO on
+# release 1.2's layout, so its views come from that commit's ECO targets.
 RELEASE_COMMIT_1.0 := 387e5d2
 RELEASE_COMMIT_1.1 := 810073b
 RELEASE_COMMIT_1.2 := 353f497
+RELEASE_COMMIT_1.3 := 596888f
+RELEASE_TARGET_1.3 := eco-views
+RELEASE_LAYOUT_1.3 := build/eco/$(TOP)
+RELEASE_DEF_SHA256_1.2 := 7d1ad46edbd054ea51bbf3fd206a013350a59633bf0402d565be7189573791b9
+RELEASE_DEF_SHA256_1.3 := 424f384819992404751cc941b258bbf8ecd63489d0481b6b2b7881c6450feb97
 RELEASE_FIGURES_1.0 := runs/10_release_figures.csv
 RELEASE_FIGURES_1.1 := runs/11_power_figures.csv
 RELEASE_FIGURES_1.2 := runs/15_release_figures.csv
-COMPARE_RELEASE ?= 1.2
-THIS_RELEASE := 1.3
+RELEASE_FIGURES_1.3 := runs/18_release_figures.csv
+release_layout = $(BUILD_ROOT)/release_$(1)/$(or $(RELEASE_LAYOUT_$(1)),build/$(TOP))
+
 release-%-views:
 	@test -n "$(RELEASE_COMMIT_$*)" || { echo "release-$*-views: no such release"; exit 1; }
 	@rm -rf $(BUILD_ROOT)/release_$* && mkdir -p $(BUILD_ROOT)/release_$*
 	@git archive $(RELEASE_COMMIT_$*) | tar -x -C $(BUILD_ROOT)/release_$*
-	@$(MAKE) --no-print-directory -C $(BUILD_ROOT)/release_$* views
-	@sha256sum $(BUILD_ROOT)/release_$*/build/$(TOP)/route/final.def
+	@$(MAKE) --no-print-directory -C $(BUILD_ROOT)/release_$* $(or $(RELEASE_TARGET_$*),views)
+	@if [ -n "$(RELEASE_DEF_SHA256_$*)" ]; then \
+		echo "$(RELEASE_DEF_SHA256_$*)  $(call release_layout,$*)/route/final.def" | sha256sum --check --quiet \
+			|| { echo "release-$*-views: FAIL (the routed DEF is not release $*'s)"; exit 1; }; \
+		echo "release-$*-views: the routed DEF is release $*'s, byte for byte (SHA-256 $(RELEASE_DEF_SHA256_$*))"; \
+	else sha256sum $(call release_layout,$*)/route/final.def; fi
 
-# release 1.2 is the layout that the flow itself builds, and release 1.3 the ECO's
-COMPARE_DIR := $(if $(filter 1.2,$(COMPARE_RELEASE)),$(BUILD),$(BUILD_ROOT)/release_$(COMPARE_RELEASE)/build/$(TOP))
-compare-views: $(call eco_stamp,views,ECO_VIEWS) $(call stamp,views,VIEWS)
-	@python3 scripts/compare_views.py --old $(COMPARE_DIR)/views --new $(ECO_BUILD)/views \
+COMPARE_RELEASE ?= 1.3
+THIS_RELEASE := 1.4
+COMPARE_DIR := $(call release_layout,$(COMPARE_RELEASE))
+compare-views: $(call stamp,views,VIEWS)
+	@test -s $(COMPARE_DIR)/views/MANIFEST.txt || { echo "compare-views: run make release-$(COMPARE_RELEASE)-views first"; exit 1; }
+	@python3 scripts/compare_views.py --old $(COMPARE_DIR)/views --new $(VIEWS) \
 		--old-label $(COMPARE_RELEASE) --new-label $(THIS_RELEASE) \
-		--old-clock $(COMPARE_DIR)/reports --new-clock $(ECO_BUILD)/reports \
+		--old-clock $(COMPARE_DIR)/reports --new-clock $(BUILD)/reports \
 		--old-signoff $(RELEASE_FIGURES_$(COMPARE_RELEASE)) --new-signoff $(SIGNOFF_OUT)/report.json \
-		--def $(ECO_BUILD)/route/final.def --old-def $(COMPARE_DIR)/route/final.def \
+		--def $(BUILD)/route/final.def --old-def $(COMPARE_DIR)/route/final.def \
 		--rst doc/views_$(COMPARE_RELEASE)_$(THIS_RELEASE).rst
 
 .PHONY: check-place check-place-bad enable-stall enable-stall-bad check-final clock-gating clock-gating-bad \
 	check-abstract check-abstract-bad closure-paths path-budget signoff signoff-bad compare-views eco-src eco-netlist \
-	eco-layout eco-gds eco-views eco-footprint eco-footprint-bad eco-netlist-synth eco-netlist-synth-bad
+	eco-layout eco-gds eco-views eco-footprint eco-footprint-bad eco-netlist-synth eco-netlist-synth-bad readme-picture
 
 include tools/checks.mk

@@ -398,7 +398,8 @@ module pdaf_estimator
       record.flags.disabled <= !enabled;
       if (enabled) begin
         record.flags.empty <= count == '0;
-        record.flags.search_edge <= at_edge;
+        // a flat curve has no minimum, so it never sets the search-edge flag (release 1.3)
+        record.flags.search_edge <= at_edge && !flat;
         record.flags.flat <= flat;
         record.flags.sums_saturated <= saturated || any_full;
         record.defocus <= defocus;

@@ -491,7 +491,8 @@ package pdaf_reference;
 
       record[2:0] = 3'(w);
       record[3] = empty;
-      record[4] = at_edge;
+      // release 1.3: a flat curve has no minimum, so it never sets the search-edge flag
+      record[4] = at_edge && !flat;
       record[5] = flat;
       record[6] = clamped;
       record[7] = 1'b0;

@@ -6,8 +6,9 @@ design = "eco/design.json"
 [limits]
 size_ratio = 0.75
 
-# release 1.3, a functional ECO on release 1.2's routed layout: the netlist that the layout is proved against is
-# release 1.2's synthesized netlist with the same patch as its final one
+# a functional ECO on the flow's routed layout: the netlist that the layout is proved against is the flow's
+# synthesized netlist with the same patch as its final one. An ECO copies this file to signoff/ and sets its own
+# goals below.
 [files]
 synth = "build/eco/lamoille_pdaf/netlist/lamoille_pdaf.v"
 def = "build/eco/lamoille_pdaf/route/final.def"
@@ -52,14 +53,14 @@ max = 60
 figure = "period_ns"
 max = 0.9091
 
-# the ECO keeps release 1.2's layout, which the flow rebuilds byte for byte
+# the ECO keeps the flow's routed layout
 [frozen]
 start = "build/lamoille_pdaf/route/final.def"
 keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-reason = "release 1.3 is a functional ECO on the routed layout of release 1.2"
+reason = "a functional ECO on the flow's routed layout"
 
-# the ECO's targets: the cell that the rule needs, no cell removed, resized or moved, and no net rerouted but
-# the three whose pins the patch changed (the new gate's two inputs and its output)
+# the ECO's targets, as release 1.3 set them: the one cell that its rule needed, no cell removed, resized or
+# moved, and no net rerouted but the three whose pins the patch changed
 [[goal]]
 figure = "cells_added"
 max = 1
