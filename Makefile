@@ -237,7 +237,7 @@ enable-stall: $(FINAL_STAMP)
 # deliberate test bug: a clock of 400 ps, which the enable and stall paths can't meet
 enable-stall-bad: $(FINAL_STAMP)
 	@mkdir -p $(BAD_SDC)
-	@sed 's/set clock_period 909/set clock_period 400/' $(SDC) > $(BAD_SDC)/fast_clock.sdc
+	@sed 's/set clock_period 833/set clock_period 400/' $(SDC) > $(BAD_SDC)/fast_clock.sdc
 	@if $(FLOW_ENV) SDC=$(BAD_SDC)/fast_clock.sdc ENABLE_STALL_MODE=func $(PNR_RUN) -log $(BUILD)/logs/enable_stall_bad.log \
 		scripts/enable_stall_report.tcl > /dev/null 2>&1; then echo "enable-stall-bad: FAIL (passed)"; exit 1; fi
 	@echo "enable-stall-bad: the 400 ps clock failed the check"
@@ -430,7 +430,7 @@ signoff: $(SIGNOFF_VIEWS) $(if $(filter eco,$(SIGNOFF_LAYOUT)),eco-src)
 BAD_SIGNOFF := $(BUILD)/reports/bad_signoff
 signoff-bad: $(SIGNOFF_VIEWS) $(if $(filter eco,$(SIGNOFF_LAYOUT)),eco-src)
 	@rm -rf $(BAD_SIGNOFF) && mkdir -p $(BAD_SIGNOFF)
-	@sed 's/set clock_period 909/set clock_period 400/' $(SDC) > $(BAD_SIGNOFF)/$(TOP).sdc
+	@sed 's/set clock_period 833/set clock_period 400/' $(SDC) > $(BAD_SIGNOFF)/$(TOP).sdc
 	@sed 's|"$(SDC)"|"$(BAD_SIGNOFF)/$(TOP).sdc"|' $(SIGNOFF_CONFIG) > $(BAD_SIGNOFF)/$(TOP).toml
 	@! cmp -s $(SDC) $(BAD_SIGNOFF)/$(TOP).sdc && ! cmp -s $(SIGNOFF_CONFIG) $(BAD_SIGNOFF)/$(TOP).toml \
 		|| { echo "signoff-bad: the copies are unchanged"; exit 1; }

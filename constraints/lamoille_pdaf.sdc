@@ -26,7 +26,7 @@ proc matching_ports {patterns} {
 if {$timing_mode eq "shift"} {
   set clock_period 10000
 } else {
-  set clock_period 909
+  set clock_period 833
 }
 create_clock -name clk -period $clock_period [matching_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]

@@ -225,7 +225,7 @@ Estimator
 ~~~~~~~~~
 
 The estimator takes a window once both of its arrays are done. It walks the lanes one per
-cycle, forms the blended curve value and keeps the least and greatest values, the index of the
+cycle, forms the blended curve value in two stages (each weighted sum, then their sum; release 1.4) and keeps the least and greatest values, the index of the
 least and the curve values on either side of it. It then forms the fit offset and the
 confidence with restoring dividers, the phase and the defocus, and the flags; the search-edge flag is
 the registered ``at_edge`` of the fit's first stage masked by the registered ``flat`` (release 1.3). A window takes
@@ -814,6 +814,106 @@ loop +39.2 ps), hold +7.0 ps at FF, 55.7 mW on the workload at 1.1 GHz, 52,071 p
 On its final layout (``runs/14_budget_final.rst``) the read clock leads the write clock by 3.8 to 6.4 ps on
 the eight loops (S2), the worst loop path of one window of eight holds a delay cell of hold repair, and the
 design 2,414 of them against 3,371 in run 13 (S3), and the clock report's skew is 27.7 ps at SS (S4).
+
+1.2 GHz grade
+~~~~~~~~~~~~~
+
+Release 1.4 is a 1.2 GHz grade of the block with the function of release 1.3: the func clock is 833 ps at SS
+(0.63 V, 100 C), in the outline, pins and M7 bands of release 1.3. Uncertainty, derates, scan shift and the
+testbench are unchanged. The port delays outside the block stay absolute, so each internal port budget falls by
+another 76 ps. The configuration holds ``period_ns`` at most 0.8334 as a goal, under the locked limit of
+1.0 ns.
+
+.. list-table:: Port budgets at 833 ps
+   :header-rows: 1
+
+   * - Port
+     - Outside the block, ps
+     - Left inside, ps (release 1.2)
+   * - Stream inputs, ``rst_n``, ``scan_en``, ``scan_in``
+     - 450
+     - 353 to the first register (429)
+   * - ``m_axis_tready``
+     - 550
+     - 253 to its register (329)
+   * - ``m_axis_*``, ``s_axis_tready``, ``scan_out``
+     - 550
+     - 253 from the clock (329)
+
+The budget comes from a run of release 1.3's RTL and flow with the clock set to 833 ps (run 19): synthesis ran
+again for the new clock, and the design was placed, given its clock tree and routed globally. The columns are
+those of the 909 ps budget above.
+
+.. include:: ../runs/19_budget_global_route.rst
+
+One group misses at 833 ps, by less than the flow usually gains from global to detailed routing: the
+estimator's blend (-2.8 ps). Its path adds four partial products of the two weighted sums and the rounding
+constant in one stage, through seven full adders in series. The other groups keep +3.4 to +5.9 ps, where
+synthesis for the tighter clock built faster adders and the flow's repair took the rest: the left-value
+broadcast and the lane sums at +5.9 and +4.1 ps (synthesis alone missed the lanes' differences by 114 ps,
+and repair closed them with sizing, SLVT cells and buffers), the normalizer's product at +5.1 ps and the
+scaler at +3.4 ps. The port groups keep +4.3 ps or more inside their smaller budgets.
+
+The accumulate loop stays one cycle, and it meets 833 ps without a change of structure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Accumulate loop at 833 ps
+     - ps
+   * - Period
+     - 833
+   * - Setup uncertainty
+     - -30
+   * - Read data valid after the clock, 218 ps with the 10% derate
+     - -240
+   * - Write-data setup
+     - -50
+   * - Left for the read clock's lead over the write clock, mux, adder and wire, derated
+     - 513
+   * - Read clock after the write clock at their gates (window 7)
+     - 3.7
+   * - Mux, adder and wire, derated (window 7)
+     - 487.1
+   * - of which a delay cell of hold repair
+     - 0
+   * - Slack (window 7)
+     - 22.2
+
+Synthesis for 833 ps built the loop's 14-bit add and its carry select as a carry-lookahead of AND-OR gates, 456
+to 482 ps of logic in the eight windows, where the final layout of release 1.2 at 909 ps had 489 to 544 ps. No delay
+cell of hold repair stands in any loop path, since the write data's short paths are padded at their registers
+(change S3). Forming both sums and selecting after the adders would take the AND-OR select off the read data,
+but it puts the select one gate from the write data pins, whose 50 ps hold the short paths then miss by
+more, and the budget shows no need for it, so the loop is left as it is.
+
+.. list-table:: Changes for the 1.2 GHz grade
+   :header-rows: 1
+   :widths: 5 40 20 35
+
+   * - No.
+     - Change
+     - Expected gain
+     - Cost (latency, flops, power, SLVT)
+   * - G1
+     - Synthesis for the 833 ps clock; the flow, the tree and the hold-repair method (S2, S3) as in release 1.2.
+     - Every group but the estimator met at global routing in run 19 (worst +3.4 ps).
+     - About 1,000 more cells from repair than release 1.2 at global routing; SLVT 11.6%.
+   * - G2
+     - The estimator's blend takes two stages: the first forms each weighted sum in full (``blend_long`` and
+       ``blend_short``, two 33-bit adds of two partial products each), the second adds them and the rounding
+       constant into the curve value. The lane scan, the minimum search and the fit are unchanged and
+       follow one cycle later.
+     - The seven full adders in series become one two-operand add in each stage: about 150 ps off the
+       estimator's worst path.
+     - One cycle of latency (645 to 646 cycles, against 800), and the estimator takes ``LANES`` + 21 cycles of
+       its 64-cycle slot. 73 flops, clocked only while a window is scanned (about 33 of each 64 cycles of a
+       readout), under 0.1 mW.
+
+Power at 1.2 GHz is expected at about 59 mW on the sustained workload: release 1.3's 55.7 mW less the RAMs'
+fixed 18 mW, times 909 / 833, plus the 18 mW (59.1 mW), with the repair cells of the tighter clock and G2 on
+top, against the 60 mW target. This leaves under 1 mW, so no register is added that the budget does not call
+for. SLVT is expected near release 1.2's 11%, under the 25% limit.
 
 ECO
 ---

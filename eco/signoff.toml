@@ -43,15 +43,15 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 figure = "ir_drop_pct"
 max = 1
 
-# release 1.1 target, held at 1.1 GHz: the workload power with the 2 mW per SRAM, at most 60 mW
+# release 1.1 target, held at 1.2 GHz: the workload power with the 2 mW per SRAM, at most 60 mW
 [[goal]]
 figure = "power_mw"
 max = 60
 
-# release 1.2 target: the 1.1 GHz speed grade, inside the locked 1.0 ns limit
+# release 1.4 target: the 1.2 GHz speed grade, inside the locked 1.0 ns limit
 [[goal]]
 figure = "period_ns"
-max = 0.9091
+max = 0.8334
 
 # the ECO keeps the flow's routed layout
 [frozen]
