@@ -405,3 +405,68 @@ the new path (``flat`` through the AND gate into the record flag) has the depth 
 beside it, and setup and hold did not move; one RVT cell leaves the SLVT share, power and the drop unchanged;
 the make targets patch a fresh copy, check the routed DEF's checksum before patching, and stop on a patch that
 does not apply.
+
+1.2 GHz grade of release 1.4
+----------------------------
+
+The plan of the 1.2 GHz grade (specification, section Speed grade) was read against the requirements with its
+budgets recomputed, and G2 was run beside the estimator of release 1.3 in a harness with the record output and
+random and long stalls at ``LANES`` of 24, 32 and 40.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 14 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 34
+     - G2's reason is a miss of 2.8 ps in a budget with placement-estimated wires at global routing, where the
+       same run's flow read +5.4 ps at its final layout, and the plan claimed about 150 ps of gain where the
+       estimator group's slack moves by about 5 ps at global routing (its next path, the fit divider, then
+       sets it). The same method on the G2 build shows the lane sums and the scaler at -4.1 and -0.4 ps at
+       global routing and +17.2 and +13.6 ps at the final layout.
+     - Medium. The reason for an RTL change is weaker than stated.
+     - The plan says that the global-route miss alone does not prove a sign-off miss, gives the measured
+       slacks of both builds at global routing and at the final layout, and keeps G2 for the one group that
+       misses at the stage where the flow's figures are judged, at one cycle of the 154 spare. The other
+       groups are left to the flow, which closes them at the final layout.
+     - Runs 19 and 20, ``make path-budget BUDGET_STAGE=final``, sign-off setup in the record run
+   * - 35
+     - A delay cell of hold repair on a bin RAM's write data lies in the one-cycle loop: one of 51.6 ps, as in
+       window 0 of release 1.2, would turn the loop's 22.2 ps at global routing into a miss. The plan's claim
+       of no such cell was made before the flow's last hold repair.
+     - Medium.
+     - The claim is read on the final layout: the final budget of the G2 layout has no delay cell in any of
+       the eight loop paths (+28.6 ps worst). A cell that breaks the loop would fail the sign-off command's
+       setup check, which judges every window.
+     - Run 20's and the record run's final budgets (loop rows, hold cells 0), sign-off slack
+   * - 36
+     - The frozen outline has about 20 um2 left: the G2 build reads 0.529 at the floorplan against the
+       floorplan check's 0.52 within 0.01, where releases 1.0 to 1.3 read 0.519 to 0.520. The normalizer
+       stage held in reserve (about 36 um2) would fail the check.
+     - Medium.
+     - The plan gives the synthesized area of each build and says that a further stage needs area found
+       elsewhere first.
+     - ``make check-floorplan`` in continuous integration
+   * - 37
+     - G2's flops were said to be clocked only during a scan, where they sit on the free clock with a load
+       enable like the stages beside them; G1 gave about 1,000 more cells where global routing had 1,384 more,
+       and the SLVT share was put near 11% where the G2 build has 13.3%.
+     - Minor. Every figure stays inside its limit.
+     - The text gives the measured figures.
+     - Record run of release 1.4
+   * - 38
+     - The latency table, the estimator's cycle count, the ``stalls`` sweep and the final figures still said
+       645 cycles and ``LANES + 20``, where G2 gives 646 and ``LANES + 21``.
+     - Minor.
+     - Each place gives 646 and ``LANES + 21``; the final figures come from the record run.
+     - Bench ``workload`` and ``stalls``
+
+For release 1.4 these cases were worked through and hold: the port budgets inside the block (353 ps for the
+inputs, 253 ps for ``m_axis_tready`` and the outputs); the loop's budget of 513 ps; power at about 59 mW; the
+records of G2, identical to release 1.3's and one cycle later at every ``LANES`` accepted, with no assertion
+firing; ``a_bank_gate_work`` (no stall during a scan), which first fails at ``LANES`` = 45; and the settings
+and the results held for two windows, which no window overwrites before they are used.

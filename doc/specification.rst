@@ -63,7 +63,7 @@ Units and pipeline
      - 64 a window
    * - Estimator
      - Blend, minimum, parabolic fit, phase, defocus, confidence and flags
-     - about ``LANES`` + 20 a window
+     - about ``LANES`` + 21 a window
    * - Record output
      - Two-entry skid buffer to ``m_axis`` with a registered full flag, which is the stall
      - 1
@@ -229,7 +229,7 @@ cycle, forms the blended curve value in two stages (each weighted sum, then thei
 least and the curve values on either side of it. It then forms the fit offset and the
 confidence with restoring dividers, the phase and the defocus, and the flags; the search-edge flag is
 the registered ``at_edge`` of the fit's first stage masked by the registered ``flat`` (release 1.3). A window takes
-about ``LANES + 20`` cycles. This fits in one 64-cycle slot for all accepted values of
+about ``LANES + 21`` cycles (``LANES + 20`` up to release 1.3). This fits in one 64-cycle slot for all accepted values of
 ``LANES``, and the estimator keeps pace with the arrays. It holds the long results of two
 windows and the short results of one.
 
@@ -285,15 +285,15 @@ of the frame with ``m_axis_tready`` high.
    * - Scaler and array pipeline
      - about 4
      - about 4
-   * - Estimator on window 7 (``LANES`` + 20)
-     - 52
-     - 60
+   * - Estimator on window 7 (``LANES`` + 21)
+     - 53
+     - 61
    * - Record output
      - 2
      - 2
    * - Total
-     - about 645
-     - about 653
+     - about 646
+     - about 654
 
 The margin is about 150 cycles at any accepted ``LANES``.
 
@@ -846,12 +846,14 @@ those of the 909 ps budget above.
 
 .. include:: ../runs/19_budget_global_route.rst
 
-One group misses at 833 ps, by less than the flow usually gains from global to detailed routing: the
-estimator's blend (-2.8 ps). Its path adds four partial products of the two weighted sums and the rounding
-constant in one stage, through seven full adders in series. The other groups keep +3.4 to +5.9 ps, where
+One group misses at 833 ps: the estimator's blend (-2.8 ps). Its path adds four partial products of the two
+weighted sums and the rounding constant in one stage, through seven full adders in series. The flow usually
+gains 5 to 15 ps from global to detailed routing (run 19's flow read +5.4 ps over the whole design at its final
+layout), so the miss alone does not prove a miss at sign-off; the blend is split (G2) because it is the one
+group that misses at the stage where the flow's figures are judged, and the split costs one cycle of 154 spare. The other groups keep +3.4 to +5.9 ps, where
 synthesis for the tighter clock built faster adders and the flow's repair took the rest: the left-value
-broadcast and the lane sums at +5.9 and +4.1 ps (synthesis alone missed the lanes' differences by 114 ps,
-and repair closed them with sizing, SLVT cells and buffers), the normalizer's product at +5.1 ps and the
+broadcast and the lane sums at +5.9 and +4.1 ps (synthesis's own estimate missed these paths by about
+100 ps, and repair closed them with sizing, SLVT cells and buffers), the normalizer's product at +5.1 ps and the
 scaler at +3.4 ps. The port groups keep +4.3 ps or more inside their smaller budgets.
 
 The accumulate loop stays one cycle, and it meets 833 ps without a change of structure:
@@ -882,8 +884,8 @@ The accumulate loop stays one cycle, and it meets 833 ps without a change of str
 
 Synthesis for 833 ps built the loop's 14-bit add and its carry select as a carry-lookahead of AND-OR gates, 456
 to 482 ps of logic in the eight windows, where the final layout of release 1.2 at 909 ps had 489 to 544 ps. No delay
-cell of hold repair stands in any loop path, since the write data's short paths are padded at their registers
-(change S3). Forming both sums and selecting after the adders would take the AND-OR select off the read data,
+cell of hold repair stands in any loop path at global routing, nor after the final hold repair of the G2
+layout (run 20), since the write data's short paths are padded at their registers (change S3). Forming both sums and selecting after the adders would take the AND-OR select off the read data,
 but it puts the select one gate from the write data pins, whose 50 ps hold the short paths then miss by
 more, and the budget shows no need for it, so the loop is left as it is.
 
@@ -898,17 +900,22 @@ more, and the budget shows no need for it, so the loop is left as it is.
    * - G1
      - Synthesis for the 833 ps clock; the flow, the tree and the hold-repair method (S2, S3) as in release 1.2.
      - Every group but the estimator met at global routing in run 19 (worst +3.4 ps).
-     - About 1,000 more cells from repair than release 1.2 at global routing; SLVT 11.6%.
+     - 1,384 more cells from repair than release 1.2 at global routing (53,455); SLVT 11.6%.
    * - G2
      - The estimator's blend takes two stages: the first forms each weighted sum in full (``blend_long`` and
        ``blend_short``, two 33-bit adds of two partial products each), the second adds them and the rounding
        constant into the curve value. The lane scan, the minimum search and the fit are unchanged and
        follow one cycle later.
-     - The seven full adders in series become one two-operand add in each stage: about 150 ps off the
-       estimator's worst path.
+     - The seven full adders in series become one two-operand add in each stage, so the blend leaves the
+       estimator's worst paths, and the group's next path (the fit divider's remainder) sets its slack.
      - One cycle of latency (645 to 646 cycles, against 800), and the estimator takes ``LANES`` + 21 cycles of
-       its 64-cycle slot. 73 flops, clocked only while a window is scanned (about 33 of each 64 cycles of a
-       readout), under 0.1 mW.
+       its 64-cycle slot. 73 flops on the free clock with a load enable, as the stages beside them, which
+       load only while a window is scanned (about 33 of each 64 cycles of a readout): under 0.1 mW.
+
+The outline stays frozen, and the floorplan check holds the utilization at the floorplan to 0.52 within 0.01.
+Synthesis for 833 ps takes 9,665 um2 of cells for release 1.3's RTL (0.524 with the RAMs) and 9,773 um2 with G2 (0.529),
+against 9,590 um2 (0.520) for release 1.2, so about 20 um2 are left. A stage of about 100 flops (36 um2, as
+the normalizer reserve would take) would need area found elsewhere first.
 
 Power at 1.2 GHz is expected at about 59 mW on the sustained workload: release 1.3's 55.7 mW less the RAMs'
 fixed 18 mW, times 909 / 833, plus the 18 mW (59.1 mW), with the repair cells of the tighter clock and G2 on
@@ -1160,7 +1167,7 @@ compares it with the model's unsaturated sums. Each word that differs counts as 
    * - ``stalls``
      - ``m_axis_tready`` low during readout and during window 7's estimate, with new settings and
        a start of frame as soon as ``s_axis_tready`` rises. A sweep then puts ``m_axis_tready``
-       low at every offset from the end-of-frame beat to the last record (645 offsets) and holds
+       low at every offset from the end-of-frame beat to the last record (646 offsets from release 1.4) and holds
        records so that the stall starts at each of its seven possible points, with equal left and
        right gains so that one lost word moves the fit.
    * - ``shifts``

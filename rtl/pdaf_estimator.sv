@@ -164,6 +164,34 @@ module pdaf_estimator
     end
   end
 
+  // each weighted sum in full, then the blend, a stage each for the 833 ps clock
+  logic                 blend_valid;
+  logic                 blend_first;
+  logic                 blend_last;
+  logic [LANE_BITS-1:0] blend_index;
+  logic [32:0]          blend_long;
+  logic [32:0]          blend_short;
+  logic                 blend_full;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      blend_valid <= 1'b0;
+    end else if (advance) begin
+      blend_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && product_valid) begin
+      blend_first <= product_first;
+      blend_last <= product_last;
+      blend_index <= product_index;
+      blend_long <= {4'd0, product_long_low} + {product_long_high, 5'd0};
+      blend_short <= {4'd0, product_short_low} + {product_short_high, 5'd0};
+      blend_full <= product_full;
+    end
+  end
+
   logic                 curve_valid;
   logic                 curve_first;
   logic                 curve_last;
@@ -172,24 +200,23 @@ module pdaf_estimator
   logic                 curve_full;
   logic [32:0]          curve_sum;
 
-  assign curve_sum = {4'd0, product_long_low} + {product_long_high, 5'd0}
-                   + {4'd0, product_short_low} + {product_short_high, 5'd0} + 33'd128;
+  assign curve_sum = blend_long + blend_short + 33'd128;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       curve_valid <= 1'b0;
     end else if (advance) begin
-      curve_valid <= product_valid;
+      curve_valid <= blend_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance && product_valid) begin
-      curve_first <= product_first;
-      curve_last <= product_last;
-      curve_index <= product_index;
+    if (advance && blend_valid) begin
+      curve_first <= blend_first;
+      curve_last <= blend_last;
+      curve_index <= blend_index;
       curve <= curve_sum[31:8];
-      curve_full <= product_full;
+      curve_full <= blend_full;
     end
   end
 
