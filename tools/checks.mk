@@ -2,13 +2,14 @@
 CHECKS := $(BUILD_ROOT)/checks
 CHECK_THREADS := 4
 
-# equivalence; the synthesis stages give the proof its hints (those of release 1.2's synthesis for its patched
-# netlists)
+# equivalence; the proof synthesizes the RTL under proof with the flow's settings for its hints, so that an
+# ECO's netlists are guided by the stages of the ECO's own RTL
 EQUIV_NETLIST ?= $(BUILD)/place/placed.v
 EQUIV_SYNTH ?= $(BUILD)/synth/$(TOP).v
-EQUIV_STAGES ?= $(BUILD)/synth/stages
+EQUIV_BUDGET_S ?= 1800
 EQUIV_RUN = TOP='$(TOP)' RTL_FILES='$(RTL_FILES)' EQUIV_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' \
-	STAGES='$(EQUIV_STAGES)' CHECKS='$(CHECKS)' EQUIV_THREADS='$(CHECK_THREADS)' EQUIV_BUDGET_S=1800 \
+	SYNTH_LEFS='$(TECH_LEF) $(CELL_LEFS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_PARAMETERS='$(PARAMETERS)' \
+	SYNTH_SDC='$(SDC)' CHECKS='$(CHECKS)' EQUIV_THREADS='$(CHECK_THREADS)' EQUIV_BUDGET_S='$(EQUIV_BUDGET_S)' \
 	tools/equiv.sh
 
 .PHONY: equiv equiv-synth equiv-synth-bad equiv-bad
@@ -19,10 +20,11 @@ equiv:
 equiv-synth:
 	@$(EQUIV_RUN) $(basename $(notdir $(EQUIV_SYNTH))) $(EQUIV_SYNTH)
 
-# a synthesized netlist that the RTL no longer matches (release 1.2's against the RTL of release 1.3) must not
-# pass; the proof refutes it or ends with no answer
+# a synthesized netlist that the RTL no longer matches (release 1.2's against the RTL of release 1.3) must be
+# refuted. The proof with free registers ends with no answer on it, so registers are paired by name, which
+# finds the register whose data differs.
 equiv-synth-bad:
-	@$(EQUIV_RUN) $(basename $(notdir $(EQUIV_SYNTH)))_unproved $(EQUIV_SYNTH) --expect-unproved
+	@$(EQUIV_RUN) $(basename $(notdir $(EQUIV_SYNTH)))_refuted $(EQUIV_SYNTH) --paired --expect-fail
 
 # deliberate test bug: the buffer that drives m_axis_tlast in the placed netlist becomes an inverter, and the
 # check must find it. An AND2 turned OR2 deep inside (--swap-cell) is found too, but as no answer after 15 minutes.
