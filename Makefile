@@ -402,7 +402,7 @@ SIGNOFF_LOGS := $(ECO_BUILD)/logs
 OWN_CHECKS += eco-footprint
 FINAL_NETLIST_VARS := BUILD=$(ECO_BUILD) CHECKS=$(ECO_ROOT)/checks FINAL_STAMP= VIEWS_STAMP= ECO_FINAL_STAMP= \
 	FLOORPLAN_DEF=$(BUILD)/floorplan/floorplan.def CLOCK_REPORT_STAGES=final RTL_FILES='$(ECO_RTL_FILES)' \
-	GATE_ACTIVITY_BENCH='$(ECO_BENCH)' EQUIV_STAGES=$(BUILD)/synth/stages \
+	GATE_ACTIVITY_BENCH='$(ECO_BENCH)' \
 	SCAN_NETLIST=$(ECO_BUILD)/route/final.v EQUIV_NETLIST=$(ECO_BUILD)/route/final.v
 else
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
@@ -468,6 +468,22 @@ release-%-views:
 		echo "release-$*-views: the routed DEF is release $*'s, byte for byte (SHA-256 $(RELEASE_DEF_SHA256_$*))"; \
 	else sha256sum $(call release_layout,$*)/route/final.def; fi
 
+# the project's proof on release 1.3's ECO, as rebuilt by make release-1.3-views: its final netlist against its
+# RTL must prove, and release 1.2's synthesized netlist, which lacks the ECO's rule, must be refuted
+RELEASE_1.3_BUILD := $(BUILD_ROOT)/release_1.3/build
+RELEASE_1.3_RTL := $(addprefix $(RELEASE_1.3_BUILD)/eco/src/,$(RTL_FILES))
+release-1.3-equiv:
+	@test -s $(RELEASE_1.3_BUILD)/eco/$(TOP)/route/final.v || { echo "release-1.3-equiv: run make release-1.3-views first"; exit 1; }
+	@$(MAKE) --no-print-directory -C $(BUILD_ROOT)/release_1.3 eco-src
+	@$(MAKE) --no-print-directory equiv RTL_FILES='$(RELEASE_1.3_RTL)' CHECKS=$(RELEASE_1.3_BUILD)/checks \
+		EQUIV_NETLIST=$(RELEASE_1.3_BUILD)/eco/$(TOP)/route/final.v
+
+release-1.3-equiv-bad:
+	@test -s $(RELEASE_1.3_BUILD)/$(TOP)/synth/$(TOP).v || { echo "release-1.3-equiv-bad: run make release-1.3-views first"; exit 1; }
+	@$(MAKE) --no-print-directory -C $(BUILD_ROOT)/release_1.3 eco-src
+	@$(MAKE) --no-print-directory equiv-synth-bad RTL_FILES='$(RELEASE_1.3_RTL)' CHECKS=$(RELEASE_1.3_BUILD)/checks \
+		EQUIV_SYNTH=$(RELEASE_1.3_BUILD)/$(TOP)/synth/$(TOP).v
+
 COMPARE_RELEASE ?= 1.3
 THIS_RELEASE := 1.4
 COMPARE_DIR := $(call release_layout,$(COMPARE_RELEASE))
@@ -482,6 +498,7 @@ compare-views: $(call stamp,views,VIEWS)
 
 .PHONY: check-place check-place-bad enable-stall enable-stall-bad check-final clock-gating clock-gating-bad \
 	check-abstract check-abstract-bad closure-paths path-budget signoff signoff-bad compare-views eco-src eco-netlist \
-	eco-layout eco-gds eco-views eco-footprint eco-footprint-bad eco-netlist-synth eco-netlist-synth-bad readme-picture
+	eco-layout eco-gds eco-views eco-footprint eco-footprint-bad eco-netlist-synth eco-netlist-synth-bad readme-picture \
+	release-1.3-equiv release-1.3-equiv-bad
 
 include tools/checks.mk
