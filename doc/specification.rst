@@ -1041,6 +1041,11 @@ on release 1.2's RTL (run 16), in five of its twelve runs. The frozen RTL stays 
 patch that ``make`` applies to a copy. The layout is not built anew: the change goes into release 1.2's routed
 layout as an ECO.
 
+Release 1.4, the 1.2 GHz grade, starts from release 1.3's function, so the ECO's patches became the tree's RTL
+and bench. It changes the estimator's blend (change G2, section Speed grade), and its reason is the budget at
+833 ps of release 1.3's RTL (run 19), in which the blend is the one group that misses. The layout is built
+anew inside the frozen outline with the pins and M7 bands of release 1.3.
+
 Final figures
 ~~~~~~~~~~~~~
 
