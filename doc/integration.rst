@@ -4,17 +4,16 @@ Lamoille-PDAF integration notes
 ``lamoille_pdaf`` is delivered as a hardened ASAP7 block of 180.468 x 120.96 um, placed three times in the
 ISP, once per sensor pipe. Its function, ports and register map are given in the Lamoille-PDAF interface
 specification, and its plan in the Lamoille-PDAF specification. These notes give the top-level owner what is
-needed to place, route, time and test the three copies. They describe release 1.3, an ECO on the layout of
-release 1.2, the 1.1 GHz speed grade, and figures come from the record run of release 1.3 (run 17) or of
-release 1.2 (run 14) where the ECO left them as they were. What changed for the top since release 1.2, and
-what did not, is in the section Changes from release 1.2, with the comparison of the two releases' views; the
-changes of the earlier releases follow it.
+needed to place, route, time and test the three copies. They describe release 1.4, the 1.2 GHz grade, and
+figures come from its record run (run 22). What changed for the top since release 1.3, and what did not, is in
+the section Changes from release 1.3, with the comparison of the two releases' views; the changes of the
+earlier releases follow it.
 
 Views
 -----
 
-``make eco-views`` writes the views of release 1.3 into ``build/eco/lamoille_pdaf/views`` (``make views``
-those of release 1.2 into ``build/lamoille_pdaf/views``), together with ``MANIFEST.txt``, which
+``make views`` writes the views of release 1.4 into ``build/lamoille_pdaf/views``, together with
+``MANIFEST.txt``, which
 lists each file with its kind, corner, mode, size and SHA-256, and names the commit the views were built
 from. Each timing model and each SPEF is written in a session that has only its own corner loaded, so that
 a fast view never takes the slow corner's delays. The timing models are written from the constraints
@@ -125,15 +124,16 @@ rails.
 
 The specification limits static drop to 3% per rail at TT. A third of it, 7 mV per rail, is kept for the
 block's grid from its M7 pins to the cell rails, and two thirds, 14 mV per rail, are left for the ISP's grid
-that feeds the three copies. The block measured 4.4 mV (0.63%) on VSS and 4.0 mV (0.56%) on VDD with all
-straps fed, at 55.7 mW for the sustained workload at 1.1 GHz (release 1.1 at 1.0 GHz: 4.2 mV, 3.7 mV,
-52.4 mW). The power is an estimate on the high side, because each SRAM is taken at 2 mW (see Estimates).
+that feeds the three copies. The block measured 4.64 mV (0.66%) on VSS and 4.17 mV (0.60%) on VDD with all
+straps fed, at 59.4 mW for the sustained workload at 1.2 GHz (release 1.3 at 1.1 GHz: 4.4 mV, 4.0 mV,
+55.7 mW). The power is an estimate on the high side, because each SRAM is taken at 2 mW (see Estimates).
 
 Clock
 -----
 
-``clk`` is the only clock, 1.1 GHz (909 ps) in functional mode and 100 MHz in scan shift. The tree of LVT
-buffers under a BUFx24 root reaches 12,477 registers through 29 register clock gates. Each of the 17 SRAM
+``clk`` is the only clock, 1.2 GHz (833 ps) in functional mode and 100 MHz in scan shift. The tree of LVT
+buffers under a BUFx24 root reaches 12,550 registers through 29 register clock gates. Seven leaf buffers
+that clock the estimator's held sums are RVT, to hold the spread of the arrivals within 30 ps. Each of the 17 SRAM
 clock pins has a clock gate of its own, which runs it only in cycles with an access on its port; the gates
 are placed at the pins, a bin RAM's two gates behind a buffer of their own, and sized to arrive within 6 ps
 of the registers' mean arrival at SS, as the tree step estimates it.
@@ -146,19 +146,19 @@ of the registers' mean arrival at SS, as the tree step estimates it.
      - Skew at the registers (ps)
      - Source
    * - SS
-     - 237.1
-     - 27.7
+     - 237.4
+     - 27.4
      - clock report of the final layout
    * - FF
-     - 147.4
-     - 20.2
+     - 148.6
+     - 19.7
      - clock report of the final layout
    * - SS
-     - 220.3
-     - 25.9
+     - 219.6
+     - 24.5
      - sign-off command's figures ``clock_latency_ns`` and ``clock_skew_ns``
    * - FF
-     - 138.2
+     - 138.5
      -
      - sign-off command's figure ``clock_arrival_clk_func_FF_ns``
 
@@ -185,15 +185,15 @@ the budgets do not depend on where the top's tree delivers the clock.
        earlier than that edge.
    * - ``m_axis_tready``
      - 550 ps input delay (max), 0 (min)
-     - As above with 550 ps. Inside the block 329 ps remain for the wire across the die to the record
+     - As above with 550 ps. Inside the block 253 ps remain for the wire across the die to the record
        output.
    * - ``s_axis_tready``, ``m_axis_*``, ``scan_out``
      - 550 ps output delay (max), 0 (min)
      - The top's path from the pin to its capturing register, with its setup and uncertainty, takes at most
        550 ps. The block's outputs change no earlier than the clock edge at its registers.
 
-The port delays are those of release 1.1, so each budget inside the block is 91 ps shorter at 909 ps: 429 ps
-from an input pin to its register, and 329 ps from ``m_axis_tready`` and to an output pin. In shift mode every
+The port delays are those of release 1.1, so each budget inside the block is 167 ps shorter at 833 ps than at
+1.0 GHz: 353 ps from an input pin to its register, and 253 ps from ``m_axis_tready`` and to an output pin. In shift mode every
 port has 4,000 ps outside the block. Each input was timed with a BUFx4 driver and each
 output with a 4 fF load. Hold was met with zero minimum delay at every port, with 8 ps of hold uncertainty.
 
@@ -213,9 +213,9 @@ asynchronous set or reset (``make clock-gating`` counts them in the final netlis
 Scan
 ----
 
-Every register is a scan flop (SDFH, 12,477 flops) on one of 16 chains. Chain ``i`` runs from ``scan_in[i]``
-on the west edge to ``scan_out[i]`` on the east edge, and holds 779 or 780 flops (chains 0, 5 and 10 hold
-779).
+Every register is a scan flop (SDFH, 12,550 flops) on one of 16 chains. Chain ``i`` runs from ``scan_in[i]``
+on the west edge to ``scan_out[i]`` on the east edge, and holds 784 or 785 flops (chains 2, 5, 7, 10, 13 and
+15 hold 785).
 The order of each chain is in ``lamoille_pdaf_scan_chains.txt``. The SDFH cell has only an inverted output,
 so each flop passes on the inverse of what it took, and a chain of odd length inverts its data from input to
 output. The SRAMs are not on the chains.
@@ -229,7 +229,7 @@ Hold margin
 -----------
 
 Inside the block, hold is met at FF with at least 7.0 ps of slack in both modes, after 8 ps of hold
-uncertainty (release 1.1: 6.9 ps, release 1.0: 8.1 ps). Flat timing of the three copies with the top can read hold inside a block a few ps worse than
+uncertainty (release 1.3: 7.0 ps, release 1.1: 6.9 ps, release 1.0: 8.1 ps). Flat timing of the three copies with the top can read hold inside a block a few ps worse than
 the block alone, because the top's clock tree and parasitics take the place of the BUFx4 driver that the
 block's ``clk`` pin was closed with. The margin is kept inside the block for that, and the top should run
 flat timing at FF in both modes with the netlist and SPEF of each copy (``read_spef -path``) before
@@ -243,9 +243,28 @@ These figures rest on views that are not sign-off quality, and the top should tr
 - The SRAMs have typical-only timing views. Every path to or from a RAM pin at SS and FF is timed with the
   typical view under a 10% derate.
 - The SRAMs' power is taken at 2 mW each, 18 mW for the nine, beside their Liberty's figures. Macro power is
-  42.6 mW of the block's 55.7 mW, so the power and the IR drop are high-side estimates. The SRAM clock pins'
+  44.7 mW of the block's 59.4 mW, so the power and the IR drop are high-side estimates. The SRAM clock pins'
   energy per edge is flat in slew in the typical-only view.
 - One set of RC rules serves all corners.
+
+Changes from release 1.3
+------------------------
+
+Release 1.4 is a 1.2 GHz grade of release 1.3: the func clock is 833 ps, with release 1.3's function, in its
+outline, pins and M7 bands (the Lamoille-PDAF specification, section Speed grade). It was built anew from
+synthesis inside the frozen outline. The estimator's blend takes one stage more, so a window's record leaves
+one cycle later: the latency from the end of a frame to its last record is 646 cycles (645 before), and the
+records are otherwise those of release 1.3, bit for bit. ``make release-1.3-views`` rebuilt release 1.3 from
+its commit (the ECO's routed DEF came out byte-identical, SHA-256 424f38481999...), and ``make compare-views``
+set the views of the two releases side by side; the table below is its output, and the power and IR drop
+figures of release 1.3 come from its release run (run 18).
+
+For the top owner:
+
+- Unchanged, as compared: the die outline (the LEF's SIZE and the DEF's DIEAREA, 180.468 x 120.96 um); the 157 signal pins' names, directions, layers and rectangles, and the pin order file; the 32 supply pin rectangles on M7; the four M7 bands, with no M7 pin or obstruction inside them; the set of Liberty models and the clock pin's capacitance (2.503 fF at SS); the port delays outside the block, the uncertainties and the shift-mode budgets; the 16 scan chains' ports.
+- Changed: the func clock (909 to 833 ps), and with it each port budget inside the block (429 to 353 ps from an input, 329 to 253 ps from ``m_axis_tready`` and to an output) and the register that the port delays are referred to; the Liberty arcs, from a new layout (at SS, input setup up to 51.5 ps shorter, clock to output up to 58.7 ps shorter, input hold up to 32.3 ps longer, 9.9 ps at FF, and output pin capacitance up to 55% larger); the netlist, every cell placed anew (12,550 flops); the SPEF; the abstract's obstructions outside the bands (54,943 rectangles against 48,653, of them 446 on M7 against 409); the scan chains' lengths (784 and 785 flops) and order; the latency (646 cycles); the clock insertion delay (237.4 ps at SS, spread 27.4 ps); the power (59.4 mW against 55.7 mW) and the IR drop (0.66% against 0.63%).
+
+.. include:: views_1.3_1.4.rst
 
 Changes from release 1.2
 ------------------------
@@ -283,11 +302,12 @@ For the top owner:
 The netlists' own diffs (``build/eco/lamoille_pdaf/netlist/*.diff``) hold the whole change of each netlist,
 and ``make eco-footprint`` lists the layout's change by name.
 
-A later ECO of this kind is applied in the same way: its RTL and bench changes go into ``eco/`` as patches of
-the frozen sources, the netlist script takes the rule with the registers that it names, and ``make
-eco-views`` and ``make signoff`` rebuild the frozen layout, check its routed DEF's checksum, patch the
-netlists, have the routed database take the patched netlist, repair timing only where a path misses, and sign
-off the result with the ECO's configuration, whose frozen table and goals hold the footprint.
+A later ECO of this kind on release 1.4's layout is applied in the same way: its RTL and bench changes go into
+``eco/`` as patches of the tree's sources, the netlist script takes the rule with the registers that it names,
+the ECO's sign-off configuration is written from ``eco/signoff.toml``, and ``make eco-views`` and ``make
+signoff SIGNOFF_LAYOUT=eco`` rebuild the layout, patch the netlists, have the routed database take the patched
+netlist, repair timing only where a path misses, and sign off the result, whose frozen table and goals hold the
+footprint.
 
 .. include:: views_1.2_1.3.rst
 

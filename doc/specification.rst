@@ -5,7 +5,8 @@ Lamoille-PDAF specification
 stream and sends one phase estimate per focus window and frame to the statistics DMA. It is
 one flat ASAP7 block with a single clock, about 52,000 placed cells and nine SRAM macros, and
 the ISP places three copies of it, one per sensor pipe. It was signed off at 1.0 GHz (releases
-1.0 and 1.1) and at 1.1 GHz (release 1.2, the speed grade). The ports, registers and
+1.0 and 1.1), at 1.1 GHz (release 1.2, the speed grade, and release 1.3) and at 1.2 GHz (release 1.4, the
+1.2 GHz grade). The ports, registers and
 arithmetic are specified in the Lamoille-PDAF interface and are not repeated here.
 
 Throughput
@@ -1054,7 +1055,8 @@ release 1.1 by the record run (run 11) and its release run (run 12), release 1.2
 and its release run (run 15), and release 1.3, the ECO on release 1.2's layout, by its record run (run 17)
 and its release run (run 18). Release 1.3 has release 1.2's figures in every row of the table below but
 these: 46,450 synthesized and 52,072 placed cells, a cell area 0.087 um2 larger, and power 15 nW higher
-(55.7 mW either way).
+(55.7 mW either way). Release 1.4, the 1.2 GHz grade, was judged by its record run (run 22) and its release
+run (run 24) on one routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -1063,58 +1065,72 @@ these: 46,450 synthesized and 52,072 placed cells, a cell area 0.087 um2 larger,
      - Release 1.0
      - Release 1.1
      - Release 1.2
+     - Release 1.4
    * - Clock, func mode
      - 1000 ps
      - 1000 ps
      - 909 ps
+     - 833 ps
    * - Die, core
      - 180.468 x 120.96 um (21,829.4 um2), core 173.988 x 116.64 um
+     - the same, frozen
      - the same, frozen
      - the same, frozen
    * - Synthesized cells, placed cells, registers
      - 46,542, 52,375, 12,478
      - 46,376, 53,220, 12,477
      - 46,449, 52,071, 12,477
+     - 48,122, 56,405, 12,550
    * - Utilization, final
      - 55.2%
      - 55.5%
      - 55.2%
+     - 56.8%
    * - Setup slack, SS, func
      - +36.9 ps
      - +25.7 ps (accumulate loop +46.0 ps, was +63.5 ps)
      - +34.3 ps (accumulate loop +39.2 ps)
+     - +15.4 ps (accumulate loop +28.6 ps)
    * - Hold slack, FF, both modes
      - +8.1 ps
      - +6.9 ps
+     - +7.0 ps
      - +7.0 ps
    * - Setup slack, SS, shift
      - +5.63 ns
      - +5.66 ns
      - +5.65 ns
+     - +5.68 ns
    * - Clock insertion delay and skew (clock report)
      - SS 228.1 ps and 30.3 ps, FF 141.3 ps and 19.9 ps
      - SS 241.0 ps and 33.7 ps, FF 149.8 ps and 26.4 ps
      - SS 237.1 ps and 27.7 ps, FF 147.4 ps and 20.2 ps
+     - SS 237.4 ps and 27.4 ps, FF 148.6 ps and 19.7 ps
    * - Flops and RAM clock pins behind clock gates
      - 9,529 of 12,478 flops (76.4%), 29 gates; RAM clock pins on the free clock
      - 9,529 of 12,477 flops (76.4%) and 17 of 17 RAM clock pins, 46 gates
      - the same as release 1.1
+     - 9,529 of 12,550 flops (75.9%) and 17 of 17 RAM clock pins, 46 gates
    * - Static IR drop, worst rail
      - 6.4 mV (0.91%)
      - 4.2 mV (0.59%)
      - 4.4 mV (0.63%)
+     - 4.6 mV (0.66%)
    * - Power, sustained workload
      - 78.6 mW, of which 65.0 mW in the SRAMs
      - 52.4 mW, of which 40.5 mW in the SRAMs
      - 55.7 mW at 1.1 GHz, of which 42.6 mW in the SRAMs
+     - 59.4 mW at 1.2 GHz, of which 44.7 mW in the SRAMs
    * - SLVT share
      - 8.9%
      - 10.9%
      - 10.9%
+     - 13.3%
    * - Throughput, latency, lost samples
      - 4.0 pixels per cycle, 645 cycles, 0
      - the same
      - the same
+     - 4.0 pixels per cycle, 646 cycles, 0
 
 Sizing parameter
 ----------------

@@ -1,23 +1,23 @@
 name,figure,value
-lamoille_pdaf,bench_latency_cycles,645
+lamoille_pdaf,bench_latency_cycles,646
 lamoille_pdaf,bench_lost_samples,0
 lamoille_pdaf,bench_pixels_per_cycle,4
-lamoille_pdaf,bench_stall_offsets,645
-lamoille_pdaf,bench_stall_offsets_covered,645
+lamoille_pdaf,bench_stall_offsets,646
+lamoille_pdaf,bench_stall_offsets_covered,646
 lamoille_pdaf,bench_stall_onsets,7
 lamoille_pdaf,bench_stall_onsets_covered,7
-lamoille_pdaf,cell_area_um2,8498.96
+lamoille_pdaf,cell_area_um2,8837.99
 lamoille_pdaf,core_area_um2,20294
 lamoille_pdaf,die_area_um2,21829.4
 lamoille_pdaf,excepted_endpoints,0
 lamoille_pdaf,exceptions,2
-lamoille_pdaf,hold_slack_ns,0.006955
-lamoille_pdaf,period_ns,0.909
-lamoille_pdaf,power_mw,55.662
-lamoille_pdaf,setup_slack_ns,0.034308
-lamoille_pdaf,synth_cells,46449
-lamoille_pdaf,timed_endpoints,51530
-lamoille_pdaf,wire_length_um,227791
+lamoille_pdaf,hold_slack_ns,0.006967
+lamoille_pdaf,period_ns,0.833
+lamoille_pdaf,power_mw,59.3869
+lamoille_pdaf,setup_slack_ns,0.015374
+lamoille_pdaf,synth_cells,48122
+lamoille_pdaf,timed_endpoints,51822
+lamoille_pdaf,wire_length_um,238762
 lamoille_pdaf-eco,bench_latency_cycles,645
 lamoille_pdaf-eco,bench_lost_samples,0
 lamoille_pdaf-eco,bench_pixels_per_cycle,4
