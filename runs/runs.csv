@@ -22,3 +22,4 @@ run,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,slvt_pc
 21_record_first,signoff,15.4,0,7.0,0,0,8838,56405,13.3,56.8,"first record run at 833 ps: SIGNOFF PASS and 10 own checks, 59.39 mW; clock report spread 30.5 ps over the tree target of 30 ps, so the last stage swaps early leaf buffers to RVT"
 22_record,signoff,15.4,0,7.0,0,0,8838,56405,13.3,56.8,"release 1.4 record run at 833 ps from an empty build: SIGNOFF PASS (28 checks) and 10 own checks, 59.39 mW, clock report skew 27.4 ps after the leaf swap, latency 646; routed DEF d38f48e9..."
 23_equivalence_release_1_3,equivalence,,,,,,,,,,"own proof with hints from a synthesis of the RTL under proof: release 1.3 ECO final netlist EQUIVALENT in 21 s (was no answer, 761 s); must-not-pass input NOT-EQUIVALENT at record[4] by the paired proof in 6 s; release 1.4 final netlist EQUIVALENT in 19 s"
+24_release,signoff,15.4,0,7.0,0,0,8838,56405,13.3,56.8,"release 1.4: make signoff --release in a clean clone of bc77606: SIGNOFF PASS with the release bars (29 checks, record matched) and 10 own checks in 48 min; routed DEF as run 22"
