@@ -261,8 +261,28 @@ figures of release 1.3 come from its release run (run 18).
 
 For the top owner:
 
-- Unchanged, as compared: the die outline (the LEF's SIZE and the DEF's DIEAREA, 180.468 x 120.96 um); the 157 signal pins' names, directions, layers and rectangles, and the pin order file; the 32 supply pin rectangles on M7; the four M7 bands, with no M7 pin or obstruction inside them; the set of Liberty models and the clock pin's capacitance (2.503 fF at SS); the port delays outside the block, the uncertainties and the shift-mode budgets; the 16 scan chains' ports.
-- Changed: the func clock (909 to 833 ps), and with it each port budget inside the block (429 to 353 ps from an input, 329 to 253 ps from ``m_axis_tready`` and to an output) and the register that the port delays are referred to; the Liberty arcs, from a new layout (at SS, input setup up to 51.5 ps shorter, clock to output up to 58.7 ps shorter, input hold up to 32.3 ps longer, 9.9 ps at FF, and output pin capacitance up to 55% larger); the netlist, every cell placed anew (12,550 flops); the SPEF; the abstract's obstructions outside the bands (54,943 rectangles against 48,653, of them 446 on M7 against 409); the scan chains' lengths (784 and 785 flops) and order; the latency (646 cycles); the clock insertion delay (237.4 ps at SS, spread 27.4 ps); the power (59.4 mW against 55.7 mW) and the IR drop (0.66% against 0.63%).
+- Unchanged, as compared: the die outline (the LEF's SIZE and the DEF's DIEAREA, 180.468 x 120.96 um); the 157
+  signal pins' names, directions, layers and rectangles, and the pin order file; the 32 supply pin rectangles
+  on M7; the four M7 bands, with no M7 pin or obstruction inside them; the set of Liberty models and the clock
+  pin's capacitance (2.503 fF at SS); the port delays outside the block, the uncertainties and the shift-mode
+  budgets; the 16 scan chains' ports.
+- Changed: the func clock (909 to 833 ps), and with it each port budget inside the block (429 to 353 ps from
+  an input, 329 to 253 ps from ``m_axis_tready`` and to an output) and the register that the port delays are
+  referred to; the Liberty arcs, from a new layout (at SS, input setup up to 51.5 ps shorter, clock to output
+  up to 58.7 ps shorter, input hold up to 32.3 ps longer, 9.9 ps at FF, and output pin capacitance up to 55%
+  larger); the netlist, every cell placed anew (12,550 flops); the SPEF; the abstract's obstructions outside
+  the bands (54,943 rectangles against 48,653, of them 446 on M7 against 409); the scan chains' lengths (784
+  and 785 flops) and order; the latency (646 cycles); the clock insertion delay (237.4 ps at SS, spread 27.4
+  ps); the power (59.4 mW against 55.7 mW) and the IR drop (0.66% against 0.63%).
+
+The abstract's obstructions are the block's own shapes, so a new layout changes them outside the bands; what
+the top relies on holds as compared: no M7 pin or obstruction inside the four bands, and the block's shapes on
+M1 to M7 given one by one, so the top keeps its routing blockage over the die on M1 to M6 and on M7 outside
+the bands (section M7 bands). A top that was placed and routed with release 1.3's views takes release 1.4's
+abstract, netlist, SPEF and Liberty in their place, times its paths to and from the block's ports again, setup
+at 833 ps with the smaller budgets inside and hold with the longer input hold arcs, and counts the extra cycle
+of latency on the record stream; its floorplan, pin access, bus routing in the bands and supply connections
+stay as they are.
 
 .. include:: views_1.3_1.4.rst
 
