@@ -32,3 +32,12 @@ The seven goals are the four of the locked limits and the drop, power and period
 0.8334). Every figure of the report equals run 22's but the RTL simulation's run time (2.96 s against 2.88 s);
 ``runs/24_release_figures.csv`` holds them (written by ``scripts/signoff_figures.py`` from the run's
 report), and the table of run 22 gives them beside release 1.3's.
+
+After the Makefile's table of releases gained release 1.4 (commit 99ae86f), ``make release-1.4-views`` rebuilt
+bc77606 from its commit in ``build/release_1.4``, with its views, and checked its routed DEF:
+
+::
+
+  release-1.4-views: the routed DEF is release 1.4's, byte for byte (SHA-256 d38f48e9d77556523f5d0f58e9b76d79713f1d5299bdce4ddab9514490fe52a7)
+
+The test command passed 14 steps of 14 on a clean clone of 99ae86f.
