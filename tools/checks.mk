@@ -104,6 +104,26 @@ gate-activity-bad:
 	@$(GATE_ACTIVITY_RUN) ram_write_pin_high --expect-missed 'u_statistics.g_window[6].u_window.u_bin_ram.u_write_gate' \
 		$(filter-out rtl/pdaf_bin_ram.sv,$(RTL_FILES)) $(GATE_ACTIVITY_BAD)/pdaf_bin_ram.sv $(GATE_ACTIVITY_BENCH)
 
+# RAM accesses, front-end enable and samples over the workload run, counted by a bench around the testbench
+RAM_CENSUS_RUN = CHECKS='$(CHECKS)' SIMULATE='$(SIM_NETLIST)' CELL_MODEL_DIR='$(PLATFORM_DIR)/verilog/stdcell' \
+	MACRO_MODELS='$(MACRO_MODELS)' python3 scripts/ram_census.py
+RAM_CENSUS_BAD := $(CHECKS)/faults/census_ram_write_pin_high
+
+.PHONY: ram-census ram-census-bad
+
+ram-census:
+	@$(RAM_CENSUS_RUN) workload --rst $(CHECKS)/census/ram_census.rst $(RTL_FILES) $(GATE_ACTIVITY_BENCH)
+
+# deliberate test bug: a copy of the RTL ties the bin RAMs' write enable pins high, so the writes at the pins
+# no longer add up to the sums and clears
+ram-census-bad:
+	@rm -rf $(RAM_CENSUS_BAD) && mkdir -p $(RAM_CENSUS_BAD)
+	@sed 's/\.wen_in    (write_enable),/.wen_in    (1'"'"'b1),/' rtl/pdaf_bin_ram.sv > $(RAM_CENSUS_BAD)/pdaf_bin_ram.sv
+	@! cmp -s rtl/pdaf_bin_ram.sv $(RAM_CENSUS_BAD)/pdaf_bin_ram.sv || \
+		{ echo "ram-census-bad: FAIL (the write enable pin was not found in the RTL)"; exit 1; }
+	@$(RAM_CENSUS_RUN) ram_write_pin_high --expect-fail \
+		$(filter-out rtl/pdaf_bin_ram.sv,$(RTL_FILES)) $(RAM_CENSUS_BAD)/pdaf_bin_ram.sv $(GATE_ACTIVITY_BENCH)
+
 # the bench with RAM read data unknown after each cycle without a read, as the kit states
 RAM_X_RUN = CHECKS='$(CHECKS)' SIMULATE='$(SIM_NETLIST)' CELL_MODEL_DIR='$(PLATFORM_DIR)/verilog/stdcell' \
 	MACRO_MODELS='$(MACRO_MODELS)' scripts/ram_x.sh
