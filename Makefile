@@ -274,6 +274,34 @@ clock-gating-bad:
 	@! $(CLOCK_GATING) tests/cases/clock_gating_bad.v --label bad $(CLOCK_GATING_LIBS)
 	@echo "clock-gating-bad: the asynchronous reset failed the check"
 
+# flops on the free clock and behind clock gates, by unit and register, with the activity and power of a
+# sign-off run. The netlist has to be the one that the run read.
+CENSUS_SIGNOFF ?= $(BUILD_ROOT)/signoff/$(TOP)
+CENSUS_NETLIST ?= $(BUILD)/route/final.v
+FLOP_CENSUS = python3 scripts/flop_census.py
+FLOP_CENSUS_LIBS = --lib $(SLOW_LIBS) $(MACRO_LIBS)
+FLOP_CENSUS_BAD := $(BUILD_ROOT)/checks/faults/flop_census
+
+.PHONY: flop-census flop-census-bad
+
+flop-census:
+	@$(FLOP_CENSUS) $(CENSUS_NETLIST) $(CENSUS_SIGNOFF) --rst $(BUILD_ROOT)/checks/census/flop_census.rst \
+		$(FLOP_CENSUS_LIBS)
+
+# deliberate test bugs, each in a copy of the sign-off folder: an activity line cut short, and a flop in the
+# power table that the netlist lacks
+flop-census-bad:
+	@rm -rf $(FLOP_CENSUS_BAD) && mkdir -p $(FLOP_CENSUS_BAD)/cut/activity $(FLOP_CENSUS_BAD)/extra/power
+	@ln -s $(abspath $(CENSUS_SIGNOFF))/report.json $(abspath $(CENSUS_SIGNOFF))/power $(FLOP_CENSUS_BAD)/cut/
+	@sed '3s/ {.*//' $(CENSUS_SIGNOFF)/activity/activity.tcl > $(FLOP_CENSUS_BAD)/cut/activity/activity.tcl
+	@! $(FLOP_CENSUS) $(CENSUS_NETLIST) $(FLOP_CENSUS_BAD)/cut $(FLOP_CENSUS_LIBS)
+	@ln -s $(abspath $(CENSUS_SIGNOFF))/report.json $(abspath $(CENSUS_SIGNOFF))/activity $(FLOP_CENSUS_BAD)/extra/
+	@{ cat $(CENSUS_SIGNOFF)/power/instances.tsv; \
+		printf 'u_extra.flop$$_DFF_P_\tSDFHx1_ASAP7_75t_R\t1e-06\t0.0\t0.0\t1e-06\n'; } \
+		> $(FLOP_CENSUS_BAD)/extra/power/instances.tsv
+	@! $(FLOP_CENSUS) $(CENSUS_NETLIST) $(FLOP_CENSUS_BAD)/extra $(FLOP_CENSUS_LIBS)
+	@echo "flop-census-bad: PASS (the cut activity line and the extra flop both failed the census)"
+
 # A functional ECO on the routed layout that the flow above builds: the RTL and bench changes are patches in eco/,
 # applied to a copy. The layout's netlists are patched by a script that holds the ECO's rule, its routed database
 # takes the patched netlist, and the flow's ECO stage times the result and repairs only where a path misses.
@@ -505,3 +533,32 @@ compare-views: $(call stamp,views,VIEWS)
 	release-1.3-equiv release-1.3-equiv-bad
 
 include tools/checks.mk
+
+# every cell of a routed layout by class, with the delay cells of hold repair by endpoint, the SLVT cells by
+# setup slack and the scan links by clock leaf. Any build folder can be counted (CENSUS_BUILD), read only; the
+# totals must equal the sign-off figures of that layout, by default those of this release's record run.
+CENSUS_BUILD ?= $(BUILD)
+CENSUS_OUT ?= $(BUILD)/reports
+CENSUS_FIGURES ?= $(RELEASE_FIGURES_$(THIS_RELEASE))
+CENSUS_CELLS ?= $(shell sed -n 's/^placed_cells,//p' $(CENSUS_FIGURES) 2>/dev/null)
+CENSUS_AREA ?= $(shell sed -n 's/^cell_area_um2,//p' $(CENSUS_FIGURES) 2>/dev/null)
+
+cell-census:
+	@mkdir -p $(CENSUS_OUT)
+	@echo "cell-census: scripts/cell_census.tcl on $(CENSUS_BUILD), log in $(CENSUS_OUT)/cell_census.log"
+	@$(FLOW_ENV) BUILD='$(CENSUS_BUILD)' CENSUS_TSV='$(CENSUS_OUT)/cell_census.tsv' $(PNR_RUN) \
+		-log $(CENSUS_OUT)/cell_census.log scripts/cell_census.tcl > /dev/null \
+		|| { grep -E 'rror' $(CENSUS_OUT)/cell_census.log; echo "cell-census: FAIL (the census did not run)"; exit 1; }
+	@python3 scripts/cell_census.py $(CENSUS_OUT)/cell_census.tsv --cells '$(CENSUS_CELLS)' --area '$(CENSUS_AREA)' \
+		--rst $(CENSUS_OUT)/cell_census.rst
+
+# deliberate test bug: the census table less one flop's line must fail the totals
+cell-census-bad:
+	@test -s $(CENSUS_OUT)/cell_census.tsv || { echo "cell-census-bad: run make cell-census first"; exit 1; }
+	@awk -F'\t' '!dropped && $$5 == "flop" { dropped = 1; next } { print }' $(CENSUS_OUT)/cell_census.tsv \
+		> $(CENSUS_OUT)/cell_census_bad.tsv
+	@if python3 scripts/cell_census.py $(CENSUS_OUT)/cell_census_bad.tsv --cells '$(CENSUS_CELLS)' \
+		--area '$(CENSUS_AREA)'; then echo "cell-census-bad: FAIL (the short table passed)"; exit 1; fi
+	@echo "cell-census-bad: the table less one line failed the census"
+
+.PHONY: cell-census cell-census-bad
