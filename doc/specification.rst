@@ -163,14 +163,16 @@ only by a pattern write, each also in reset (change P5).
 Gain RAM read
 ~~~~~~~~~~~~~
 
-The gain RAM is read only when its stage advances with a valid sample, and its clock runs only
-in cycles with a read or a write (change P4). The macro output is not
+The gain RAM is read only when its stage advances with a valid sample whose cell differs from the
+cell of the last read (change R1, release 1.5), and its clock runs only in cycles with a read or a
+write (change P4). A gain write and reset drop the held cell, so the next sample reads. The macro output is not
 kept across a cycle without a read (the kit's behaviour; with the clock gated it holds in
 practice, which the design does not rely on), and its data is held as follows. An ungated
 holding register loads the RAM output only in the cycle right after a read. The gain register
 of the multiply stage loads on the front-end enable, from the RAM output when a read happened
-in the cycle before, and otherwise from the holding register. With a gap in ``s_axis_tvalid``
-at any point, each sample is still multiplied by the gain of its cell.
+in the cycle before, and otherwise from the holding register, which then holds the word of the
+sample's own cell. With a gap in ``s_axis_tvalid`` at any point, each sample is still multiplied by
+the gain of its cell.
 
 Windows
 ~~~~~~~
@@ -180,7 +182,8 @@ ungated clock, with a valid bit on each of their three stages, and take a sample
 cycle after the broadcast stage advanced with its valid bit set. A gap in ``s_axis_tvalid``
 can only space two samples further apart in a window, not closer.
 
-The first stage matches the sample against the window's settings and forms the bin address.
+The first stage matches the sample against the window's settings in the active set, which hold
+still through a frame, and forms the bin address (change R3, release 1.5).
 The second reads the bin RAM. In the third, the read data, or the forwarded word, is added to
 the sample's field, saturated at the field's largest value and written back. Each RAM port's
 clock runs only in the cycles with an access on that port: a clock gate in the RAM wrapper
@@ -193,7 +196,11 @@ read address equals the address written at the same edge. The address compare is
 early and registered to keep it off the loop. Two updates of one bin further apart need no
 forwarding because the write is complete before the second read. An update that takes the
 forwarded word makes no read, since its read data would not be used (change P3); the same
-compare decides both, and the RAM's data and the forward are as before.
+compare decides both, and the RAM's data and the forward are as before. From release 1.5 the
+same compare also drops the write of a sum that the next update of its bin takes from the
+forward register, since that update writes its own sum at the next edge (change R2), and the
+forward register is clocked only in cycles with a sum (change R4). The last update of a run of
+one bin always writes, so the RAM holds every sum before readout.
 
 Each window also counts its samples of both exposures (u16, saturating).
 
@@ -253,7 +260,8 @@ drained, and the window pipelines are empty three cycles later. Readout then sta
 all records of the previous frame have been delivered. At readout start the frame settings
 that readout and estimation use (exposure ratio, scale and blend shifts, flat threshold,
 window enables and conversion gains) and the eight sample counts are copied into the
-frame-result set, and the counts are cleared. Readout and the estimator read only that set.
+frame-result set, which is clocked only then (change R5, release 1.5), and the counts are cleared.
+Readout and the estimator read only that set.
 A configuration beat or a new frame cannot change the records of a frame already taken.
 When all bins have been read and cleared, ``s_axis_tready`` rises in the next cycle.
 
@@ -305,7 +313,8 @@ Clocking, reset and test
 macros. Clock gates are ICG cells behind a wrapper module whose test enable is ``scan_en``.
 The control banks of the front end are gated by the front-end enable, its data banks by the
 enable and their stage's valid bit, the configuration sets and the pattern table by their writes,
-and the lane arrays and the estimator by the stall. Each RAM clock pin has a clock gate of its own
+the frame-result set by readout start, each window's forward register by its sums, and the lane
+arrays and the estimator by the stall. Each RAM clock pin has a clock gate of its own
 in the RAM wrapper, enabled by that port's access (17 gates; section Power). The front-end enable
 and the stall each come from a register that is copied once per unit (four front-end copies, five
 stall copies), and the copies are kept through synthesis. Each copy then drives a
@@ -339,9 +348,12 @@ statistics unit clears all 128 words of each bin RAM, and ``s_axis_tready`` rise
 cycle after the clear ends.
 
 Every flop becomes an SDFH scan flop. The flops are stitched into 16 chains by placement,
-from ``scan_in`` on the west edge to ``scan_out`` on the east. A chain holds 779 or 780 flops,
-and one load takes 7.8 us at the 100 MHz shift clock. ``scan_out`` is tied low in the
-RTL and connected when the chains are stitched. The macros are not in the chains.
+from ``scan_in`` on the west edge to ``scan_out`` on the east. A chain holds 779 or 780 flops
+(release 1.2; 784 or 785 in release 1.4, about 756 in release 1.5), and one load takes under 8 us
+at the 100 MHz shift clock. ``scan_out`` is tied low in the RTL and connected when the chains are
+stitched. The macros are not in the chains. From release 1.5 the flow orders each chain again
+once the clock tree is built, by leaf buffer (change F1, section Power and area recovery), so that
+neighbours in a chain share a leaf wherever they can and the shift paths need few delay cells.
 
 Timing budget
 -------------
@@ -1013,6 +1025,320 @@ picosecond (setup +27.4 ps, hold +7.1 ps on the flow's extraction), so the ECO s
 proof of the final netlist ended with no answer, and the sign-off command's equivalence check proves the final
 netlist equal to the patched synthesized one.
 
+Power and area recovery
+-----------------------
+
+Release 1.5 takes back the power and area that the 1.2 GHz grade spent, at 833 ps and with the function,
+outline, pins and M7 bands of release 1.4. Its targets on the new layout are at most 57.0 mW on the sustained
+workload (the fixed 2 mW per SRAM included), at most 54,000 placed cells and 8,600 um2 of cell area, and a
+starting utilization of at most 0.525 at the floorplan, so that the outline keeps room for a later stage.
+Every other target of release 1.4 holds.
+
+Census of release 1.4
+~~~~~~~~~~~~~~~~~~~~~
+
+The census reads release 1.4's routed layout and its record run (run 22) before any change. Power comes from
+``scripts/power_breakdown.py`` on the sign-off power report, flop activity from ``scripts/flop_census.py``
+(``make flop-census``) on the workload run's pin activity, RAM accesses from a bench around the locked
+testbench (``make ram-census``), and cells from ``scripts/cell_census.tcl`` (``make cell-census``), whose
+totals must equal the sign-off command's ``placed_cells`` and ``cell_area_um2``. The workload run has 6,986
+cycles from the end of reset at 1.2 GHz, and a RAM clock pin that toggles in every cycle costs 3.23 mW at
+that rate (1.345 pJ per edge).
+
+.. list-table:: Release 1.4 power by unit (run 22, 1.2 GHz)
+   :header-rows: 1
+   :widths: 60 15
+
+   * - Unit
+     - mW
+   * - Bin RAMs, eight, with their clock gates
+     - 24.73
+   * - Fixed power per SRAM, nine
+     - 18.00
+   * - Clock tree
+     - 3.56
+   * - Windows (registers and logic beside the bin RAMs)
+     - 2.53
+   * - Gain RAM with its clock gate
+     - 2.12
+   * - Cells added by the flow at the top level (repair buffers, delay cells, tie cells)
+     - 2.05
+   * - Estimator
+     - 1.57
+   * - Long and short correlator arrays
+     - 2.58
+   * - Readout, broadcast, normalizer, scaler, record output, extractor, stream input, configuration, resets
+     - 2.25
+   * - Total
+     - 59.39
+
+.. list-table:: Release 1.4 power by class (run 22, 1.2 GHz)
+   :header-rows: 1
+   :widths: 60 15
+
+   * - Class
+     - mW
+   * - RAM clock pins, internal
+     - 25.45
+   * - Fixed power per SRAM
+     - 18.00
+   * - Flops (12,550)
+     - 8.74
+   * - Clock buffers and inverters
+     - 3.56
+   * - Other logic
+     - 2.05
+   * - RAM, other pins, switching and leakage
+     - 1.23
+   * - Clock gates (46)
+     - 0.34
+   * - Total
+     - 59.39
+
+The RAM clock pins are still the largest part. Their accesses against the accesses whose data is used:
+
+.. list-table:: RAM accesses of the workload run (release 1.4)
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Access
+     - Cycles
+     - Data used
+   * - Gain RAM reads
+     - 4,096
+     - 1,024. The other 3,072 (75%) read the cell that the previous read read, with no write between, so
+       the held word already has the gain.
+   * - Gain RAM writes
+     - 192
+     - all
+   * - Bin RAM reads, eight windows
+     - 21,088
+     - all (16,992 updates and 4,096 readout reads; forwarded updates make no read since release 1.1)
+   * - Bin RAM writes of a sum, eight windows
+     - 24,672
+     - 16,992. The other 7,680 (31%) are rewritten at the next edge by the next update of the same bin,
+       which takes the sum from the forward register, so no read ever sees them.
+   * - Bin RAM clears, eight windows
+     - 5,120
+     - all (4,096 after readout, 1,024 after reset)
+
+Of the 12,550 flops, 3,021 run on the free clock (4.46 mW) and 9,529 behind the 46 clock gates (3.91 mW). 1,668
+of the free-clock flops (2.36 mW) change in under 1% of the cycles. The share below is the flop's output
+transitions over the cycles, averaged over the register's bits.
+
+.. list-table:: Largest free-clock registers (release 1.4, eight windows summed where named so)
+   :header-rows: 1
+   :widths: 40 8 12 10 30
+
+   * - Register
+     - Flops
+     - Cycles changed
+     - mW
+     - Loads
+   * - Windows' settings copy (``first_x``, ``limit_x``, ``shift_x``, ``first_y``, ``limit_y``, ``enabled``)
+     - 456
+     - 0.01%
+     - 0.65
+     - the active set in every cycle, which changes only at a start of frame
+   * - Windows' forward register (``written_word``)
+     - 512
+     - 7.7%
+     - 0.78
+     - the write data in every cycle; used only after a sum (44% of the cycles)
+   * - Windows' update and write stages (``update_*``, ``add_*``, ``write_address``)
+     - 392
+     - 12 to 23%
+     - 0.64
+     - the broadcast sample and its sum's addends in every cycle
+   * - Frame-result set (``result_gain``, ``result_count`` and the frame settings)
+     - 300
+     - 0.01%
+     - 0.44
+     - itself through a load mux, except at readout start
+   * - Estimator working registers and dividers
+     - 805
+     - 0 to 3%
+     - 1.15
+     - through load enables of the scan, the fit and the divider steps
+   * - Record, skid and output registers
+     - 192
+     - 0.11%
+     - 0.26
+     - through load enables, once per record
+
+The flow adds 8,283 cells to synthesis's 48,122. By class:
+
+.. list-table:: Release 1.4 cells by class (run 22 layout)
+   :header-rows: 1
+   :widths: 40 10 12 10 28
+
+   * - Class
+     - Cells
+     - Area, um2
+     - SLVT
+     - Added at
+   * - Synthesized logic
+     - 34,858
+     - 3,506.30
+     - 4,155
+     - synthesis
+   * - Flops
+     - 12,550
+     - 4,580.20
+     - 384
+     - synthesis
+   * - Clock gates
+     - 46
+     - 25.86
+     - 21
+     - synthesis
+   * - Clock tree buffers
+     - 415
+     - 90.67
+     - 0
+     - clock tree
+   * - Port buffers
+     - 172
+     - 14.81
+     - 156
+     - global placement
+   * - Design-rule repair buffers and tie cells
+     - 1,640
+     - 113.74
+     - 215
+     - global placement
+   * - Setup repair (buffers and remapped logic)
+     - 3,943
+     - 297.21
+     - 2,555
+     - placement 786, clock tree 2,585, global route 572
+   * - Delay cells of hold repair
+     - 2,781
+     - 209.18
+     - 0
+     - placement 3, clock tree 2,405, global route 373
+   * - Total
+     - 56,405
+     - 8,837.99
+     - 7,486
+     -
+
+.. list-table:: Release 1.4 delay cells of hold repair by endpoint (each repairs the FF corner)
+   :header-rows: 1
+   :widths: 45 10 12 33
+
+   * - Endpoint
+     - Cells
+     - Area, um2
+     - Mode
+   * - Scan shift (SI pin of the next flop)
+     - 2,243
+     - 167.51
+     - shift
+   * - Port paths (input registers, ``scan_in`` to the first flop)
+     - 209
+     - 16.61
+     - func and shift
+   * - Other register pins
+     - 205
+     - 15.00
+     - func
+   * - RAM address and enable pins
+     - 109
+     - 8.97
+     - func
+   * - Bin RAM write data
+     - 15
+     - 1.09
+     - func and shift
+
+The scan shift paths carry four in five delay cells. The chains are stitched by placement before the clock
+tree exists, so 5,842 of the 12,534 links join flops on different leaf buffers. Such a link pays the 5% early
+and late derates on the unshared part of the two clock paths (15.2 ps at the median), where a link within one
+leaf pays 0.6 ps: 2,168 of the different-leaf links needed delay cells, and 30 of the 6,692 same-leaf links.
+The arrival difference itself is small (1.9 ps at the median), so the cause is the order, not the skew.
+
+No SLVT cell on a func-mode path has less than 10 ps of setup slack, and 2,734 of the 5,192 such cells have 50
+ps or more. The other 2,294 SLVT cells (181 um2) lie on the ``scan_en`` tree to the SE pins, which the flow
+times at the func clock because its implementation mode leaves ``scan_en`` free. The SLVT cells leak 0.10 mW
+in all, so swapping them saves little power.
+
+Changes
+~~~~~~~
+
+Each change below has its cause in the census and its saving computed from the workload's activity. None
+changes a record, a cycle of latency, a port or a register that the Lamoille-PDAF interface specification
+names.
+
+.. list-table:: Changes of release 1.5
+   :header-rows: 1
+   :widths: 5 40 15 40
+
+   * - No.
+     - Change
+     - Saving
+     - Cost
+   * - R1
+     - The gain RAM is read only for a sample whose cell differs from the cell of the last read; otherwise the
+       held word (``gain_held``) serves. A write and reset drop the held word, so the next sample reads.
+       3.23 mW x 3,072 / 6,986.
+     - 1.42 mW
+     - An 8-bit compare ahead of the gain RAM's gate enable and ``ce_in``; 9 flops (the cell of the last read
+       and its valid bit). The read stage's data bank keeps its own enable (a sample enters).
+   * - R2
+     - A bin RAM write of a sum that the next update of the same bin rewrites is not made; that update takes
+       the sum from the forward register and writes its own. 3.23 mW x 7,680 / 6,986.
+     - 3.55 mW
+     - The write enable gains the 7-bit address compare that the forward already makes (as P3 did for the
+       read enable), ahead of the write gate's enable and ``wen_in``.
+   * - R3
+     - The windows' settings copy is removed: each window matches its samples against the active set, which
+       holds still through a frame. The x range test becomes a test that the sample's offset has no bit above
+       the 64 bins, so the limit adder goes too.
+     - 0.65 mW, 456 flops and 8 adders (about 170 um2 of synthesized area)
+     - The active set's wires reach the windows in the match stage. The copy's cycle was not needed, because
+       the first sample of a frame reaches the windows at least nine cycles after the active set loads.
+   * - R4
+     - The forward register (``written_word``) is clocked only with a sum (``write_valid``, 44% of the cycles).
+     - about 0.4 mW
+     - One ICG in each window.
+   * - R5
+     - The frame-result set is clocked only at readout start, where it took its own value through a mux.
+     - about 0.4 mW, 300 multiplexers
+     - One ICG.
+   * - F1
+     - After the clock tree is built, the flow reorders each chain by leaf buffer: the chain keeps its flops,
+       its ``scan_in`` and ``scan_out``, and visits the leaf groups west to east, inside each group nearest
+       first, and where two groups are close, the later-arriving leaf first.
+     - About 1,900 delay cells and 140 um2 (trial on release 1.4's placement: 2,394 to 499 at the clock tree,
+       369 to 108 at global routing)
+     - About 9 mm more scan wire; the scan order in the views changes, with the chains' lengths, ports and
+       inversion unchanged.
+   * - F2
+     - The flow's implementation mode, which times the func clock with ``scan_en`` free so that one pass
+       repairs both modes, gives ``scan_en`` the shift mode's 6,000 ps inside the block (10 ns less the
+       4,000 ps outside) instead of the func input budget of 383 ps inside. Func holds ``scan_en`` low, so it
+       only changes under the shift clock, and the sign-off modes time it as before.
+     - The 2,294 SLVT cells of the ``scan_en`` tree and the setup repair spent on it; the first build with F1
+       missed setup at global routing on that tree alone (-8.7 ps, ``scan_en`` to a clock gate's SE pin)
+     - None in the sign-off modes: func and shift read the same constraints as before.
+
+Together the RTL changes should remove about 6.5 mW, so the workload should read about 53 mW, and R3, R5 and
+F1 about 2,900 cells and 330 um2. The first synthesis with R1 to R4 read 0.517 at the floorplan, and with R1
+to R5 0.519, against 0.529 for release 1.4.
+
+Candidates that the census does not support are left as they are:
+
+- The estimator's working registers (805 flops, 1.15 mW) load through the enables of the lane scan, the fit
+  and the divider steps; a gate for each would need new stall assertions in the unit with two of the
+  surviving mutants, for under 1 mW that the target does not need.
+- The windows' update and write stages (392 flops, 0.64 mW) change in 12 to 23% of the cycles; gating them
+  by the sample would save about 0.3 mW for 16 more gates.
+- SLVT cells with slack: all SLVT cells leak 0.10 mW, and none with a func-mode path has under 10 ps.
+- The clock tree (3.56 mW) is sized by its held 30 ps skew and 60 ps slew bounds; R3 removes 456 of its
+  sinks and R4 and R5 gate 812 more.
+- The bin RAM write data's 15 delay cells stay (change S3 keeps them off the accumulate loop).
+
 RTL freeze
 ----------
 
@@ -1046,6 +1372,12 @@ Release 1.4, the 1.2 GHz grade, starts from release 1.3's function, so the ECO's
 and bench. It changes the estimator's blend (change G2, section Speed grade), and its reason is the budget at
 833 ps of release 1.3's RTL (run 19), in which the blend is the one group that misses. The layout is built
 anew inside the frozen outline with the pins and M7 bands of release 1.3.
+
+Release 1.5 changes the RTL for power and area (changes R1 to R5, section Power and area recovery), and its
+reason is the census of release 1.4's layout and record run: RAM accesses whose data no read uses, and
+free-clock registers that load an unchanged value. No record, cycle of latency, port or register named in the
+interface specification changes. The layout is built anew inside the frozen outline with the pins and M7
+bands of release 1.4.
 
 Final figures
 ~~~~~~~~~~~~~
