@@ -464,9 +464,87 @@ random and long stalls at ``LANES`` of 24, 32 and 40.
      - Minor.
      - Each place gives 646 and ``LANES + 21``; the final figures come from the record run.
      - Bench ``workload`` and ``stalls``
+   * - 39
+     - A top built on release 1.4 reuses its scan flush expectations or ATPG patterns with release 1.5. F1's
+       cost said that the chains' lengths and inversion are unchanged, but R1 and R3 leave 12,103 flops, so
+       every chain is 28 flops shorter, some chains start or stop inverting, and the order and the flop set
+       change.
+     - Medium. The top's scan test fails with views that are otherwise drop-in.
+     - F1's cost says that F1 alone keeps lengths and inversion while release 1.5 changes the flop set, the
+       lengths, the order and the inversion of some chains. The integration notes give release 1.5's chains
+       from the chain file and ask the top to generate its patterns anew.
+     - ``make compare-views`` against release 1.4 (chain lengths and inversion), ``scan-flush`` on the final
+       netlist
+   * - 40
+     - R2's ``write_skipped`` guards against a readout clear in the cycle of an update, a case that can't
+       occur (readout starts after the windows drain), and the guard brings the readout's stall copy to the
+       write gate's enable and ``wen_in`` of all eight bin RAMs, which R2's cost did not name.
+     - Minor. The stall copy had 161 ps of setup slack at SS in release 1.4.
+     - The guard stays, so that a clear can never drop an earlier sum, and R2's cost names the stall copy's new
+       loads.
+     - ``make enable-stall`` on the release 1.5 layout, sign-off setup
+   * - 41
+     - R4 puts the forward register of the accumulate loop behind a new ICG, so the forward path launches and
+       captures through a third gate beside the RAM's twin gates, and the loop's budget was not restated.
+     - Minor. A few ps of variation against about 28 ps of slack.
+     - R4's cost states the effect, and the final budget of release 1.5 restates the loop and forward-capture
+       rows.
+     - ``make path-budget BUDGET_STAGE=final``, sign-off setup
+   * - 42
+     - ``a_gain_read_made`` (``read_load && $past(gain_write) |-> gain_read``) can never see its antecedent,
+       because the first sample after a gain write reaches the read stage several cycles later.
+     - Minor. The check was vacuous; the function is right.
+     - The assertion reads ``read_load && !held_valid |-> gain_read``; ``a_gain_held_dropped`` holds the drop
+       at a write.
+     - Every bench run (assertions), sign-off mutants
+   * - 43
+     - The census figures did not add up: the cell classes of synthesis sum to 47,454 against the 48,122 cited,
+       the flow's classes to 8,951 against 8,283 added, the power classes to 59.37 mW, the flop row (8.74 mW)
+       differed from the free and gated flops' 8.37 mW, and F1's trial removed 2,156 delay cells, not about
+       1,900.
+     - Minor. A reader could not check the totals from the text.
+     - Each figure says what it counts: net cells against the 668 synthesized cells that setup repair
+       rebuilt, rounded rows, internal against total flop power, and 2,150 delay cells for F1.
+     - ``make cell-census`` on the release 1.5 layout against its sign-off figures
+   * - 44
+     - R5 claimed to remove 300 multiplexers, yet the utilization at the floorplan rose when R5 was added
+       (0.517 to 0.519), and the cell-area target has about 90 um2 of margin on the plan's estimate.
+     - Minor.
+     - The plan gives both syntheses with the same constraints (9,594.5 um2 without R5, 9,586.7 um2 with it)
+       and says that synthesis's mapping of the rest moves by some hundreds of cells from run to run.
+     - Synthesis reports, ``make check-floorplan``
+   * - 45
+     - Section Memories still said that the gain RAM is read once per sample.
+     - Minor.
+     - The table says that it is read for a sample whose cell differs from the last read's.
+     - None needed
+   * - 46
+     - In shift, ``scan_en`` opens the gain RAM's gate, and its write, address and data come from scan flops, so
+       a scan load can write random words into the gain table; reset keeps the table, and the integration
+       notes asked for a table load only after power-up. This predates release 1.5.
+     - Minor. A top that resets after a scan test and starts a frame without reloading the table gets wrong
+       gains.
+     - The integration notes say that the gain table must be written again after any scan shift, as after
+       power-up.
+     - None needed
 
 For release 1.4 these cases were worked through and hold: the port budgets inside the block (353 ps for the
 inputs, 253 ps for ``m_axis_tready`` and the outputs); the loop's budget of 513 ps; power at about 59 mW; the
 records of G2, identical to release 1.3's and one cycle later at every ``LANES`` accepted, with no assertion
 firing; ``a_bank_gate_work`` (no stall during a scan), which first fails at ``LANES`` = 45; and the settings
 and the results held for two windows, which no window overwrites before they are used.
+
+For release 1.5 these cases were worked through and hold. R1: a gain write drops the held word at the next
+edge, the held cell is always the last read's, a start of frame with new grid shifts takes the word of the
+address it reads, reset and the four-state start make the first read, and a sample waiting through a
+``s_axis_tvalid`` gap takes the held word of its cell; a harness of the normalizer with the RAM output unknown
+after each cycle without a read found no wrong gain in 48,439 samples, and the same harness without the drop
+at a write found 22. R2 and R4: a run of updates of one bin ends with a write, a one-cycle gap lets the write
+land before the next read, clears never skip, the last sample of a frame is written at the same edge as in
+release 1.4, and the forward register is read only in the cycle after it loads; a window harness matched a
+model in every word over 20 frames. R3: the new x test equals the removed limit adder for every ``x`` and
+``x_start`` from 0 to 8191 and every ``bin_shift`` from 0 to 7 (an exhaustive comparison), and the active set
+changes only at a start of frame, which comes only after the previous frame's bins are cleared. R5 and F1:
+the new gates' enables are known after reset, no new bank holds reset flops, and each chain keeps its ports
+and ``scan_out`` buffer. The locked bench passed all eleven runs on the changed RTL in the four-state
+simulator.

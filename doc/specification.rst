@@ -93,7 +93,8 @@ read enable, its write clock by its write enable, and the gain RAM's clock by a 
      - ``fakeram7_256x32``, single port, 8.36 x 42.0 um
      - 1
      - Left and right gains (u2.14) of the 192 grid cells
-     - Written by configuration beats between frames, read once per sample
+     - Written by configuration beats between frames, read for a sample whose cell differs from the last read's
+       (release 1.5; once per sample before)
    * - Bin RAM
      - ``fakeregfile_128x64``, one read and one write port, 8.36 x 33.6 um
      - 8
@@ -1092,7 +1093,7 @@ that rate (1.345 pJ per edge).
      - 1.23
    * - Clock gates (46)
      - 0.34
-   * - Total
+   * - Total (rows rounded)
      - 59.39
 
 The RAM clock pins are still the largest part. Their accesses against the accesses whose data is used:
@@ -1122,7 +1123,8 @@ The RAM clock pins are still the largest part. Their accesses against the access
      - 5,120
      - all (4,096 after readout, 1,024 after reset)
 
-Of the 12,550 flops, 3,021 run on the free clock (4.46 mW) and 9,529 behind the 46 clock gates (3.91 mW). 1,668
+Of the 12,550 flops, 3,021 run on the free clock (4.46 mW of internal power) and 9,529 behind the 46 clock
+gates (3.91 mW); the flop row of the class table, 8.74 mW, adds their switching and leakage. 1,668
 of the free-clock flops (2.36 mW) change in under 1% of the cycles. The share below is the flop's output
 transitions over the cycles, averaged over the register's bits.
 
@@ -1166,7 +1168,9 @@ transitions over the cycles, averaged over the register's bits.
      - 0.26
      - through load enables, once per record
 
-The flow adds 8,283 cells to synthesis's 48,122. By class:
+Synthesis gave 48,122 cells and the routed layout holds 56,405, so the flow adds 8,283 net. By class of the
+routed layout, the flow's own cells come to 8,951, because setup repair rebuilt 668 synthesized cells, which
+the table counts under setup repair:
 
 .. list-table:: Release 1.4 cells by class (run 22 layout)
    :header-rows: 1
@@ -1290,7 +1294,9 @@ names.
        the sum from the forward register and writes its own. 3.23 mW x 7,680 / 6,986.
      - 3.55 mW
      - The write enable gains the 7-bit address compare that the forward already makes (as P3 did for the
-       read enable), ahead of the write gate's enable and ``wen_in``.
+       read enable), ahead of the write gate's enable and ``wen_in``. Its guard against a readout clear in
+       the same cycle, a case that readout's start after the drain excludes, brings the readout's stall copy
+       to the write gate's enable as well (checked by the enable and stall report).
    * - R3
      - The windows' settings copy is removed: each window matches its samples against the active set, which
        holds still through a frame. The x range test becomes a test that the sample's offset has no bit above
@@ -1301,31 +1307,39 @@ names.
    * - R4
      - The forward register (``written_word``) is clocked only with a sum (``write_valid``, 44% of the cycles).
      - about 0.4 mW
-     - One ICG in each window.
+     - One ICG in each window. The forward path of the accumulate loop now launches and captures through
+       that gate beside the RAM's twin gates, so its on-chip variation grows by a few picoseconds; the final
+       budget restates the loop and forward-capture rows.
    * - R5
      - The frame-result set is clocked only at readout start, where it took its own value through a mux.
-     - about 0.4 mW, 300 multiplexers
+     - about 0.4 mW and the set's load multiplexers
      - One ICG.
    * - F1
      - After the clock tree is built, the flow reorders each chain by leaf buffer: the chain keeps its flops,
        its ``scan_in`` and ``scan_out``, and visits the leaf groups west to east, inside each group nearest
        first, and where two groups are close, the later-arriving leaf first.
-     - About 1,900 delay cells and 140 um2 (trial on release 1.4's placement: 2,394 to 499 at the clock tree,
+     - About 2,150 delay cells and 160 um2 (trial on release 1.4's placement: 2,394 to 499 at the clock tree,
        369 to 108 at global routing)
-     - About 9 mm more scan wire; the scan order in the views changes, with the chains' lengths, ports and
-       inversion unchanged.
+     - About 9 mm more scan wire. F1 alone keeps each chain's flops, length, ports and inversion, but the
+       order in the views changes; with R1 and R3 the flop set, the chain lengths and the inversion of some
+       chains change too, so a top's scan patterns must be generated anew for release 1.5.
    * - F2
      - The flow's implementation mode, which times the func clock with ``scan_en`` free so that one pass
-       repairs both modes, gives ``scan_en`` the shift mode's 6,000 ps inside the block (10 ns less the
-       4,000 ps outside) instead of the func input budget of 383 ps inside. Func holds ``scan_en`` low, so it
-       only changes under the shift clock, and the sign-off modes time it as before.
+       repairs both modes, gives the setup of paths from ``scan_en`` seven func cycles (5,831 ps, about the
+       shift mode's 6,000 ps inside the block) instead of the func input budget, and keeps their hold at the
+       launch edge. Func holds ``scan_en`` low, so it only changes under the shift clock. This multicycle path
+       exists in the implementation mode alone: the sign-off func mode sets ``scan_en`` to 0 by case
+       analysis, and the sign-off shift mode times it at 10 ns, as before.
      - The 2,294 SLVT cells of the ``scan_en`` tree and the setup repair spent on it; the first build with F1
        missed setup at global routing on that tree alone (-8.7 ps, ``scan_en`` to a clock gate's SE pin)
      - None in the sign-off modes: func and shift read the same constraints as before.
 
 Together the RTL changes should remove about 6.5 mW, so the workload should read about 53 mW, and R3, R5 and
-F1 about 2,900 cells and 330 um2. The first synthesis with R1 to R4 read 0.517 at the floorplan, and with R1
-to R5 0.519, against 0.529 for release 1.4.
+F1 about 2,900 cells and 330 um2. Synthesis with R1 to R5 and F2's constraints gives 47,354 cells and 9,586.7
+um2 (0.518 at the floorplan), against 48,131 cells and 9,773.0 um2 (0.529) for release 1.4. Without R5 the
+same synthesis gives 47,096 cells and 9,594.5 um2, so R5 saves 7.8 um2 where its multiplexers alone would
+suggest about 26 um2: synthesis maps the rest of the design a little differently in each run, by some
+hundreds of cells.
 
 Candidates that the census does not support are left as they are:
 
