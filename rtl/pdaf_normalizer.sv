@@ -44,8 +44,11 @@ module pdaf_normalizer
   logic                  product_load;
   logic                  result_load;
 
+  logic                  read_load;
   logic                  gain_read;
   logic                  read_done;
+  logic [7:0]            held_cell;
+  logic                  held_valid;
   logic [31:0]           gain_word;
   logic [31:0]           gain_held;
   logic [31:0]           gain_source;
@@ -75,14 +78,15 @@ module pdaf_normalizer
     .gated_clk   (control_clk)
   );
 
-  // each data stage loads only when a sample moves into it; the read stage with the gain read
+  // each data stage loads only when a sample moves into it
+  assign read_load = enable_copy & sample_valid;
   assign gain_load = enable_copy & stage_valid[0];
   assign product_load = enable_copy & stage_valid[1];
   assign result_load = enable_copy & stage_valid[2];
 
   pdaf_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (gain_read),
+    .enable      (read_load),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
@@ -114,7 +118,7 @@ module pdaf_normalizer
     else $error("frame end held in the normalizer");
   a_ends_move: assert property (@(posedge clk) disable iff (!reset_n) sample_end || (|stage_end[2:0]) |-> enable_copy)
     else $error("frame end held in a normalizer stage");
-  a_read_gate_work: assert property (@(posedge clk) disable iff (!reset_n) gain_read |-> sample_valid && enable_copy)
+  a_read_gate_work: assert property (@(posedge clk) disable iff (!reset_n) read_load |-> sample_valid && enable_copy)
     else $error("read stage loaded with no sample");
   a_gain_gate_work: assert property (@(posedge clk) disable iff (!reset_n) gain_load |-> stage_valid[0] && enable_copy)
     else $error("gain stage loaded with no sample");
@@ -123,7 +127,7 @@ module pdaf_normalizer
   a_result_gate_work: assert property (@(posedge clk) disable iff (!reset_n) result_load |-> stage_valid[2] && enable_copy)
     else $error("result stage loaded with no sample");
   a_stages_loaded: assert property (@(posedge clk) disable iff (!reset_n) $past(enable_copy) |->
-                                    (stage_valid[0] -> $past(gain_read)) && (stage_valid[1] -> $past(gain_load))
+                                    (stage_valid[0] -> $past(read_load)) && (stage_valid[1] -> $past(gain_load))
                                     && (stage_valid[2] -> $past(product_load)) && (stage_valid[3] -> $past(result_load)))
     else $error("sample moved without its data");
   a_ram_gate_work: assert property (@(posedge clk) disable iff (!reset_n) gain_write |-> !gain_read)
@@ -144,8 +148,26 @@ module pdaf_normalizer
   assign normal_valid = stage_valid[3];
   assign normal_end = stage_end[3];
 
-  // gain read, only when a sample enters the read stage
-  assign gain_read = enable_copy & sample_valid;
+  // gain read, only for a sample whose cell differs from the word held since the last read. a write may
+  // change any word, so it and reset drop the held word.
+  assign gain_read = read_load & (!held_valid | sample_cell != held_cell);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || gain_write) begin
+      held_valid <= 1'b0;
+    end else if (gain_read) begin
+      held_valid <= 1'b1;
+    end
+  end
+
+  // the RAM reads only where the held word can't serve, and never for a sample that the held word serves
+  a_gain_read_needed: assert property (@(posedge clk) disable iff (!reset_n) gain_read |->
+                                       !held_valid || sample_cell != held_cell)
+    else $error("gain RAM read for the held cell");
+  a_gain_read_made: assert property (@(posedge clk) disable iff (!reset_n) read_load && !held_valid |-> gain_read)
+    else $error("gain RAM not read with no word held");
+  a_gain_held_dropped: assert property (@(posedge clk) disable iff (!reset_n) gain_write |=> !held_valid)
+    else $error("held gain word kept over a write");
 
   pdaf_gain_ram u_gain_ram (
     .clk           (clk),
@@ -159,6 +181,7 @@ module pdaf_normalizer
   );
 
   always_ff @(posedge read_clk) begin
+    held_cell <= sample_cell;
     read_value <= sample_value;
     read_tag.x <= sample_x;
     read_tag.y <= sample_y;
@@ -168,7 +191,8 @@ module pdaf_normalizer
   end
 
   // the macro output is undefined after a cycle without a read, so the word is held on the free
-  // clock in the cycle after its read. a sample held over a tvalid gap takes its gain from here.
+  // clock in the cycle after its read. a sample held over a tvalid gap, or of the held cell, takes its
+  // gain from here.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       read_done <= 1'b0;

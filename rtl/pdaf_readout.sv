@@ -118,19 +118,29 @@ module pdaf_readout
     end
   end
 
-  // frame-result set
-  always_ff @(posedge clk) begin
-    if (start) begin
-      result_ratio <= active_settings.exposure_ratio;
-      result_scale_shift <= active_settings.scale_shift;
-      result_short_shift <= {1'b0, active_settings.scale_shift} + 6'd4;
-      result_blend_shift <= active_settings.blend_shift;
-      result_flat_threshold <= active_settings.flat_threshold;
-      result_enable <= active_settings.window_enable;
-      for (int w = 0; w < WINDOWS; w++) begin
-        result_gain[w] <= active_windows[w].conversion_gain;
-        result_count[w] <= sample_counts[w];
-      end
+  // frame-result set, clocked only at readout start
+  logic result_clk;
+
+  pdaf_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  a_result_gate_work: assert property (@(posedge clk) disable iff (!reset_n) start |-> frame_pending && !frame_busy)
+    else $error("frame-result set loaded with no frame to read");
+
+  always_ff @(posedge result_clk) begin
+    result_ratio <= active_settings.exposure_ratio;
+    result_scale_shift <= active_settings.scale_shift;
+    result_short_shift <= {1'b0, active_settings.scale_shift} + 6'd4;
+    result_blend_shift <= active_settings.blend_shift;
+    result_flat_threshold <= active_settings.flat_threshold;
+    result_enable <= active_settings.window_enable;
+    for (int w = 0; w < WINDOWS; w++) begin
+      result_gain[w] <= active_windows[w].conversion_gain;
+      result_count[w] <= sample_counts[w];
     end
   end
 

@@ -19,33 +19,19 @@ module pdaf_window
   output logic [COUNT_BITS-1:0] sample_count
 );
 
-  // local copy of the window settings, which hold still through a frame
-  logic                  enabled;
-  logic [COORD_BITS-1:0] first_x;
-  logic [COORD_BITS:0]   limit_x;
-  logic [2:0]            shift_x;
-  logic [COORD_BITS-1:0] first_y;
-  logic [COORD_BITS-1:0] limit_y;
-
-  always_ff @(posedge clk) begin
-    enabled <= window_enable;
-    first_x <= x_start;
-    limit_x <= {1'b0, x_start} + ((COORD_BITS+1)'(64) << bin_shift);
-    shift_x <= bin_shift;
-    first_y <= y_start;
-    limit_y <= y_end;
-  end
-
-  // window match and bin index
+  // window match and bin index, from the active settings, which hold still through a frame. a sample
+  // right of the start lies inside when its offset has no bit above the 64 bins.
   logic [COORD_BITS-1:0] x_offset;
+  logic [COORD_BITS-1:0] bin_index;
   logic [5:0]            bin_wide;
   logic                  match;
 
-  assign x_offset = sample.x - first_x;
-  assign bin_wide = 6'(x_offset >> shift_x);
-  assign match = sample_take && enabled
-              && sample.x >= first_x && {1'b0, sample.x} < limit_x
-              && sample.y >= first_y && sample.y < limit_y;
+  assign x_offset = sample.x - x_start;
+  assign bin_index = x_offset >> bin_shift;
+  assign bin_wide = bin_index[5:0];
+  assign match = sample_take && window_enable
+              && sample.x >= x_start && bin_index[COORD_BITS-1:6] == '0
+              && sample.y >= y_start && sample.y < y_end;
 
   // read stage
   logic                   update_valid;
@@ -88,8 +74,14 @@ module pdaf_window
   logic [SAMPLE_BITS-1:0] add_right;
   logic                   add_count;
   logic                   forward;
+  logic                   write_skipped;
+  logic                   ram_write;
 
   assign forward = write_valid && update_address == write_address;
+
+  // a sum that the next update takes from the forward is written by that update instead
+  assign write_skipped = update_valid && forward && !readout_clear;
+  assign ram_write = write_enable && !write_skipped;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -137,7 +129,7 @@ module pdaf_window
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (read_data),
-    .write_enable  (write_enable),
+    .write_enable  (ram_write),
     .write_address (write_address),
     .write_data    (write_data)
   );
@@ -178,7 +170,17 @@ module pdaf_window
   assign count_sum = {1'b0, stored_word[63:48]} + {{COUNT_BITS{1'b0}}, add_count};
   assign write_data[63:48] = count_sum[COUNT_BITS-1:0] | {COUNT_BITS{count_sum[COUNT_BITS]}};
 
-  always_ff @(posedge clk) begin
+  // the forward register loads only with a sum
+  logic sum_clk;
+
+  pdaf_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (write_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     written_word <= write_data;
   end
 
@@ -187,7 +189,16 @@ module pdaf_window
     else $error("bin RAM read with no use for its data");
   a_read_gate_needed: assert property (@(posedge clk) disable iff (!reset_n) write_valid && select_read |-> $past(read_enable))
     else $error("sum took read data from a cycle without a read");
-  a_write_gate_work: assert property (@(posedge clk) disable iff (!reset_n) write_enable |-> write_valid || $past(readout_clear))
+  a_write_gate_work: assert property (@(posedge clk) disable iff (!reset_n) ram_write |-> write_valid || $past(readout_clear))
     else $error("bin RAM write with no sum and no clear");
+  a_write_needed: assert property (@(posedge clk) disable iff (!reset_n) ram_write && write_valid |->
+                                   !update_valid || update_address != write_address || readout_clear)
+    else $error("bin RAM write of a sum that the next update rewrites");
+  a_write_made: assert property (@(posedge clk) disable iff (!reset_n) write_valid &&
+                                 !(update_valid && update_address == write_address && !readout_clear) |-> ram_write)
+    else $error("sum neither written nor forwarded");
+  a_sum_gate_work: assert property (@(posedge clk) disable iff (!reset_n) $past(write_valid) && select_forward |->
+                                    written_word == $past(write_data))
+    else $error("forward register missed a sum");
 
 endmodule

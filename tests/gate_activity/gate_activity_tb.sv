@@ -90,8 +90,9 @@ module gate_activity_tb;
 
   lamoille_pdaf_tb bench ();
 
-  // testbench faults for the -bad checks: the estimator's lane bank gate held open, or window 0's bin RAM
-  // read gate also opened for updates that take the forwarded word
+  // testbench faults for the -bad checks: the estimator's lane bank gate held open, window 0's bin RAM
+  // read gate also opened for updates that take the forwarded word, its write gate also opened for sums that
+  // the next update rewrites, or the gain RAM's gate opened for every sample
   initial begin
     if ($test$plusargs("gate_fault")) begin
       force bench.dut.u_statistics.u_estimator.u_bank_gate.enable = 1'b1;
@@ -100,6 +101,14 @@ module gate_activity_tb;
       force bench.dut.u_statistics.g_window[0].u_window.u_bin_ram.u_read_gate.enable =
         bench.dut.u_statistics.g_window[0].u_window.update_valid
         || bench.dut.u_statistics.g_window[0].u_window.readout_read;
+    end
+    if ($test$plusargs("ram_write_fault")) begin
+      force bench.dut.u_statistics.g_window[0].u_window.u_bin_ram.u_write_gate.enable =
+        bench.dut.u_statistics.g_window[0].u_window.write_enable;
+    end
+    if ($test$plusargs("gain_read_fault")) begin
+      force bench.dut.u_normalizer.u_gain_ram.u_ram_gate.enable =
+        bench.dut.u_normalizer.read_load || bench.dut.u_normalizer.gain_write;
     end
   end
 
@@ -186,8 +195,26 @@ module gate_activity_tb;
   end
 
   // RAM ports: a bin RAM's read clock works for a read whose data is used (a readout read, or an update
-  // that does not take the forwarded word), its write clock for each write, the gain RAM's clock for each
-  // access. The access is the port's own enable pin, and an access with the gate closed is counted too.
+  // that does not take the forwarded word), its write clock for a clear or a sum that no update rewrites
+  // in the next cycle, the gain RAM's clock for a write or a read of a cell other than the one read last
+  // since the last write. The access is the port's own enable pin, and an access with the gate closed is
+  // counted too.
+  logic       gain_needed;
+  logic       gain_seen;
+  logic [7:0] gain_seen_cell;
+
+  assign gain_needed = bench.dut.u_normalizer.enable_copy && bench.dut.u_normalizer.sample_valid
+                    && (!gain_seen || bench.dut.u_normalizer.sample_cell != gain_seen_cell);
+
+  always @(posedge bench.clk) begin
+    if (!bench.dut.u_normalizer.reset_n || bench.dut.u_normalizer.gain_write) begin
+      gain_seen <= 1'b0;
+    end else if (gain_needed) begin
+      gain_seen <= 1'b1;
+      gain_seen_cell <= bench.dut.u_normalizer.sample_cell;
+    end
+  end
+
   for (genvar w = 0; w < 8; w++) begin : g_ram
     pdaf_gate_counter #("u_statistics.g_window[%0d].u_window.u_bin_ram.u_read_gate", w) u_read (
       bench.clk, counting, bench.dut.u_statistics.g_window[w].u_window.u_bin_ram.u_read_gate.enable,
@@ -198,17 +225,29 @@ module gate_activity_tb;
     pdaf_gate_counter #("u_statistics.g_window[%0d].u_window.u_bin_ram.u_write_gate", w) u_write (
       bench.clk, counting, bench.dut.u_statistics.g_window[w].u_window.u_bin_ram.u_write_gate.enable,
       bench.dut.u_statistics.g_window[w].u_window.write_valid
+         && !(bench.dut.u_statistics.g_window[w].u_window.update_valid
+              && bench.dut.u_statistics.g_window[w].u_window.update_address
+                 == bench.dut.u_statistics.g_window[w].u_window.write_address
+              && !bench.dut.u_statistics.g_window[w].u_window.readout_clear)
       || (bench.dut.u_statistics.g_window[w].u_window.write_enable
           && !bench.dut.u_statistics.g_window[w].u_window.select_read
           && !bench.dut.u_statistics.g_window[w].u_window.select_forward),
       bench.dut.u_statistics.g_window[w].u_window.u_bin_ram.u_macro.wen_in);
+    pdaf_gate_counter #("u_statistics.g_window[%0d].u_window.u_sum_gate", w) u_sum (
+      bench.clk, counting, bench.dut.u_statistics.g_window[w].u_window.u_sum_gate.enable,
+      bench.dut.u_statistics.g_window[w].u_window.write_valid);
   end
   pdaf_gate_counter #("u_normalizer.u_gain_ram.u_ram_gate") u_gain_ram (
     bench.clk, counting, bench.dut.u_normalizer.u_gain_ram.u_ram_gate.enable,
-    bench.dut.u_normalizer.gain_read || bench.dut.u_normalizer.gain_write,
+    gain_needed || bench.dut.u_normalizer.gain_write,
     bench.dut.u_normalizer.u_gain_ram.u_ram.ce_in);
 
-  // statistics: each bank works while its stage moves a valid word, a read or a lane scan
+  // statistics: the frame-result set works at readout start, and each bank while its stage moves a valid
+  // word, a read or a lane scan
+  pdaf_gate_counter #("u_statistics.u_readout.u_result_gate") u_readout_result (
+    bench.clk, counting, bench.dut.u_statistics.u_readout.u_result_gate.enable,
+    bench.dut.u_statistics.u_readout.frame_pending && !bench.dut.u_statistics.u_readout.frame_busy
+    && !bench.dut.u_statistics.u_readout.clearing);
   pdaf_gate_counter #("u_statistics.u_readout.u_hold_gate") u_readout_hold (
     bench.clk, counting, bench.dut.u_statistics.u_readout.u_hold_gate.enable,
     bench.dut.u_statistics.u_readout.issued && !bench.dut.u_statistics.u_readout.hold_valid
