@@ -89,14 +89,19 @@ GATE_ACTIVITY_BAD := $(CHECKS)/faults/rtl_ram_write_pin_high
 gate-activity:
 	@$(GATE_ACTIVITY_RUN) workload $(RTL_FILES) $(GATE_ACTIVITY_BENCH)
 
-# deliberate test bugs: the testbench forces the estimator's lane bank gate open or a bin RAM's read gate open
-# for forwarded updates, and a copy of the RTL ties the bin RAMs' write enable pins high behind their gated
+# deliberate test bugs: the testbench forces the estimator's lane bank gate open, a bin RAM's read gate open
+# for forwarded updates or its write gate open for sums that the next update rewrites, or the gain RAM's gate
+# open for every sample, and a copy of the RTL ties the bin RAMs' write enable pins high behind their gated
 # clocks. No port shows any of them.
 gate-activity-bad:
 	@$(GATE_ACTIVITY_RUN) bank_gate_open --expect-idle u_statistics.u_estimator.u_bank_gate +gate_fault \
 		$(RTL_FILES) $(GATE_ACTIVITY_BENCH)
 	@$(GATE_ACTIVITY_RUN) ram_read_forwarded --expect-idle 'u_statistics.g_window[0].u_window.u_bin_ram.u_read_gate' \
 		+ram_gate_fault $(RTL_FILES) $(GATE_ACTIVITY_BENCH)
+	@$(GATE_ACTIVITY_RUN) ram_write_rewritten --expect-idle 'u_statistics.g_window[0].u_window.u_bin_ram.u_write_gate' \
+		+ram_write_fault $(RTL_FILES) $(GATE_ACTIVITY_BENCH)
+	@$(GATE_ACTIVITY_RUN) gain_read_held --expect-idle 'u_normalizer.u_gain_ram.u_ram_gate' \
+		+gain_read_fault $(RTL_FILES) $(GATE_ACTIVITY_BENCH)
 	@rm -rf $(GATE_ACTIVITY_BAD) && mkdir -p $(GATE_ACTIVITY_BAD)
 	@sed 's/\.wen_in    (write_enable),/.wen_in    (1'"'"'b1),/' rtl/pdaf_bin_ram.sv > $(GATE_ACTIVITY_BAD)/pdaf_bin_ram.sv
 	@! cmp -s rtl/pdaf_bin_ram.sv $(GATE_ACTIVITY_BAD)/pdaf_bin_ram.sv || \
