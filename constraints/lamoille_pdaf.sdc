@@ -97,5 +97,13 @@ set_output_delay {*}$outside -min 0 $record_outputs
 set control_inputs [matching_ports {rst_n scan_en scan_in[*]}]
 set_input_delay {*}$outside -max $input_budget $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
+
+# func holds scan_en low, so it only ever changes under the shift clock. Mode implement, which times the func
+# clock with scan_en free, gives its setup seven func cycles, about the shift mode's 6000 ps inside the block,
+# and keeps its hold at the launch edge. The sign-off modes never read this.
+if {$timing_mode eq "implement"} {
+  set_multicycle_path -setup 7 -from [matching_ports scan_en]
+  set_multicycle_path -hold 6 -from [matching_ports scan_en]
+}
 set_output_delay {*}$outside -max $output_budget [matching_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [matching_ports {scan_out[*]}]

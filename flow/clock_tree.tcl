@@ -252,6 +252,7 @@ foreach {macro pins gates} $macro_clocks {
 global_connect
 detailed_placement
 estimate_parasitics -placement
+source [file join [file dirname [info script]] scan_reorder.tcl]
 report_stage cts_tree
 
 # timing repair with the tree in place, hold at both corners; the RAM inputs' 50 ps hold is in their Liberty
