@@ -8,6 +8,7 @@ from collections import defaultdict, deque
 
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.01
+UTILIZATION_MAX = 0.525
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.02
 SCAN_CHAINS = 16
@@ -182,8 +183,10 @@ def check_utilization(report, floorplan, sizes):
         area += sizes[master][0] * sizes[master][1]
     report.check(not missing, "views", f"{len(missing)} masters without a LEF size {sorted(missing)[:5]}")
     utilization = area / ((right - left) * (top - bottom))
-    report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
-                 f"{utilization:.3f} of the core at the floorplan, target {UTILIZATION}")
+    # release 1.5 keeps room in the outline for a later stage
+    report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE and utilization <= UTILIZATION_MAX,
+                 "utilization", f"{utilization:.3f} of the core at the floorplan, target {UTILIZATION}, "
+                 f"at most {UTILIZATION_MAX}")
 
 
 def check_threshold_share(report, design):

@@ -39,10 +39,19 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 figure = "ir_drop_pct"
 max = 1
 
-# release 1.1 target, held at 1.2 GHz: the workload power with the 2 mW per SRAM, at most 60 mW
+# release 1.5 target at 1.2 GHz: the workload power with the 2 mW per SRAM, at most 57 mW (60 mW up to release 1.4)
 [[goal]]
 figure = "power_mw"
-max = 60
+max = 57.0
+
+# release 1.5 targets: placed cells and their area, fill, taps and macros left out
+[[goal]]
+figure = "placed_cells"
+max = 54000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 8600
 
 # release 1.4 target: the 1.2 GHz speed grade, inside the locked 1.0 ns limit
 [[goal]]
