@@ -234,13 +234,21 @@ enable-stall: $(FINAL_STAMP)
 		grep '^enable and stall' $(BUILD)/logs/enable_stall_$$mode.log; \
 	done
 
-# deliberate test bug: a clock of 400 ps, which the enable and stall paths can't meet
+# deliberate test bugs: a clock of 400 ps, which the enable and stall paths can't meet, and a false path that
+# the func constraints apply
 enable-stall-bad: $(FINAL_STAMP)
 	@mkdir -p $(BAD_SDC)
 	@sed 's/set clock_period 833/set clock_period 400/' $(SDC) > $(BAD_SDC)/fast_clock.sdc
 	@if $(FLOW_ENV) SDC=$(BAD_SDC)/fast_clock.sdc ENABLE_STALL_MODE=func $(PNR_RUN) -log $(BUILD)/logs/enable_stall_bad.log \
 		scripts/enable_stall_report.tcl > /dev/null 2>&1; then echo "enable-stall-bad: FAIL (passed)"; exit 1; fi
 	@echo "enable-stall-bad: the 400 ps clock failed the check"
+	@{ cat $(SDC); echo 'set_false_path -from [get_ports rst_n]'; } > $(BAD_SDC)/func_exception.sdc
+	@if $(FLOW_ENV) SDC=$(BAD_SDC)/func_exception.sdc ENABLE_STALL_MODE=func $(PNR_RUN) \
+		-log $(BUILD)/logs/enable_stall_bad_exception.log scripts/enable_stall_report.tcl > /dev/null 2>&1; then \
+		echo "enable-stall-bad: FAIL (the false path passed)"; exit 1; fi
+	@grep -q 'apply 1 timing exceptions' $(BUILD)/logs/enable_stall_bad_exception.log \
+		|| { echo "enable-stall-bad: FAIL (the false path was not counted)"; exit 1; }
+	@echo "enable-stall-bad: the false path in the func constraints failed the check"
 
 # worst setup paths at SS in func mode by group, and worst hold paths at FF in both modes, from the sign-off
 # command's timing results for the final layout
@@ -515,8 +523,8 @@ release-1.3-equiv-bad:
 	@$(MAKE) --no-print-directory equiv-synth-bad RTL_FILES='$(RELEASE_1.3_RTL)' CHECKS=$(RELEASE_1.3_BUILD)/checks \
 		EQUIV_SYNTH=$(RELEASE_1.3_BUILD)/$(TOP)/synth/$(TOP).v
 
-COMPARE_RELEASE ?= 1.3
-THIS_RELEASE := 1.4
+COMPARE_RELEASE ?= 1.4
+THIS_RELEASE := 1.5
 COMPARE_DIR := $(call release_layout,$(COMPARE_RELEASE))
 compare-views: $(call stamp,views,VIEWS)
 	@test -s $(COMPARE_DIR)/views/MANIFEST.txt || { echo "compare-views: run make release-$(COMPARE_RELEASE)-views first"; exit 1; }

@@ -207,7 +207,9 @@ edge, because their registers take ``rst_n`` straight from the pin. No beat is t
 by the same ``rst_n`` or drop its beat at such an edge. After ``rst_n`` rises the block clears its bin RAMs in
 128 cycles with ``s_axis_tready`` low, and a beat offered in the first cycle after reset is not taken. The gain
 RAM keeps its contents through reset and is undefined at power-up, so the first frame after power-up must be
-preceded by configuration beats for the windows, the pattern table and the gain table. No register has an
+preceded by configuration beats for the windows, the pattern table and the gain table. A scan shift can write
+the gain RAM, whose clock gate ``scan_en`` opens and whose write, address and data come from scan flops, so the
+gain table must also be written again after any scan test, as after power-up. No register has an
 asynchronous set or reset (``make clock-gating`` counts them in the final netlist).
 
 Scan

@@ -332,10 +332,11 @@ buffer and part only at the two gates. Of the taps and gate sizes (ICGx4 to ICGx
 and ICGx8DC in SLVT) that bring the RAM's clock within 6 ps of the registers' mean arrival at SS with a
 slew of at most 60 ps at its pins, the one with the shortest gate delay is taken, because the on-chip
 variation between the twin gates, which the accumulate loop from the read clock to the write clock
-carries, grows with that delay. On the routed design the flow's last stage measures the spread of the late
+carries, grows with that delay. On the routed design the flow's last stage first measures the spread of the late
 arrivals at the registers at SS, and where it exceeds 28 ps (the tree's bound less 2 ps for the clock report's
 own extraction) each LVT leaf buffer that clocks a register below the latest arrival less 28 ps takes its RVT
-twin, which has the same footprint and pins, so no wire changes. Skew and insertion delay at SS and FF are
+twin, which has the same footprint and pins, so no wire changes. The stage's setup and hold repair comes
+after the swap (release 1.5), since a swapped leaf moves the hold of the paths that it clocks. Skew and insertion delay at SS and FF are
 reported by the clock report of the flow, and the run record of the routed design holds them.
 
 Reset is synchronous and active low. Its behaviour at the ports is given in the interface

@@ -18,8 +18,57 @@ proc extract_for_corners {} {
 extract_for_corners
 report_stage routed_extracted
 
-# the top reads hold inside the block 4 to 6 ps worse in flat timing, so the block keeps that much
-set eco_hold_margin 6
+# the spread of the late clock arrivals at the registers within the tree's bound, with 2 ps in hand for the
+# clock report's own extraction: each leaf buffer that clocks a register earlier than the latest arrival less
+# that takes the RVT twin of its LVT master, which keeps the footprint and the wires. It comes before the
+# repair, since the swapped leaves move the hold of the paths that they clock.
+set clock_spread [expr {$clock_max_skew - 2}]
+set swapped {}
+for {set round 0} {$round < 4} {incr round} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [get_cells *] -filter "is_clock==1"] {
+    if {[string match SDF* [get_property [get_property $pin instance] ref_name]]} {
+      lappend arrivals [list $pin [get_property $pin arrival_max_rise]]
+    }
+  }
+  set arrivals [lsort -real -index 1 $arrivals]
+  set earliest [lindex $arrivals 0 1]
+  set latest [lindex $arrivals end 1]
+  puts [format "eco: clock spread at the registers %.1f ps (%.1f to %.1f)" [expr {$latest - $earliest}] $earliest \
+    $latest]
+  if {$latest - $earliest <= $clock_spread} {
+    break
+  }
+
+  set drivers {}
+  foreach entry $arrivals {
+    lassign $entry pin arrival
+    if {$arrival >= $latest - $clock_spread} {
+      break
+    }
+    set source [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    set driver [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $source]]]
+    set master [master_name $driver]
+    if {[string match BUF*_ASAP7_75t_L $master]} {
+      dict set drivers [$driver getName] $driver
+    }
+  }
+  if {[dict size $drivers] == 0} {
+    puts "eco: no LVT leaf buffer clocks the earliest registers"
+    break
+  }
+  dict for {name driver} $drivers {
+    set twin [[ord::get_db] findMaster [regsub {_L$} [master_name $driver] _R]]
+    puts "eco: $name [master_name $driver] to [$twin getName]"
+    $driver swapMaster $twin
+    lappend swapped $name
+  }
+}
+
+# the top reads hold inside the block 4 to 6 ps worse in flat timing, so the block keeps 6 ps. The repair aims
+# 3 ps higher, because this stage's extraction read the hold of paths into gated banks at SS up to 3 ps better
+# than sign-off did (release 1.5).
+set eco_hold_margin 9
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 
@@ -72,54 +121,6 @@ if {$setup_slack < 0 || $hold_slack < $eco_hold_margin} {
 } else {
   puts [format "eco: setup %.1f ps, hold %.1f ps on extracted wires; nothing to repair" $setup_slack $hold_slack]
   global_connect
-  save_stage final
-}
-# the spread of the late clock arrivals at the registers within the tree's bound, with 2 ps in hand for the
-# clock report's own extraction: each leaf buffer that clocks a register earlier than the latest arrival less
-# that takes the RVT twin of its LVT master, which keeps the footprint and the wires
-set clock_spread [expr {$clock_max_skew - 2}]
-set swapped {}
-for {set round 0} {$round < 4} {incr round} {
-  set arrivals {}
-  foreach pin [get_pins -of_objects [get_cells *] -filter "is_clock==1"] {
-    if {[string match SDF* [get_property [get_property $pin instance] ref_name]]} {
-      lappend arrivals [list $pin [get_property $pin arrival_max_rise]]
-    }
-  }
-  set arrivals [lsort -real -index 1 $arrivals]
-  set earliest [lindex $arrivals 0 1]
-  set latest [lindex $arrivals end 1]
-  puts [format "eco: clock spread at the registers %.1f ps (%.1f to %.1f)" [expr {$latest - $earliest}] $earliest \
-    $latest]
-  if {$latest - $earliest <= $clock_spread} {
-    break
-  }
-
-  set drivers {}
-  foreach entry $arrivals {
-    lassign $entry pin arrival
-    if {$arrival >= $latest - $clock_spread} {
-      break
-    }
-    set source [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-    set driver [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $source]]]
-    set master [master_name $driver]
-    if {[string match BUF*_ASAP7_75t_L $master]} {
-      dict set drivers [$driver getName] $driver
-    }
-  }
-  if {[dict size $drivers] == 0} {
-    puts "eco: no LVT leaf buffer clocks the earliest registers"
-    break
-  }
-  dict for {name driver} $drivers {
-    set twin [[ord::get_db] findMaster [regsub {_L$} [master_name $driver] _R]]
-    puts "eco: $name [master_name $driver] to [$twin getName]"
-    $driver swapMaster $twin
-    lappend swapped $name
-  }
-}
-if {[llength $swapped]} {
   save_stage final
 }
 

@@ -23,3 +23,6 @@ run,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,slvt_pc
 22_record,signoff,15.4,0,7.0,0,0,8838,56405,13.3,56.8,"release 1.4 record run at 833 ps from an empty build: SIGNOFF PASS (28 checks) and 10 own checks, 59.39 mW, clock report skew 27.4 ps after the leaf swap, latency 646; routed DEF d38f48e9..."
 23_equivalence_release_1_3,equivalence,,,,,,,,,,"own proof with hints from a synthesis of the RTL under proof: release 1.3 ECO final netlist EQUIVALENT in 21 s (was no answer, 761 s); must-not-pass input NOT-EQUIVALENT at record[4] by the paired proof in 6 s; release 1.4 final netlist EQUIVALENT in 19 s"
 24_release,signoff,15.4,0,7.0,0,0,8838,56405,13.3,56.8,"release 1.4: make signoff --release in a clean clone of bc77606: SIGNOFF PASS with the release bars (29 checks, record matched) and 10 own checks in 48 min; routed DEF as run 22"
+25_census,census,,,,,,8838,56405,13.3,56.8,"census of release 1.4's layout and record run before any change: 75% of gain RAM reads and 31% of bin RAM sum writes not needed; 1668 free-clock flops change in under 1% of cycles; 2243 of 2781 hold delay cells on scan shift links across clock leaves; 2294 SLVT cells on the scan_en tree"
+26_record_first,signoff,26.2,0,3.4,0,0,8360,51522,11.1,54.5,"first record run of release 1.5 (R1 to R5, F1, F2): SIGNOFF PASS, 52.54 mW; enable-stall report failed on the text count of F2's implementation-mode multicycle; hold at SS +3.4 ps against the flow's +6.5 ps, so the last stage repairs to 9 ps"
+27_record,signoff,26.2,0,7.0,0,0,8361,51537,11.1,54.5,"release 1.5 record run: SIGNOFF PASS (28 checks, goals 57 mW, 54000 cells, 8600 um2) and 10 own checks, 52.54 mW, hold FF +8.0 ps and SS +7.0 ps, latency 646; routed DEF e8ccaf6a..."

@@ -1,18 +1,23 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
 
 set ::clock_tree_built 1
-open_stage final {slow fast}
+read_technology
+read_libraries {slow fast}
+read_db [stage_file final odb]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set mode $::env(ENABLE_STALL_MODE)
 set ::env(TIMING_MODE) $mode
-read_sdc $::env(SDC)
 
-# the enable and stall paths are closed in one cycle, so the constraints must hold no timing exception
-set constraints [open $::env(SDC)]
-set exceptions [regexp -all -line {^\s*(set_false_path|set_multicycle_path|set_max_delay|set_min_delay|set_disable_timing)\M} [read $constraints]]
-close $constraints
+# the enable and stall paths are closed in one cycle, so the mode's constraints must apply no timing exception.
+# Each exception command is counted as the constraints call it, so that one in another mode's branch is not.
+set exceptions 0
+foreach command {set_false_path set_multicycle_path set_max_delay set_min_delay set_disable_timing} {
+  rename $command counted_$command
+  proc $command {args} "incr ::exceptions; counted_$command {*}\$args"
+}
+read_sdc $::env(SDC)
 if {$exceptions > 0} {
-  error "the constraints hold $exceptions timing exceptions"
+  error "the constraints of mode $mode apply $exceptions timing exceptions"
 }
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set spef $build/reports/enable_stall_$mode.spef
