@@ -4,15 +4,15 @@ Lamoille-PDAF integration notes
 ``lamoille_pdaf`` is delivered as a hardened ASAP7 block of 180.468 x 120.96 um, placed three times in the
 ISP, once per sensor pipe. Its function, ports and register map are given in the Lamoille-PDAF interface
 specification, and its plan in the Lamoille-PDAF specification. These notes give the top-level owner what is
-needed to place, route, time and test the three copies. They describe release 1.4, the 1.2 GHz grade, and
-figures come from its record run (run 22). What changed for the top since release 1.3, and what did not, is in
-the section Changes from release 1.3, with the comparison of the two releases' views; the changes of the
-earlier releases follow it.
+needed to place, route, time and test the three copies. They describe release 1.5, the power and area
+recovery of the 1.2 GHz grade, and figures come from its record run (run 27). What changed for the top since
+release 1.4, and what did not, is in the section Changes from release 1.4, with the comparison of the two
+releases' views; the changes of the earlier releases follow it.
 
 Views
 -----
 
-``make views`` writes the views of release 1.4 into ``build/lamoille_pdaf/views``, together with
+``make views`` writes the views of release 1.5 into ``build/lamoille_pdaf/views``, together with
 ``MANIFEST.txt``, which
 lists each file with its kind, corner, mode, size and SHA-256, and names the commit the views were built
 from. Each timing model and each SPEF is written in a session that has only its own corner loaded, so that
@@ -124,16 +124,17 @@ rails.
 
 The specification limits static drop to 3% per rail at TT. A third of it, 7 mV per rail, is kept for the
 block's grid from its M7 pins to the cell rails, and two thirds, 14 mV per rail, are left for the ISP's grid
-that feeds the three copies. The block measured 4.64 mV (0.66%) on VSS and 4.17 mV (0.60%) on VDD with all
-straps fed, at 59.4 mW for the sustained workload at 1.2 GHz (release 1.3 at 1.1 GHz: 4.4 mV, 4.0 mV,
-55.7 mW). The power is an estimate on the high side, because each SRAM is taken at 2 mW (see Estimates).
+that feeds the three copies. The block measured 4.23 mV (0.60%) on VSS and 3.80 mV (0.54%) on VDD with all
+straps fed, at 52.5 mW for the sustained workload at 1.2 GHz (release 1.4: 4.64 mV, 4.17 mV, 59.4 mW), so the
+three copies take about 158 mW of the ISP's budget. The power is an estimate on the high side, because each
+SRAM is taken at 2 mW (see Estimates).
 
 Clock
 -----
 
 ``clk`` is the only clock, 1.2 GHz (833 ps) in functional mode and 100 MHz in scan shift. The tree of LVT
-buffers under a BUFx24 root reaches 12,550 registers through 29 register clock gates. Seven leaf buffers
-that clock the estimator's held sums are RVT, to hold the spread of the arrivals within 30 ps. Each of the 17 SRAM
+buffers under a BUFx24 root reaches 12,103 registers through 38 register clock gates. 26 leaf buffers, most of
+them under the estimator's hold gate, are RVT, to hold the spread of the arrivals within 30 ps. Each of the 17 SRAM
 clock pins has a clock gate of its own, which runs it only in cycles with an access on its port; the gates
 are placed at the pins, a bin RAM's two gates behind a buffer of their own, and sized to arrive within 6 ps
 of the registers' mean arrival at SS, as the tree step estimates it.
@@ -146,19 +147,19 @@ of the registers' mean arrival at SS, as the tree step estimates it.
      - Skew at the registers (ps)
      - Source
    * - SS
-     - 237.4
-     - 27.4
+     - 233.9
+     - 27.9
      - clock report of the final layout
    * - FF
-     - 148.6
-     - 19.7
+     - 146.7
+     - 20.8
      - clock report of the final layout
    * - SS
-     - 219.6
-     - 24.5
+     - 216.0
+     - 25.3
      - sign-off command's figures ``clock_latency_ns`` and ``clock_skew_ns``
    * - FF
-     - 138.5
+     - 136.6
      -
      - sign-off command's figure ``clock_arrival_clk_func_FF_ns``
 
@@ -215,23 +216,25 @@ asynchronous set or reset (``make clock-gating`` counts them in the final netlis
 Scan
 ----
 
-Every register is a scan flop (SDFH, 12,550 flops) on one of 16 chains. Chain ``i`` runs from ``scan_in[i]``
-on the west edge to ``scan_out[i]`` on the east edge, and holds 784 or 785 flops (chains 2, 5, 7, 10, 13 and
-15 hold 785).
+Every register is a scan flop (SDFH, 12,103 flops) on one of 16 chains. Chain ``i`` runs from ``scan_in[i]``
+on the west edge to ``scan_out[i]`` on the east edge, and holds 756 or 757 flops (chains 2, 4, 6, 9, 11, 13 and
+15 hold 757, so these seven invert from input to output and the others don't). The order inside each chain
+follows the clock tree's leaf buffers, so it changes with every layout, and patterns must be generated from
+the chain file of the release that the top uses.
 The order of each chain is in ``lamoille_pdaf_scan_chains.txt``. The SDFH cell has only an inverted output,
 so each flop passes on the inverse of what it took, and a chain of odd length inverts its data from input to
 output. The SRAMs are not on the chains.
 
 ``scan_en`` high selects shift. It is also the test enable of every clock gate, so that the whole tree
-clocks in shift, the SRAM clocks included. Shift runs at 100 MHz, and one load of the longest chain takes 7.8 us. ``scan_en`` must be
+clocks in shift, the SRAM clocks included. Shift runs at 100 MHz, and one load of the longest chain takes 7.6 us. ``scan_en`` must be
 held low in functional operation, where the block is timed with it at 0. The shift-mode timing models and
 SDC time the scan ports at SS and FF.
 
 Hold margin
 -----------
 
-Inside the block, hold is met at FF with at least 7.0 ps of slack in both modes, after 8 ps of hold
-uncertainty (release 1.3: 7.0 ps, release 1.1: 6.9 ps, release 1.0: 8.1 ps). Flat timing of the three copies with the top can read hold inside a block a few ps worse than
+Inside the block, hold is met at FF with at least 8.0 ps of slack in both modes, and at SS with 7.0 ps, after
+8 ps of hold uncertainty (release 1.4: 7.0 ps at FF, release 1.1: 6.9 ps, release 1.0: 8.1 ps). Flat timing of the three copies with the top can read hold inside a block a few ps worse than
 the block alone, because the top's clock tree and parasitics take the place of the BUFx4 driver that the
 block's ``clk`` pin was closed with. The margin is kept inside the block for that, and the top should run
 flat timing at FF in both modes with the netlist and SPEF of each copy (``read_spef -path``) before
@@ -245,9 +248,47 @@ These figures rest on views that are not sign-off quality, and the top should tr
 - The SRAMs have typical-only timing views. Every path to or from a RAM pin at SS and FF is timed with the
   typical view under a 10% derate.
 - The SRAMs' power is taken at 2 mW each, 18 mW for the nine, beside their Liberty's figures. Macro power is
-  44.7 mW of the block's 59.4 mW, so the power and the IR drop are high-side estimates. The SRAM clock pins'
+  39.7 mW of the block's 52.5 mW, so the power and the IR drop are high-side estimates. The SRAM clock pins'
   energy per edge is flat in slew in the typical-only view.
 - One set of RC rules serves all corners.
+
+Changes from release 1.4
+------------------------
+
+Release 1.5 is the power and area recovery of the 1.2 GHz grade: the func clock stays 833 ps, and the
+function, records, latency (646 cycles), outline, pins and M7 bands are those of release 1.4 (the
+Lamoille-PDAF specification, section Power and area recovery). The RTL reads the gain RAM only when a sample's
+cell changes, drops bin RAM writes that the next update rewrites, and clocks fewer registers in cycles where
+they hold their value; the flow orders the scan chains by clock leaf and no longer times ``scan_en`` at the func
+clock. The layout was built anew inside the frozen outline. ``make release-1.4-views`` rebuilt release 1.4 from
+its commit (routed DEF SHA-256 d38f48e9d775..., as released), and ``make compare-views`` set the views of the
+two releases side by side; the table below is its output, and release 1.4's power and IR drop come from its
+release run (run 24).
+
+For the top owner:
+
+- Unchanged, as compared: the die outline (180.468 x 120.96 um); the 157 signal pins' names, directions,
+  layers and rectangles, and the pin order file; the 32 supply pin rectangles on M7; the four M7 bands, with
+  no M7 pin or obstruction inside them; the set of Liberty models; the func and shift constraints of the
+  views, with the same clock, uncertainties, port delays and budgets inside the block (353 ps from an input,
+  253 ps from ``m_axis_tready`` and to an output, 5,970 ps in shift); the 16 scan chains' ports.
+- Changed: the power for the top's budget, 52.5 mW a copy and about 158 mW for the three (release 1.4: 59.4
+  and 178 mW), and the IR drop (0.60% against 0.66%); the Liberty arcs, from a new layout (at SS, clock to
+  output up to 63.6 ps shorter, input setup up to 33.1 ps longer, input hold up to 26.5 ps shorter, 11.9 ps at
+  FF), the clock pin's capacitance (2.62 fF at SS against 2.50 fF) and the output pins' capacitance (up to
+  5.3 fF, from under 0.3 fF, because 52 of the 83 output buffers now stand 10 to 37 um inside the east edge,
+  where release 1.4 had each within 5 um of its pin); the netlist (12,103 flops), the SPEF and the abstract's
+  obstructions outside the bands (47,449 rectangles against 54,943); the scan chains' lengths (756 and 757
+  flops), order and inversion; the register that the port delays are referred to; the clock insertion delay
+  (233.9 ps at SS, spread 27.9 ps).
+
+A top that was placed and routed with release 1.4's views takes release 1.5's abstract, netlist, SPEF and
+Liberty in their place, times its paths to and from the block's ports again (hold at its capturing registers
+with the shorter clock-to-output arcs), generates its scan patterns anew from the new chain file, writes the
+gain table again after any scan test (section Reset), and lowers its power budget for the block; its
+floorplan, pin access, bus routing in the bands and supply connections stay as they are.
+
+.. include:: views_1.4_1.5.rst
 
 Changes from release 1.3
 ------------------------

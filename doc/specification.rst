@@ -1354,6 +1354,55 @@ Candidates that the census does not support are left as they are:
   sinks and R4 and R5 gate 812 more.
 - The bin RAM write data's 15 delay cells stay (change S3 keeps them off the accumulate loop).
 
+Result
+~~~~~~
+
+The record run of release 1.5 (run 27) met every target on the new layout at 833 ps.
+
+.. list-table:: Release 1.5 against its targets (run 27)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Target
+     - Release 1.4
+     - Release 1.5
+   * - Power, sustained workload at 1.2 GHz
+     - at most 57.0 mW
+     - 59.39 mW
+     - 52.54 mW
+   * - Placed cells
+     - at most 54,000
+     - 56,405
+     - 51,537
+   * - Cell area
+     - at most 8,600 um2
+     - 8,837.99 um2
+     - 8,361.43 um2
+   * - Utilization at the floorplan
+     - at most 0.525
+     - 0.529
+     - 0.518
+   * - Delay cells of hold repair
+     - counted
+     - 2,781 (2,243 on scan shift paths)
+     - 1,256 (241 on scan shift paths)
+   * - Flops on the free clock
+     - counted
+     - 3,021 (4.46 mW internal)
+     - 1,738 (2.59 mW internal)
+
+Power fell by 6.84 mW against the plan's 6.5 mW: the bin RAMs' clocks by 3.54 mW (R2), the gain RAM's by
+1.42 mW (R1), the windows by 1.02 mW (R3, R4), the readout by 0.45 mW (R5) and the clock tree by 0.47 mW. Setup
+repair took 1,072 cells where it took 3,943 (F2), and the scan shift paths 241 delay cells where they took
+2,243 (F1). Two classes grew that the plan did not foresee: the delay cells on the bin RAMs' write data (15 to
+156) and on other register pins (205 to 558), on short paths between gated branches of the tree that R4 and
+the last stage's leaf swap made. On five windows such cells now stand on the accumulate loop's worst path (57
+to 90 ps), which still meets by +34.4 ps (release 1.4: +28.6 ps), so the claim of change S3 that no delay cell
+stands in a loop path no longer holds. The flow's last stage repairs hold to 9 ps on its own extraction,
+because on paths into the estimator's held sums it read hold at SS 3 ps better than sign-off did (run 26); it
+then kept +7.0 ps at SS and +8.0 ps at FF in sign-off.
+
 RTL freeze
 ----------
 
@@ -1403,7 +1452,8 @@ and its release run (run 15), and release 1.3, the ECO on release 1.2's layout, 
 and its release run (run 18). Release 1.3 has release 1.2's figures in every row of the table below but
 these: 46,450 synthesized and 52,072 placed cells, a cell area 0.087 um2 larger, and power 15 nW higher
 (55.7 mW either way). Release 1.4, the 1.2 GHz grade, was judged by its record run (run 22) and its release
-run (run 24) on one routed layout.
+run (run 24) on one routed layout, and release 1.5, its power and area recovery, by its record run (run 27) and
+its release run (run 28).
 
 .. list-table::
    :header-rows: 1
@@ -1413,13 +1463,16 @@ run (run 24) on one routed layout.
      - Release 1.1
      - Release 1.2
      - Release 1.4
+     - Release 1.5
    * - Clock, func mode
      - 1000 ps
      - 1000 ps
      - 909 ps
      - 833 ps
+     - 833 ps
    * - Die, core
      - 180.468 x 120.96 um (21,829.4 um2), core 173.988 x 116.64 um
+     - the same, frozen
      - the same, frozen
      - the same, frozen
      - the same, frozen
@@ -1428,55 +1481,66 @@ run (run 24) on one routed layout.
      - 46,376, 53,220, 12,477
      - 46,449, 52,071, 12,477
      - 48,122, 56,405, 12,550
+     - 47,345, 51,537, 12,103
    * - Utilization, final
      - 55.2%
      - 55.5%
      - 55.2%
      - 56.8%
+     - 54.5%
    * - Setup slack, SS, func
      - +36.9 ps
      - +25.7 ps (accumulate loop +46.0 ps, was +63.5 ps)
      - +34.3 ps (accumulate loop +39.2 ps)
      - +15.4 ps (accumulate loop +28.6 ps)
+     - +26.2 ps (accumulate loop +34.4 ps)
    * - Hold slack, FF, both modes
      - +8.1 ps
      - +6.9 ps
      - +7.0 ps
      - +7.0 ps
+     - +8.0 ps (SS +7.0 ps)
    * - Setup slack, SS, shift
      - +5.63 ns
      - +5.66 ns
      - +5.65 ns
      - +5.68 ns
+     - +5.70 ns
    * - Clock insertion delay and skew (clock report)
      - SS 228.1 ps and 30.3 ps, FF 141.3 ps and 19.9 ps
      - SS 241.0 ps and 33.7 ps, FF 149.8 ps and 26.4 ps
      - SS 237.1 ps and 27.7 ps, FF 147.4 ps and 20.2 ps
      - SS 237.4 ps and 27.4 ps, FF 148.6 ps and 19.7 ps
+     - SS 233.9 ps and 27.9 ps, FF 146.7 ps and 20.8 ps
    * - Flops and RAM clock pins behind clock gates
      - 9,529 of 12,478 flops (76.4%), 29 gates; RAM clock pins on the free clock
      - 9,529 of 12,477 flops (76.4%) and 17 of 17 RAM clock pins, 46 gates
      - the same as release 1.1
      - 9,529 of 12,550 flops (75.9%) and 17 of 17 RAM clock pins, 46 gates
+     - 10,365 of 12,103 flops (85.6%) and 17 of 17 RAM clock pins, 55 gates
    * - Static IR drop, worst rail
      - 6.4 mV (0.91%)
      - 4.2 mV (0.59%)
      - 4.4 mV (0.63%)
      - 4.6 mV (0.66%)
+     - 4.2 mV (0.60%)
    * - Power, sustained workload
      - 78.6 mW, of which 65.0 mW in the SRAMs
      - 52.4 mW, of which 40.5 mW in the SRAMs
      - 55.7 mW at 1.1 GHz, of which 42.6 mW in the SRAMs
      - 59.4 mW at 1.2 GHz, of which 44.7 mW in the SRAMs
+     - 52.5 mW at 1.2 GHz, of which 39.7 mW in the SRAMs
    * - SLVT share
      - 8.9%
      - 10.9%
      - 10.9%
      - 13.3%
+     - 11.1%
    * - Throughput, latency, lost samples
      - 4.0 pixels per cycle, 645 cycles, 0
      - the same
      - the same
+     - 4.0 pixels per cycle, 646 cycles, 0
      - 4.0 pixels per cycle, 646 cycles, 0
 
 Sizing parameter
