@@ -26,3 +26,4 @@ run,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,slvt_pc
 25_census,census,,,,,,8838,56405,13.3,56.8,"census of release 1.4's layout and record run before any change: 75% of gain RAM reads and 31% of bin RAM sum writes not needed; 1668 free-clock flops change in under 1% of cycles; 2243 of 2781 hold delay cells on scan shift links across clock leaves; 2294 SLVT cells on the scan_en tree"
 26_record_first,signoff,26.2,0,3.4,0,0,8360,51522,11.1,54.5,"first record run of release 1.5 (R1 to R5, F1, F2): SIGNOFF PASS, 52.54 mW; enable-stall report failed on the text count of F2's implementation-mode multicycle; hold at SS +3.4 ps against the flow's +6.5 ps, so the last stage repairs to 9 ps"
 27_record,signoff,26.2,0,7.0,0,0,8361,51537,11.1,54.5,"release 1.5 record run: SIGNOFF PASS (28 checks, goals 57 mW, 54000 cells, 8600 um2) and 10 own checks, 52.54 mW, hold FF +8.0 ps and SS +7.0 ps, latency 646; routed DEF e8ccaf6a..."
+28_release,signoff,26.2,0,7.0,0,0,8361,51537,11.1,54.5,"release 1.5: make signoff --release in a clean clone of 05b5744: SIGNOFF PASS with the release bars (29 checks, record matched) and 10 own checks in about 40 min; routed DEF as run 27; test command 14/14 on a clean clone"
