@@ -28,3 +28,12 @@ The record check compared every recorded figure with run 27's and found them equ
 Release 1.4's rebuild from its commit (``make release-1.4-views``, ``build/release_1.4``) was not run again
 for this release; the rebuild of run 24 was checked against release 1.4's routed DEF SHA-256 (d38f48e9...)
 once more and served the views comparison.
+
+After release 1.5 was declared, ``make release-1.5-views`` rebuilt it from commit 05b5744 in
+``build/release_1.5`` and checked its routed DEF:
+
+::
+
+  release-1.5-views: the routed DEF is release 1.5's, byte for byte (SHA-256 e8ccaf6a6280b22210cf6bc3318b182ff4256e7410f7e40bc3f93d8b3d355360)
+
+The test command passed on a clean clone of the declaring commit as well (14 passed, 0 failed).

@@ -42,7 +42,7 @@ four goals of the locked limits (throughput, lost samples, latency and die area)
 drop (1%), power (57.0 mW), period (at most 0.8334 ns), placed cells (54,000) and cell area (8,600 um2). Later
 commits change only documents, run records and the Makefile's table of releases, by which `make
 release-1.5-views` rebuilds release 1.5 from its commit in `build/release_1.5` and checks its routed DEF's
-SHA-256 (e8ccaf6a6280...). Left open: the three pending rows of the project's own and the weaknesses listed
+SHA-256 (e8ccaf6a6280...); it did so after the declaration, byte for byte (run 28's record). Left open: the three pending rows of the project's own and the weaknesses listed
 under Status.
 
 The hand-off views of release 1.5 come from `make views` (in `build/lamoille_pdaf/views/`) and are described,
