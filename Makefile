@@ -250,6 +250,60 @@ enable-stall-bad: $(FINAL_STAMP)
 		|| { echo "enable-stall-bad: FAIL (the false path was not counted)"; exit 1; }
 	@echo "enable-stall-bad: the false path in the func constraints failed the check"
 
+# worst hold slack of every endpoint at SS and FF on the final layout, one session a sign-off mode, against the
+# sign-off command's results for the same layout on its 100 worst hold endpoints of each corner
+HOLD_TABLES = $(BUILD)/reports/hold_func.tsv $(BUILD)/reports/hold_shift.tsv
+HOLD_TOLERANCE ?= 1.0
+HOLD_CORRELATION = python3 scripts/hold_correlation.py $(SIGNOFF_OUT)
+
+define hold_tables
+	@for mode in func shift; do \
+		$(FLOW_ENV) HOLD_MODE=$$mode $(PNR_RUN) -log $(BUILD)/logs/hold_$$mode.log scripts/hold_report.tcl > /dev/null \
+			|| { grep -E 'rror' $(BUILD)/logs/hold_$$mode.log; echo "$@: FAIL (no hold table for $$mode)"; exit 1; }; \
+		grep "^hold $$mode " $(BUILD)/logs/hold_$$mode.log; \
+	done
+endef
+
+hold-correlation: $(FINAL_STAMP)
+	$(hold_tables)
+	@$(HOLD_CORRELATION) $(HOLD_TABLES) --tolerance $(HOLD_TOLERANCE) > $(BUILD)/reports/hold_correlation.rpt; \
+		status=$$?; cat $(BUILD)/reports/hold_correlation.rpt; exit $$status
+
+# deliberate test bug: in a copy of the flow's tables the endpoint that differs most from sign-off is moved 3 ps
+# further away, which must fail under a tolerance that the tables themselves pass (1 ps over their largest
+# difference)
+HOLD_BAD := $(BUILD)/reports/hold_bad
+hold-correlation-bad: $(FINAL_STAMP)
+	$(hold_tables)
+	@mkdir -p $(HOLD_BAD)
+	@$(HOLD_CORRELATION) $(HOLD_TABLES) --tolerance 1000 > $(HOLD_BAD)/tables.rpt \
+		|| { cat $(HOLD_BAD)/tables.rpt; echo "hold-correlation-bad: FAIL (the flow's tables do not compare)"; exit 1; }
+	@awk '/^hold (SS|FF):/ { corner = $$2; match($$0, /largest difference [0-9.]+/); \
+			largest = substr($$0, RSTART + 19, RLENGTH - 19) + 0; first = 1; next } \
+		first && $$1 ~ /^[-+][0-9]/ { if (largest >= worst) { worst = largest; row = corner " " $$0 }; first = 0 } \
+		END { if (row == "") exit 1; print worst, row }' $(HOLD_BAD)/tables.rpt > $(HOLD_BAD)/moved.txt \
+		|| { echo "hold-correlation-bad: FAIL (no worst endpoint in the report)"; exit 1; }
+	@read largest corner difference signoff flow mode endpoint < $(HOLD_BAD)/moved.txt; \
+	case $$corner in SS:) side=slow;; FF:) side=fast;; *) echo "hold-correlation-bad: FAIL ($$corner)"; exit 1;; esac; \
+	case $$difference in -*) move=-3;; *) move=3;; esac; \
+	tolerance=$$(awk -v largest=$$largest 'BEGIN { print largest + 1 }'); \
+	$(HOLD_CORRELATION) $(HOLD_TABLES) --tolerance $$tolerance > $(HOLD_BAD)/good.rpt \
+		|| { cat $(HOLD_BAD)/good.rpt; echo "hold-correlation-bad: FAIL (the tables fail at $$tolerance ps)"; exit 1; }; \
+	for table in $(HOLD_TABLES); do \
+		awk -F '\t' -v OFS='\t' -v endpoint="$$endpoint" -v mode=$$mode -v side=$$side -v move=$$move \
+			'$$1 == endpoint && $$2 == mode && $$3 == side { $$4 = sprintf("%.3f", $$4 + move) } { print }' \
+			$$table > $(HOLD_BAD)/$$(basename $$table); \
+	done; \
+	moved=0; \
+	for table in $(HOLD_TABLES); do cmp -s $$table $(HOLD_BAD)/$$(basename $$table) || moved=1; done; \
+	[ $$moved = 1 ] || { echo "hold-correlation-bad: FAIL ($$endpoint not found in the tables)"; exit 1; }; \
+	if $(HOLD_CORRELATION) $(addprefix $(HOLD_BAD)/,$(notdir $(HOLD_TABLES))) --tolerance $$tolerance \
+		> $(HOLD_BAD)/bad.rpt; then \
+		echo "hold-correlation-bad: FAIL ($$endpoint moved by $$move ps passed)"; exit 1; fi; \
+	grep -q "^hold-correlation: $${corner%:} differs" $(HOLD_BAD)/bad.rpt \
+		|| { cat $(HOLD_BAD)/bad.rpt; echo "hold-correlation-bad: FAIL (not failed on the moved slack)"; exit 1; }; \
+	echo "hold-correlation-bad: $$endpoint ($$mode, $${corner%:}) moved by $$move ps failed the check at $$tolerance ps"
+
 # worst setup paths at SS in func mode by group, and worst hold paths at FF in both modes, from the sign-off
 # command's timing results for the final layout
 closure-paths:
@@ -538,7 +592,7 @@ compare-views: $(call stamp,views,VIEWS)
 		--def $(BUILD)/route/final.def --old-def $(COMPARE_DIR)/route/final.def \
 		--rst doc/views_$(COMPARE_RELEASE)_$(THIS_RELEASE).rst
 
-.PHONY: check-place check-place-bad enable-stall enable-stall-bad check-final clock-gating clock-gating-bad \
+.PHONY: check-place check-place-bad enable-stall enable-stall-bad hold-correlation hold-correlation-bad check-final clock-gating clock-gating-bad \
 	check-abstract check-abstract-bad closure-paths path-budget signoff signoff-bad compare-views eco-src eco-netlist \
 	eco-layout eco-gds eco-views eco-footprint eco-footprint-bad eco-netlist-synth eco-netlist-synth-bad readme-picture \
 	release-1.3-equiv release-1.3-equiv-bad
