@@ -22,7 +22,7 @@ GDS_FILES := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121
 
 RTL_FILES ?= $(wildcard rtl/pdaf_pkg.sv) $(sort $(filter-out rtl/pdaf_pkg.sv,$(wildcard rtl/*.sv)))
 SDC := constraints/$(TOP).sdc
-FLOW_COMMON := flow/settings.tcl flow/common.tcl $(PNR_HOOK)
+FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/extract.tcl $(PNR_HOOK)
 
 # each stage's stamp is named by a hash of its inputs' content and of the stage before it, so that a fresh
 # checkout with new file dates rebuilds nothing that is current.
@@ -41,9 +41,13 @@ VIEWS_KEY := $(call content_hash,$(FLOW_COMMON) flow/views.tcl $(SDC) scripts/sc
 
 stamp = $(STAMPS)/$(1)-$($(2)_KEY)
 
+# routed wires are extracted by OpenROAD, as sign-off extracts them
+EXTRACT_RUN := openroad -no_init -no_splash -exit
+
 FLOW_ENV = TOP='$(TOP)' BUILD='$(BUILD)' SDC='$(SDC)' PNR_HOOK='$(PNR_HOOK)' TECH_LEF='$(TECH_LEF)' \
 	CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' SLOW_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' \
-	FAST_LIBS='$(FAST_LIBS) $(MACRO_LIBS)' TYPICAL_LIBS='$(TYPICAL_LIBS) $(MACRO_LIBS)' PLATFORM_DIR='$(PLATFORM_DIR)'
+	FAST_LIBS='$(FAST_LIBS) $(MACRO_LIBS)' TYPICAL_LIBS='$(TYPICAL_LIBS) $(MACRO_LIBS)' PLATFORM_DIR='$(PLATFORM_DIR)' \
+	EXTRACT_RUN='$(EXTRACT_RUN)'
 
 # run_stage STAGE SCRIPT: run one flow step, keep its log, and leave only the new stamp of that stage
 define run_stage

@@ -1,4 +1,5 @@
-source [file join [file dirname [info script]] settings.tcl]
+set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir settings.tcl]
 
 # options of the layout tool's own, beyond OpenROAD's (tools/)
 if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
@@ -40,6 +41,16 @@ proc read_constraints {} {
   set_dont_use $::dont_use_cells
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer $::clock_wire_layer
+}
+
+# Routed wires are extracted from a DEF by OpenROAD's extractor, as sign-off extracts them. The layout tool's
+# own extraction put about a sixth more capacitance on the median net and less on some gated clock nets, so that
+# it read hold up to 4.6 ps better than sign-off on release 1.5's layout.
+proc extract_wires {def spef} {
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  set log $::build/logs/extract_[file rootname [file tail $spef]].log
+  exec {*}$::env(EXTRACT_RUN) -log $log [file join $::flow_dir extract.tcl] > /dev/null 2>@1
 }
 
 # each stage's database, DEF and netlist, by folder

@@ -12,8 +12,7 @@ check_placement -verbose
 save_stage routed
 
 # timing on the extracted wires, read for each corner
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef [stage_file routed spef]
+extract_wires [stage_file routed def] [stage_file routed spef]
 foreach corner {slow fast} {
   read_spef -corner $corner [stage_file routed spef]
 }

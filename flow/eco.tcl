@@ -3,19 +3,17 @@ source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 open_stage routed {slow fast}
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set spef [stage_file final spef]
 
-# one extraction, read for each corner, as sign-off times them
-proc extract_for_corners {} {
-  extract_parasitics -ext_model_file $::rules
-  write_spef $::spef
+# one extraction of a stage's DEF, read for each corner, as sign-off times them
+proc extract_for_corners {stage} {
+  extract_wires [stage_file $stage def] $::spef
   foreach corner {slow fast} {
     read_spef -corner $corner $::spef
   }
 }
 
-extract_for_corners
+extract_for_corners routed
 report_stage routed_extracted
 
 # the spread of the late clock arrivals at the registers within the tree's bound, with 2 ps in hand for the
@@ -117,7 +115,7 @@ if {$setup_slack < 0 || $hold_slack < $eco_hold_margin} {
   global_connect
   check_placement -verbose
   save_stage final
-  extract_for_corners
+  extract_for_corners final
 } else {
   puts [format "eco: setup %.1f ps, hold %.1f ps on extracted wires; nothing to repair" $setup_slack $hold_slack]
   global_connect

@@ -56,4 +56,6 @@ set ram_data_hold_buffer BUFx2_ASAP7_75t_R
 
 # routing
 set route_adjustments {M2-M7 0.25}
+# ohms a cut for the extraction, from the platform's RC settings (V9 as V8)
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

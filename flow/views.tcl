@@ -22,9 +22,7 @@ read_sdc $::env(VIEW_SDC)
 # reads them back
 set spef $views/${top}_$suffix.spef
 if {$mode eq "func"} {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
+  extract_wires [stage_file final def] $spef
 }
 read_spef $spef
 

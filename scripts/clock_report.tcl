@@ -6,8 +6,7 @@ set corner $::env(CLOCK_CORNER)
 set ::clock_tree_built 1
 open_stage $stage $corner
 if {[[[[ord::get_db_block] findBTerm clk] getNet] getWire] ne "NULL"} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::reports/clock_${stage}_$corner.spef
+  extract_wires [stage_file $stage def] $::reports/clock_${stage}_$corner.spef
   read_spef $::reports/clock_${stage}_$corner.spef
   set wires extracted
 } else {

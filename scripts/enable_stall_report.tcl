@@ -19,9 +19,8 @@ read_sdc $::env(SDC)
 if {$exceptions > 0} {
   error "the constraints of mode $mode apply $exceptions timing exceptions"
 }
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set spef $build/reports/enable_stall_$mode.spef
-write_spef $spef
+extract_wires [stage_file final def] $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }

@@ -7,8 +7,7 @@ open_stage $stage slow
 set ::env(TIMING_MODE) func
 read_sdc $::env(SDC)
 if {[[[[ord::get_db_block] findBTerm clk] getNet] getWire] ne "NULL"} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::reports/budget_$stage.spef
+  extract_wires [stage_file $stage def] $::reports/budget_$stage.spef
   read_spef $::reports/budget_$stage.spef
   set wires extracted
 } else {
