@@ -134,10 +134,105 @@ proc pin_arrival {iterm} {
   get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
 }
 
+# registers below a clock net, through clock buffers alone, as timer pins
+proc registers_below {net} {
+  set found {}
+  set nets [list $net]
+  while {$nets ne {}} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_clock_buffer $inst]} {
+        lappend nets [[output_iterm $inst] getNet]
+      } elseif {[string match SDF* [master_name $inst]]} {
+        lappend found [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $found
+}
+
+# mean late arrival at SS and early arrival at FF
+proc mean_arrivals {pins} {
+  set late 0.0
+  set early 0.0
+  foreach pin $pins {
+    set late [expr {$late + [get_property $pin arrival_max_rise]}]
+    set early [expr {$early + [get_property $pin arrival_min_rise]}]
+  }
+  list [expr {$late / [llength $pins]}] [expr {$early / [llength $pins]}]
+}
+
+# The tree builder sizes the clock gates from every threshold and balances their branches at SS only. A
+# branch that matches the free tree at SS can then arrive up to 8 ps away from it at FF, by the gate's threshold
+# and the branch's depth, and hold repair padded transfers between gated banks (the estimator's held and
+# scanned sums took 508 delay cells). Each gate takes the master, of any size in LVT or SLVT, whose branch stays
+# within clock_gate_tolerance of the free tree at SS and gives the best worst hold at FF into and out of its
+# registers, up to clock_gate_hold_goal; among those, the branch nearest the free tree at both corners wins, FF
+# deviations scaled to SS. The gate is then held against resizing. RVT is left out because an RVT gate's own
+# minimum low pulse (109 ps at SS) would set the block's clock pulse width.
+set free_pins [registers_below $clock_net]
+lassign [mean_arrivals $free_pins] free_late free_early
+set corner_ratio [expr {$free_late / $free_early}]
+puts [format "clock tree: free registers' mean arrival %.1f ps at SS, %.1f ps at FF" $free_late $free_early]
+foreach gate [instances_of ICG*] {
+  set clock_pin [$gate findITerm CLK]
+  if {[$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set gated_pins [registers_below [[$gate findITerm GCLK] getNet]]
+  if {[llength $gated_pins] == 0} {
+    continue
+  }
+  set data_pins {}
+  foreach pin $gated_pins {
+    lappend data_pins {*}[get_pins -of_objects [get_property $pin instance] -filter "name==D||name==QN"]
+  }
+  set before [master_name $gate]
+  set best ""
+  foreach size $clock_gate_masters {
+    $gate swapMaster [[ord::get_db] findMaster $size]
+    if {[pin_slew [$gate findITerm GCLK]] > $clock_max_slew} {
+      continue
+    }
+    lassign [mean_arrivals $gated_pins] late early
+    if {abs($late - $free_late) > $clock_gate_tolerance} {
+      continue
+    }
+    set deviation [expr {max(abs($late - $free_late), abs($early - $free_early) * $corner_ratio)}]
+    set hold $clock_gate_hold_goal
+    foreach pin $data_pins {
+      set hold [expr {min($hold, [get_property $pin slack_min])}]
+    }
+    if {$best eq "" || $hold > [lindex $best 4] + 0.2 ||
+        (abs($hold - [lindex $best 4]) <= 0.2 && $deviation < [lindex $best 1])} {
+      set best [list $size $deviation $late $early $hold]
+    }
+  }
+  if {$best eq ""} {
+    $gate swapMaster [[ord::get_db] findMaster $before]
+    puts "clock tree: [$gate getName] keeps $before, since no other master holds the clock slew and SS arrival"
+    continue
+  }
+  lassign $best size deviation late early hold
+  $gate swapMaster [[ord::get_db] findMaster $size]
+  $gate setDoNotTouch 1
+  puts [format "clock tree: %s %s to %s, %d registers %+.1f ps at SS, %+.1f ps at FF, hold %.1f ps at FF" \
+    [$gate getName] $before $size [llength $gated_pins] [expr {$late - $free_late}] [expr {$early - $free_early}] $hold]
+}
+
 # Each RAM's gates stand beside its clock pins, fed from the input net of the nearest leaf buffer or from a net
-# up to three levels above it. Of the taps and sizes within ram_clock_tolerance of the registers' mean arrival,
-# with the slew at the pins within the registers' bound, the one with the shortest gate delay wins, because the
-# read and write clocks part at the twin gates and their on-chip variation grows with that delay.
+# up to four levels above it, with the slew at the pins within the registers' bound. A bin RAM's write data
+# holds 50 ps after its write clock, and its short paths start at the window's forward, addend and select
+# registers, so its clocks run ahead of them: of the taps and sizes whose worst hold at the write data at FF,
+# with no delay cell, is at least ram_write_hold_goal, the latest wins, which costs the RAM's input paths least.
+# The gain RAM's gates take the registers' mean arrival within ram_clock_tolerance. Among equals the shortest
+# gate delay wins, because the read and write clocks part at the twin gates and their on-chip variation grows
+# with that delay.
 set target [register_mean_arrival]
 puts [format "clock tree: registers' mean arrival %.1f ps at the slow corner" $target]
 foreach {macro pins gates} $macro_clocks {
@@ -153,7 +248,7 @@ foreach {macro pins gates} $macro_clocks {
     }
   }
   set taps [list [[input_iterm $nearest] getNet]]
-  for {set level 0} {$level < 3} {incr level} {
+  for {set level 0} {$level < 4} {incr level} {
     set upper [[lindex $taps end] getFirstOutput]
     if {$upper eq "NULL" || ![is_clock_buffer [$upper getInst]]} {
       break
@@ -197,6 +292,10 @@ foreach {macro pins gates} $macro_clocks {
     set feed [list $split]
   }
 
+  set write_data {}
+  if {[[$macro getMaster] getName] eq $bin_ram_master} {
+    set write_data [get_pins "[$macro getName]/wdata_in*"]
+  }
   set best ""
   foreach tap $taps {
     foreach cell $feed {
@@ -220,33 +319,45 @@ foreach {macro pins gates} $macro_clocks {
       if {$slew > $clock_max_slew} {
         continue
       }
-      set fits [expr {abs($offset) <= $ram_clock_tolerance}]
+      if {$write_data ne ""} {
+        set hold Inf
+        foreach pin $write_data {
+          set hold [expr {min($hold, [get_property $pin slack_min])}]
+        }
+        set fits [expr {$hold >= $ram_write_hold_goal}]
+        set score [expr {$fits ? $offset : $hold}]
+      } else {
+        set hold ""
+        set fits [expr {abs($offset) <= $ram_clock_tolerance}]
+        set score [expr {-abs($offset)}]
+      }
       if {$best eq ""} {
         set better 1
       } elseif {$fits != [lindex $best 4]} {
         set better $fits
-      } elseif {$fits} {
-        set better [expr {$gate_delay < [lindex $best 5]}]
+      } elseif {abs($score - [lindex $best 6]) > 0.5} {
+        set better [expr {$score > [lindex $best 6]}]
       } else {
-        set better [expr {abs($offset) < abs([lindex $best 2])}]
+        set better [expr {$gate_delay < [lindex $best 5]}]
       }
       if {$better} {
-        set best [list $tap $size $offset $slew $fits $gate_delay]
+        set best [list $tap $size $offset $slew $fits $gate_delay $score $hold]
       }
     }
   }
   if {$best eq ""} {
     error "clock tree: no gate size keeps the clock slew at [$macro getName] within $clock_max_slew ps"
   }
-  lassign $best tap size offset slew fits gate_delay
+  lassign $best tap size offset slew fits gate_delay score hold
   foreach cell $feed {
     [clock_input $cell] connect $tap
   }
   foreach gate $gates {
     $gate swapMaster [[ord::get_db] findMaster $size]
   }
-  puts [format "clock tree: %s, %d gates on %s from net %s, %+.1f ps from the mean, gate delay %.1f ps, slew %.1f ps" \
-    [$macro getName] [llength $gates] $size [$tap getName] $offset $gate_delay $slew]
+  puts [format "clock tree: %s, %d gates on %s from net %s, %+.1f ps from the mean, gate delay %.1f ps, slew %.1f ps%s" \
+    [$macro getName] [llength $gates] $size [$tap getName] $offset $gate_delay $slew \
+    [expr {$hold eq "" ? "" : [format ", write data hold %.1f ps at FF" $hold]}]]
 }
 # the RAM gates moved and the split buffers are new, so they are legalized with the rest and join the grid
 global_connect
@@ -259,8 +370,7 @@ report_stage cts_tree
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 
-pad_ram_write_data placement
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+repair_hold $hold_margin placement
 detailed_placement
 optimize_mirroring
 check_placement -verbose

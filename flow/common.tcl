@@ -130,19 +130,168 @@ proc scan_twin {master} {
   return ""
 }
 
-# Each bin RAM's write data must hold 50 ps after the write clock (the RAM's view). The short paths to it start
-# at the sum's addend, select and forward registers, and hold repair pads them after the sum's last gate, on the
-# net that the accumulate loop shares. The outputs of those registers get the delay instead, where the loop
-# from the read data doesn't pass; hold repair then finishes what is left. Wires are estimated from the
-# placement or the global routes, as the stage has them.
-proc pad_ram_write_data {wires} {
+# The accumulate loop of each window runs from the bin RAM's read data and from the forward register through
+# the adders to the RAM's write data and back to the forward register, in one cycle. The forward registers are
+# those that the read data reaches and that reach the write data. Hold repair keeps off these nets, because a
+# delay cell there is setup lost on the loop; the clock tree plans the arrivals so that none is needed.
+proc is_cone_stop {inst} {
+  set master [$inst getMaster]
+  expr {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]}
+}
+
+proc signal_net {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    return NULL
+  }
+  return $net
+}
+
+# the nets that a set of nets reaches through logic (fanout) or that reach it (fanin), and the registers and
+# macros where the walk stops
+proc logic_cone {nets direction} {
+  set found {}
+  set stops {}
+  foreach net $nets {
+    dict set found [$net getName] $net
+  }
+  while {$nets ne {}} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set next {}
+    if {$direction eq "fanout"} {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_cone_stop $inst]} {
+          dict set stops [$inst getName] $inst
+          continue
+        }
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} {
+            lappend next [signal_net $out]
+          }
+        }
+      }
+    } else {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[is_cone_stop $inst]} {
+        dict set stops [$inst getName] $inst
+        continue
+      }
+      foreach in [$inst getITerms] {
+        if {[$in isInputSignal]} {
+          lappend next [signal_net $in]
+        }
+      }
+    }
+    foreach candidate $next {
+      if {$candidate ne "NULL" && ![dict exists $found [$candidate getName]]} {
+        dict set found [$candidate getName] $candidate
+        lappend nets $candidate
+      }
+    }
+  }
+  list $found $stops
+}
+
+proc pin_nets {inst pattern} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[string match $pattern [[$iterm getMTerm] getName]]} {
+      set net [signal_net $iterm]
+      if {$net ne "NULL"} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+proc output_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [signal_net $iterm] ne "NULL"} {
+      lappend nets [signal_net $iterm]
+    }
+  }
+  return $nets
+}
+
+proc data_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && ![$iterm isClocked] && [[$iterm getMTerm] getName] ni {SE SI}} {
+      set net [signal_net $iterm]
+      if {$net ne "NULL"} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+proc accumulate_loop_nets {} {
+  set loop {}
+  foreach ram [instances_of $::bin_ram_master] {
+    lassign [logic_cone [pin_nets $ram rdata_out*] fanout] ahead reached
+    lassign [logic_cone [pin_nets $ram wdata_in*] fanin] behind sources
+    set read_side [dict values $ahead]
+    set write_side [dict values $behind]
+    dict for {name register} $reached {
+      if {[dict exists $sources $name] && $register ne $ram} {
+        lappend read_side {*}[output_nets $register]
+        lappend write_side {*}[data_nets $register]
+      }
+    }
+    lassign [logic_cone $read_side fanout] ahead reached
+    lassign [logic_cone $write_side fanin] behind sources
+    dict for {name net} $ahead {
+      if {[dict exists $behind $name]} {
+        dict set loop [string map {\\ {}} $name] $net
+      }
+    }
+  }
+  return $loop
+}
+
+# hold repair with the loop's nets held, then released for later setup repair; the write data's registers are
+# padded first where the stage estimates its wires
+proc repair_hold {margin wires} {
+  set loop [accumulate_loop_nets]
+  dict for {name net} $loop {
+    $net setDoNotTouch 1
+  }
+  if {$wires ne ""} {
+    pad_ram_write_data $wires $loop
+  }
+  repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
+  dict for {name net} $loop {
+    $net setDoNotTouch 0
+  }
+  puts "hold repair: [dict size $loop] accumulate loop nets held"
+}
+
+# Each bin RAM's write data must hold 50 ps after the write clock (the RAM's view). The short paths to it that
+# remain after the clock tree's plan start at the sum's addend and select registers, which get the delay at
+# their outputs, off the loop; the forward register is on the loop and is left alone. Wires are estimated from
+# the placement or the global routes, as the stage has them.
+proc pad_ram_write_data {wires loop} {
   set data_pins [get_pins *u_bin_ram.u_macro/wdata_in*]
   for {set round 0} {$round < 3} {incr round} {
     set registers {}
     foreach path [find_timing_paths -path_delay min -corner fast -to $data_pins -group_path_count 100000 \
                     -endpoint_path_count 1 -slack_max $::hold_margin] {
       set register [get_property [get_property $path startpoint] instance]
-      if {![string match fake* [get_property $register ref_name]]} {
+      set output [get_pins -of_objects $register -filter "direction==output"]
+      if {![string match fake* [get_property $register ref_name]] &&
+          ![dict exists $loop [string map {\\ {}} [get_full_name [get_nets -of_objects $output]]]]} {
         dict set registers [get_full_name $register] $register
       }
     }

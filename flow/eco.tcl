@@ -84,7 +84,7 @@ if {$setup_slack < 0 || $hold_slack < $eco_hold_margin} {
   if {$setup_slack < 0} {
     repair_timing -setup -setup_margin $setup_margin
   }
-  repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
+  repair_hold $eco_hold_margin ""
   detailed_placement
 
   # nets of new, resized or moved cells lose their wires and are routed again

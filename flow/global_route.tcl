@@ -15,8 +15,7 @@ report_stage global_route_first
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-pad_ram_write_data global_routing
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+repair_hold $hold_margin global_routing
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -verbose -congestion_report_file $reports/congestion_repaired.rpt

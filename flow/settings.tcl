@@ -50,6 +50,15 @@ set clock_max_slew 60
 set ram_clock_gates {ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
 set ram_clock_split_buffer BUFx6f_ASAP7_75t_L
 set ram_clock_tolerance 6
+set ram_write_hold_goal 14
+set clock_gate_tolerance 6
+set clock_gate_hold_goal 14
+set clock_gate_masters {}
+foreach flavour {L SL} {
+  foreach size {1 2 3 4DC 5 5p33DC 6p67DC 8DC} {
+    lappend clock_gate_masters ICGx${size}_ASAP7_75t_$flavour
+  }
+}
 set hold_margin 10
 set hold_repair_options {}
 set ram_data_hold_buffer BUFx2_ASAP7_75t_R
