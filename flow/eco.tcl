@@ -63,10 +63,10 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 
-# the top reads hold inside the block 4 to 6 ps worse in flat timing, so the block keeps 6 ps. The repair aims
-# 3 ps higher, because this stage's extraction read the hold of paths into gated banks at SS up to 3 ps better
-# than sign-off did (release 1.5).
-set eco_hold_margin 9
+# The top reads hold inside the block 4 to 6 ps worse in flat timing, so the block keeps 6 ps. The repair aims
+# 1 ps higher, the most by which this stage's timing may differ from sign-off's on the worst hold paths
+# (make hold-correlation); on release 1.5's layout it differed by 0.14 ps at SS and 0.54 ps at FF.
+set eco_hold_margin 7
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 
