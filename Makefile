@@ -185,6 +185,36 @@ check-abstract-bad: $(VIEWS_STAMP)
 	@! $(CHECK_ABSTRACT) --lef $(BUILD)/reports/bad_views/band.lef
 	@echo "check-abstract-bad: the obstruction in the band failed the check"
 
+# every port's buffer at its pin on the final layout: an input's single load and an output's driver within
+# 5 um of the pin. The clock port has no buffer.
+PORT_BUFFERS = python3 scripts/port_buffers.py --lef $(CELL_LEFS) $(MACRO_LEFS) --skip clk --limit 5
+
+port-buffers: $(FINAL_STAMP)
+	@$(PORT_BUFFERS) --rst $(BUILD)/reports/port_buffers.rst -- $(BUILD)/route/final.def
+
+# deliberate test bug: the buffer of m_axis_tdata[32], which stands within 5 um of its pin in release 1.5 too,
+# moved 20 um west in a copy of the routed DEF. The check must fail and name that port.
+PORT_BUFFERS_BAD := $(BUILD)/reports/bad_port_buffers
+PORT_BUFFERS_BAD_PORT := m_axis_tdata[32]
+port-buffers-bad: $(FINAL_STAMP)
+	@mkdir -p $(PORT_BUFFERS_BAD)
+	@awk -v port='$(PORT_BUFFERS_BAD_PORT)' -v west=20 ' \
+		NR == FNR { if ($$1 == "-" && $$2 == port && $$3 == "(" && $$4 == "PIN") cell = $$8; next } \
+		/^UNITS DISTANCE MICRONS/ { units = $$4 } \
+		/^COMPONENTS/ { inside = 1 } \
+		/^END COMPONENTS/ { inside = 0 } \
+		inside && cell != "" && $$1 == "-" && $$2 == cell { \
+			for (i = 3; i + 2 <= NF; i++) if ($$i == "PLACED" || $$i == "FIXED") $$(i + 2) -= west * units \
+		} \
+		{ print }' $(BUILD)/route/final.def $(BUILD)/route/final.def > $(PORT_BUFFERS_BAD)/final.def
+	@! cmp -s $(BUILD)/route/final.def $(PORT_BUFFERS_BAD)/final.def \
+		|| { echo "port-buffers-bad: FAIL (the copy is unchanged)"; exit 1; }
+	@if $(PORT_BUFFERS) -- $(PORT_BUFFERS_BAD)/final.def > $(PORT_BUFFERS_BAD)/check.log; then \
+		echo "port-buffers-bad: FAIL (the moved buffer passed)"; exit 1; fi
+	@grep -F 'port buffers: $(PORT_BUFFERS_BAD_PORT): ' $(PORT_BUFFERS_BAD)/check.log \
+		|| { echo "port-buffers-bad: FAIL (the check did not name $(PORT_BUFFERS_BAD_PORT))"; exit 1; }
+	@echo "port-buffers-bad: the buffer moved 20 um west failed the check"
+
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 check-floorplan: $(call stamp,place,PLACE)
@@ -596,10 +626,10 @@ compare-views: $(call stamp,views,VIEWS)
 		--def $(BUILD)/route/final.def --old-def $(COMPARE_DIR)/route/final.def \
 		--rst doc/views_$(COMPARE_RELEASE)_$(THIS_RELEASE).rst
 
-.PHONY: check-place check-place-bad enable-stall enable-stall-bad hold-correlation hold-correlation-bad check-final clock-gating clock-gating-bad \
-	check-abstract check-abstract-bad closure-paths path-budget signoff signoff-bad compare-views eco-src eco-netlist \
-	eco-layout eco-gds eco-views eco-footprint eco-footprint-bad eco-netlist-synth eco-netlist-synth-bad readme-picture \
-	release-1.3-equiv release-1.3-equiv-bad
+.PHONY: check-place check-place-bad enable-stall enable-stall-bad hold-correlation hold-correlation-bad check-final \
+	clock-gating clock-gating-bad check-abstract check-abstract-bad port-buffers port-buffers-bad closure-paths \
+	path-budget signoff signoff-bad compare-views eco-src eco-netlist eco-layout eco-gds eco-views eco-footprint \
+	eco-footprint-bad eco-netlist-synth eco-netlist-synth-bad readme-picture release-1.3-equiv release-1.3-equiv-bad
 
 include tools/checks.mk
 
