@@ -633,9 +633,10 @@ compare-views: $(call stamp,views,VIEWS)
 
 include tools/checks.mk
 
-# every cell of a routed layout by class, with the delay cells of hold repair by endpoint, the SLVT cells by
-# setup slack and the scan links by clock leaf. Any build folder can be counted (CENSUS_BUILD), read only; the
-# totals must equal the sign-off figures of that layout, by default those of this release's record run.
+# every cell of a routed layout by class, with the delay cells of hold repair by endpoint and those on the
+# accumulate loop by window, the SLVT cells by setup slack and the scan links by clock leaf. Any build folder
+# can be counted (CENSUS_BUILD), read only; the totals must equal the sign-off figures of that layout, by
+# default those of this release's record run.
 CENSUS_BUILD ?= $(BUILD)
 CENSUS_OUT ?= $(BUILD)/reports
 CENSUS_FIGURES ?= $(RELEASE_FIGURES_$(THIS_RELEASE))

@@ -6,7 +6,7 @@ from collections import Counter, defaultdict
 
 COLUMNS = ["name", "master", "vt", "area", "class", "stage", "endpoint", "mode", "corner", "sink", "launch",
            "capture", "leaf", "skew", "derate", "hold_slack", "delay", "delay_cells", "clock_net", "setup_slack",
-           "implement_slack", "implement_start"]
+           "implement_slack", "implement_start", "loop", "loop_from"]
 
 CLASSES = {
     "synth_logic": "Synthesized logic",
@@ -39,6 +39,8 @@ STAGES = {
 }
 
 CORNERS = {"fast": "FF", "slow": "SS"}
+WINDOWS = 8
+LOOP_SOURCES = {"read", "forward", "both"}
 VTS = {"L", "R", "SL"}
 SLACK_BINS = [(None, 10.0, "below 10 ps"), (10.0, 25.0, "10 to 25 ps"), (25.0, 50.0, "25 to 50 ps"),
               (50.0, 100.0, "50 to 100 ps"), (100.0, None, "100 ps and above")]
@@ -104,6 +106,11 @@ def read_census(path):
                         raise CensusError(f"line {line_number}: delay cell {name} has leaf {row['leaf']!r}")
                     for column in ("skew", "derate"):
                         row[column] = number(row, column, line_number)
+            if row["loop"] != "-" or row["loop_from"] != "-":
+                if row["class"] != "hold_delay" or not row["loop"].isdigit() or row["loop_from"] not in LOOP_SOURCES:
+                    raise CensusError(f"line {line_number}: {name} of class {row['class']} has loop {row['loop']!r} "
+                                      f"from {row['loop_from']!r}")
+                row["loop"] = int(row["loop"])
             if row["class"] == "flop" and row["leaf"] != "-":
                 if row["leaf"] not in ("same", "different") or not row["delay_cells"].isdigit():
                     raise CensusError(f"line {line_number}: flop {name} has a malformed scan link")
@@ -147,6 +154,18 @@ def stage_text(rows):
     return ", ".join(f"{STAGES[stage]} {grouped(counts[stage])}" for stage in STAGES if counts[stage])
 
 
+def from_read(rows):
+    return [row for row in rows if row["loop_from"] in ("read", "both")]
+
+
+def loop_windows(rows):
+    windows = defaultdict(list)
+    for row in rows:
+        if row["loop"] != "-":
+            windows[row["loop"]].append(row)
+    return {window: windows[window] for window in range(max(WINDOWS, max(windows, default=0) + 1))}
+
+
 def census_rst(rows, source, cells_figure, area_figure):
     total_area = sum(row["area"] for row in rows)
     by_class = defaultdict(list)
@@ -188,8 +207,27 @@ def census_rst(rows, source, cells_figure, area_figure):
                      ", ".join(modes) or "none", ", ".join(corners) or "none", stage_text(members) or "none"])
     body.append(["Total", grouped(len(delays)), area_text(sum(row["area"] for row in delays)), "", "",
                  stage_text(delays)])
+    loop = [row for row in delays if row["loop"] != "-"]
+    body.append(["Accumulate loop paths (part of the total)", grouped(len(loop)),
+                  area_text(sum(row["area"] for row in loop)),
+                  ", ".join(sorted({mode for row in loop for mode in row["mode"].split(",")})) or "none",
+                  ", ".join(sorted({CORNERS[row["corner"]] for row in loop})) or "none", stage_text(loop) or "none"])
     lines += list_table("Delay cells of hold repair by endpoint", [30, 10, 12, 12, 8, 40],
                         ["Endpoint", "Cells", "Area (um2)", "Mode", "Corner", "Inserted at (stage: cells)"], body)
+    lines.append(
+        "A delay cell stands on an accumulate loop path when it lies in the fan-out of a window's RAM read data "
+        "(rdata_out) or forward register outputs (written_word) and in the fan-in of the same window's forward "
+        "register D pins or RAM write data (wdata_in), through combinational cells alone. These cells are "
+        "counted under their endpoint above as well, so the loop line is a part of the total, not added to it. "
+        "Cells that only the forward register's outputs reach are the delays that the flow puts on the outputs "
+        "of the registers ahead of the RAM write data.")
+    lines.append("")
+    windows = loop_windows(rows)
+    lines += list_table("Delay cells on accumulate loop paths by window", [20, 10, 14, 12, 40],
+                        ["Window", "Cells", "Reached from the read data", "Area (um2)", "Inserted at (stage: cells)"],
+                        [[str(window), grouped(len(members)), grouped(len(from_read(members))),
+                          area_text(sum(row["area"] for row in members)), stage_text(members) or "none"]
+                         for window, members in windows.items()])
 
     lines.append(
         "The setup slack of an SLVT cell is the worst slack of the paths through it at SS in func mode. Cells with "
@@ -288,6 +326,13 @@ def main():
         for failure in failures:
             print(f"cell-census: FAIL ({failure})")
         return 1
+
+    # the loop's delay cells are printed even when there are none, since a target holds them to zero
+    windows = loop_windows(rows)
+    print(f"cell census: accumulate loop delay cells {sum(len(members) for members in windows.values())}, "
+          f"{sum(len(from_read(members)) for members in windows.values())} of them reached from the RAM read data "
+          f"(by window, all and from the read data: "
+          f"{', '.join(f'{window} {len(members)}/{len(from_read(members))}' for window, members in windows.items())})")
 
     text = census_rst(rows, f"{arguments.tsv}, the census of {layout}", arguments.cells, arguments.area)
     if not arguments.rst:

@@ -179,7 +179,7 @@ foreach inst [$block getInsts] {
   regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> vt
   dict set cells $name [dict create master [$master getName] vt $vt area $area class [cell_class $inst] \
     stage [stage_of $name] endpoint - mode - corner - sink - launch - capture - leaf - skew - hold_slack - \
-    delay - delay_cells - derate - clock_net - setup_slack - implement_slack - implement_start -]
+    delay - delay_cells - derate - clock_net - setup_slack - implement_slack - implement_start - loop - loop_from -]
 }
 puts "cell census: [dict size $cells] cells"
 
@@ -487,6 +487,162 @@ foreach name [lsort [dict keys $cells]] {
 }
 puts "cell census: $delay_count delay cells of hold repair traced"
 
+# accumulate loop: from a window's RAM read data and forward register outputs, through combinational cells
+# alone, to the forward register's D pins and the RAM's write data
+proc is_combinational {inst} {
+  expr {[[$inst getMaster] getType] ne "BLOCK" && ![regexp {^(ICG|SDF|DFF|DHL|DLL|ASYNC_DFF)} [master_name $inst]]}
+}
+
+proc fan_out {nets} {
+  set reached {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lreplace $nets end end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_combinational $inst] || [dict exists $reached $inst]} {
+        continue
+      }
+      dict set reached $inst 1
+      foreach output [output_iterms $inst] {
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $reached
+}
+
+proc fan_in {nets} {
+  set reached {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lreplace $nets end end]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![is_combinational $inst] || [dict exists $reached $inst]} {
+      continue
+    }
+    dict set reached $inst 1
+    foreach input [input_iterms $inst] {
+      if {[$input getNet] ne "NULL"} {
+        lappend nets [$input getNet]
+      }
+    }
+  }
+  return $reached
+}
+
+proc pin_nets {iterms} {
+  set nets {}
+  foreach iterm $iterms {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+proc timer_pins {iterms} {
+  set pins {}
+  foreach iterm $iterms {
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  return $pins
+}
+
+set loop_windows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK" &&
+      [regexp {^(.*\.g_window\[([0-9]+)\]\.u_window)\.u_bin_ram\.u_macro$} [plain_name [$inst getName]] -> scope window]} {
+    dict set loop_windows $window [dict create scope $scope ram $inst]
+  }
+}
+if {[dict size $loop_windows] == 0} {
+  error "cell census: no bin RAM of a window"
+}
+
+set loop_count 0
+foreach window [lsort -integer [dict keys $loop_windows]] {
+  set scope [dict get $loop_windows $window scope]
+  set ram [dict get $loop_windows $window ram]
+  set read_starts {}
+  set forward_starts {}
+  set ends {}
+  set start_cells [list $ram]
+  foreach iterm [$ram getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[string match rdata_out* $pin]} {
+      lappend read_starts $iterm
+    } elseif {[string match wdata_in* $pin]} {
+      lappend ends $iterm
+    }
+  }
+  set forward_flops 0
+  foreach name [dict keys $cells] {
+    if {[string first "$scope.written_word\[" $name] != 0 || [dict get $cells $name class] ne "flop"} {
+      continue
+    }
+    set flop [dict get $by_name $name]
+    incr forward_flops
+    lappend start_cells $flop
+    lappend forward_starts {*}[output_iterms $flop]
+    lappend ends [$flop findITerm D]
+  }
+  if {[llength $read_starts] == 0 || [llength $ends] == 0 || $forward_flops == 0} {
+    error "cell census: window $window has [llength $read_starts] RAM read data pins, [llength $ends] loop ends and\
+      $forward_flops forward register flops"
+  }
+
+  set fan_in_cells [fan_in [pin_nets $ends]]
+  set from_read [fan_out [pin_nets $read_starts]]
+  set from_forward [fan_out [pin_nets $forward_starts]]
+  set loop_cells 0
+  set loop_delays {}
+  dict for {inst flag} [dict merge $from_read $from_forward] {
+    if {![dict exists $fan_in_cells $inst]} {
+      continue
+    }
+    incr loop_cells
+    set name [plain_name [$inst getName]]
+    if {[dict exists $cells $name] && [dict get $cells $name class] eq "hold_delay"} {
+      lappend loop_delays $inst
+    }
+  }
+  puts "cell census: accumulate loop of window $window, $loop_cells cells, [llength $loop_delays] delay cells"
+
+  # each loop delay cell with its worst hold path, and the hold and setup slack of the loop's own paths through it
+  set loop_starts [get_cells [lmap inst $start_cells {$inst getName}]]
+  set loop_ends [timer_pins $ends]
+  foreach inst [lsort -command compare_names $loop_delays] {
+    set name [plain_name [$inst getName]]
+    dict set cells $name loop $window
+    incr loop_count
+    set output_iterm [lindex [output_iterms $inst] 0]
+    set output [timer_pins [list $output_iterm]]
+    set corner [dict get $cells $name corner]
+    set path [worst_hold_path $output $corner]
+    set loop_path [worst_hold_path $output $corner -from $loop_starts -to $loop_ends]
+    set setup_path [lindex [find_timing_paths -through $output -path_delay max -corner slow -group_path_count 1] 0]
+    set reached_read [dict exists $from_read $inst]
+    set reached_forward [dict exists $from_forward $inst]
+    set source [expr {$reached_read && $reached_forward ? "both" : ($reached_read ? "read" : "forward")}]
+    dict set cells $name loop_from $source
+    puts [format "cell census: loop delay cell %s window %s from %s drives %s, added at %s; worst hold %s to %s at\
+      %s, slack %.2f ps; loop hold slack %s ps; setup slack at slow %s ps" $name $window $source \
+      [plain_name [[$output_iterm getNet] getName]] [dict get $cells $name stage] \
+      [plain_name [get_full_name [get_property $path startpoint]]] \
+      [plain_name [get_full_name [get_property $path endpoint]]] $corner [get_property $path slack] \
+      [expr {$loop_path eq "" ? "-" : [format %.2f [get_property $loop_path slack]]}] \
+      [expr {$setup_path eq "" ? "-" : [format %.2f [get_property $setup_path slack]]}]]
+  }
+}
+puts "cell census: accumulate loop delay cells $loop_count"
+
 # every scan flop's link from the flop or port ahead of it in the chain, with the delay cells between them
 foreach name [lsort [dict keys $cells]] {
   if {[dict get $cells $name class] ne "flop"} {
@@ -588,7 +744,7 @@ foreach name $slvt_cells {
 puts "cell census: [llength $slvt_cells] SLVT cells timed at SS in func mode"
 
 set columns {master vt area class stage endpoint mode corner sink launch capture leaf skew derate hold_slack delay
-  delay_cells clock_net setup_slack implement_slack implement_start}
+  delay_cells clock_net setup_slack implement_slack implement_start loop loop_from}
 file mkdir [file dirname $census_tsv]
 set stream [open $census_tsv w]
 puts $stream "# cell census of $build/route/final.odb, written by scripts/cell_census.tcl"
