@@ -617,18 +617,43 @@ release-1.3-equiv-bad:
 COMPARE_RELEASE ?= 1.4
 THIS_RELEASE := 1.5
 COMPARE_DIR := $(call release_layout,$(COMPARE_RELEASE))
+# each port's pin capacitance in every Liberty view stays within 0.3 fF or 10% of release 1.4's, the last
+# release before 1.6 whose port buffers all stood at their pins
+PIN_CAPACITANCE_BOUND_1.4 := 0.3,10
+PIN_CAPACITANCE_BOUND ?= $(PIN_CAPACITANCE_BOUND_$(COMPARE_RELEASE))
+COMPARE_VIEWS = python3 scripts/compare_views.py --old $(COMPARE_DIR)/views --old-label $(COMPARE_RELEASE) \
+	$(if $(PIN_CAPACITANCE_BOUND),--pin-capacitance-bound $(PIN_CAPACITANCE_BOUND))
+
 compare-views: $(call stamp,views,VIEWS)
 	@test -s $(COMPARE_DIR)/views/MANIFEST.txt || { echo "compare-views: run make release-$(COMPARE_RELEASE)-views first"; exit 1; }
-	@python3 scripts/compare_views.py --old $(COMPARE_DIR)/views --new $(VIEWS) \
-		--old-label $(COMPARE_RELEASE) --new-label $(THIS_RELEASE) \
+	@$(COMPARE_VIEWS) --new $(VIEWS) --new-label $(THIS_RELEASE) \
 		--old-clock $(COMPARE_DIR)/reports --new-clock $(BUILD)/reports \
 		--old-signoff $(RELEASE_FIGURES_$(COMPARE_RELEASE)) --new-signoff $(SIGNOFF_OUT)/report.json \
 		--def $(BUILD)/route/final.def --old-def $(COMPARE_DIR)/route/final.def \
 		--rst doc/views_$(COMPARE_RELEASE)_$(THIS_RELEASE).rst
 
+# deliberate test bug: a copy of this layout's views with one output pin's capacitance 1 fF higher in the SS
+# func model must fail the bound against release 1.4
+COMPARE_VIEWS_BAD := $(BUILD)/reports/bad_views_capacitance
+compare-views-bad: $(call stamp,views,VIEWS)
+	@test -n "$(PIN_CAPACITANCE_BOUND)" || { echo "compare-views-bad: no pin capacitance bound against release $(COMPARE_RELEASE)"; exit 1; }
+	@test -s $(COMPARE_DIR)/views/MANIFEST.txt || { echo "compare-views-bad: run make release-$(COMPARE_RELEASE)-views first"; exit 1; }
+	@rm -rf $(COMPARE_VIEWS_BAD) && mkdir -p $(COMPARE_VIEWS_BAD)
+	@cp $(VIEWS)/* $(COMPARE_VIEWS_BAD)/
+	@awk '/pin\("m_axis_tlast"\)/ { inside = 1 } \
+		inside && $$1 == "capacitance" { sub(/[0-9.]+;/, sprintf("%.4f;", $$3 + 1.0)); inside = 0 } { print }' \
+		$(VIEWS)/$(TOP)_ss_func.lib > $(COMPARE_VIEWS_BAD)/$(TOP)_ss_func.lib
+	@! cmp -s $(VIEWS)/$(TOP)_ss_func.lib $(COMPARE_VIEWS_BAD)/$(TOP)_ss_func.lib \
+		|| { echo "compare-views-bad: FAIL (the model is unchanged)"; exit 1; }
+	@if $(COMPARE_VIEWS) --new $(COMPARE_VIEWS_BAD) > $(COMPARE_VIEWS_BAD)/compare.log 2>&1; then \
+		echo "compare-views-bad: FAIL (the raised pin capacitance passed)"; exit 1; fi
+	@grep -q 'beyond the bound in ss_func (first: ss_func m_axis_tlast' $(COMPARE_VIEWS_BAD)/compare.log \
+		|| { tail -3 $(COMPARE_VIEWS_BAD)/compare.log; echo "compare-views-bad: FAIL (not failed on m_axis_tlast)"; exit 1; }
+	@echo "compare-views-bad: m_axis_tlast 1 fF higher in the SS func model failed the bound against release $(COMPARE_RELEASE)"
+
 .PHONY: check-place check-place-bad enable-stall enable-stall-bad hold-correlation hold-correlation-bad check-final \
 	clock-gating clock-gating-bad check-abstract check-abstract-bad port-buffers port-buffers-bad closure-paths \
-	path-budget signoff signoff-bad compare-views eco-src eco-netlist eco-layout eco-gds eco-views eco-footprint \
+	path-budget signoff signoff-bad compare-views compare-views-bad eco-src eco-netlist eco-layout eco-gds eco-views eco-footprint \
 	eco-footprint-bad eco-netlist-synth eco-netlist-synth-bad readme-picture release-1.3-equiv release-1.3-equiv-bad
 
 include tools/checks.mk

@@ -241,7 +241,9 @@ def arc_name(key):
     return f"{pin}{source} {timing_type}{' early' if early else ''}"
 
 
-def compare_liberty(rows, name, old_path, new_path):
+def compare_liberty(rows, name, old_path, new_path, bound=None):
+    """Compare two Liberty models. With a bound (fF, fraction), return the pins whose capacitance moved by more
+    than the larger of the two."""
     old = liberty_model(old_path)
     new = liberty_model(new_path)
     label = f"{name} lib"
@@ -259,6 +261,25 @@ def compare_liberty(rows, name, old_path, new_path):
         f"changed (max {worst_change * 100:+.2f}% on {worst_pin}, {missing} pins in one only)"
     rows.append((f"{label} pin capacitance", f"{len(old['capacitance'])} pins",
                  f"{len(new['capacitance'])} pins", status))
+    beyond = []
+    if bound is not None:
+        absolute, relative = bound
+        worst_pin, worst_excess = None, None
+        for pin in common:
+            before, after = old["capacitance"][pin], new["capacitance"][pin]
+            allowed = max(absolute, relative * before)
+            excess = abs(after - before) - allowed
+            if worst_excess is None or excess > worst_excess:
+                worst_pin, worst_excess = pin, excess
+            if excess > 0:
+                beyond.append(f"{name} {pin} {before:.3f} to {after:.3f} fF")
+        if missing:
+            beyond.append(f"{name}: {missing} pins in one model only")
+        worst = worst_pin and (f"{worst_pin} {old['capacitance'][worst_pin]:.3f} to "
+                               f"{new['capacitance'][worst_pin]:.3f} fF")
+        rows.append((f"{label} pin capacitance within {absolute} fF or {relative * 100:.0f}%",
+                     f"{len(common)} pins", f"{len(common) - len(beyond)} within",
+                     f"changed ({len(beyond)} beyond the bound)" if beyond else f"within the bound (closest {worst})"))
 
     if len(old["clock_pins"]) != 1 or len(new["clock_pins"]) != 1:
         fail(f"expected one clock pin in {old_path} and {new_path}")
@@ -291,6 +312,7 @@ def compare_liberty(rows, name, old_path, new_path):
         rows.append((item, str(old["leakage"]), str(new["leakage"]), "changed"))
     else:
         compare_numbers(rows, item, old["leakage"], new["leakage"])
+    return beyond
 
 
 def read_scan_chains(path):
@@ -502,6 +524,9 @@ def main():
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--old-def", dest="old_def_file")
     parser.add_argument("--rst")
+    parser.add_argument("--pin-capacitance-bound", metavar="FF,PERCENT",
+                        help="fail where a port's pin capacitance in a Liberty model moved by more than the larger of "
+                             "FF femtofarads and PERCENT percent of the old value")
     args = parser.parse_args()
     if bool(args.old_clock) != bool(args.new_clock) or bool(args.old_signoff) != bool(args.new_signoff):
         parser.error("--old-clock and --new-clock, and --old-signoff and --new-signoff, are given in pairs")
@@ -620,9 +645,20 @@ def main():
         fail(f"no Liberty model in both {args.old} and {args.new}")
     rows.append(("Liberty models", " ".join(sorted(old_libs)), " ".join(sorted(new_libs)),
                  "same" if old_libs == new_libs else "changed"))
+    bound = None
+    if args.pin_capacitance_bound:
+        try:
+            absolute, percent = (float(part) for part in args.pin_capacitance_bound.split(","))
+        except ValueError:
+            fail(f"--pin-capacitance-bound takes FF,PERCENT, not {args.pin_capacitance_bound}")
+        bound = (absolute, percent / 100.0)
     for name in CORNER_MODES:
         if name in old_libs and name in new_libs:
-            compare_liberty(rows, name, view(args.old, f"_{name}.lib"), view(args.new, f"_{name}.lib"))
+            beyond = compare_liberty(rows, name, view(args.old, f"_{name}.lib"), view(args.new, f"_{name}.lib"), bound)
+            if beyond:
+                faults.append(f"{len(beyond)} pin capacitances beyond the bound in {name} (first: {beyond[0]})")
+    if bound and old_libs != new_libs:
+        faults.append("the Liberty models differ, so not every view's pin capacitance was compared")
 
     # constraints of the views
     for mode in MODES:
