@@ -39,10 +39,11 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 figure = "ir_drop_pct"
 max = 1
 
-# release 1.5 target at 1.2 GHz: the workload power with the 2 mW per SRAM, at most 57 mW (60 mW up to release 1.4)
+# release 1.6 target at 1.2 GHz: the workload power with the 2 mW per SRAM, at most 53.5 mW (57 mW in release 1.5,
+# 60 mW up to release 1.4)
 [[goal]]
 figure = "power_mw"
-max = 57.0
+max = 53.5
 
 # release 1.5 targets: placed cells and their area, fill, taps and macros left out
 [[goal]]
