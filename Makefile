@@ -189,14 +189,19 @@ check-abstract-bad: $(VIEWS_STAMP)
 # 5 um of the pin. The clock port has no buffer.
 PORT_BUFFERS = python3 scripts/port_buffers.py --lef $(CELL_LEFS) $(MACRO_LEFS) --skip clk --limit 5
 
-port-buffers: $(FINAL_STAMP)
-	@$(PORT_BUFFERS) --rst $(BUILD)/reports/port_buffers.rst -- $(BUILD)/route/final.def
+# the buffers are fixed after placement, so the check also runs on the placed DEF (PORT_BUFFERS_STAGE=place)
+PORT_BUFFERS_STAGE ?= final
+PORT_BUFFERS_DEF := $(if $(filter place,$(PORT_BUFFERS_STAGE)),$(BUILD)/place/placed.def,$(BUILD)/route/final.def)
+PORT_BUFFERS_STAMP := $(if $(filter place,$(PORT_BUFFERS_STAGE)),$(call stamp,place,PLACE),$(FINAL_STAMP))
+
+port-buffers: $(PORT_BUFFERS_STAMP)
+	@$(PORT_BUFFERS) --rst $(BUILD)/reports/port_buffers_$(PORT_BUFFERS_STAGE).rst -- $(PORT_BUFFERS_DEF)
 
 # deliberate test bug: the buffer of m_axis_tdata[32], which stands within 5 um of its pin in release 1.5 too,
 # moved 20 um west in a copy of the routed DEF. The check must fail and name that port.
 PORT_BUFFERS_BAD := $(BUILD)/reports/bad_port_buffers
 PORT_BUFFERS_BAD_PORT := m_axis_tdata[32]
-port-buffers-bad: $(FINAL_STAMP)
+port-buffers-bad: $(PORT_BUFFERS_STAMP)
 	@mkdir -p $(PORT_BUFFERS_BAD)
 	@awk -v port='$(PORT_BUFFERS_BAD_PORT)' -v west=20 ' \
 		NR == FNR { if ($$1 == "-" && $$2 == port && $$3 == "(" && $$4 == "PIN") cell = $$8; next } \
@@ -206,8 +211,8 @@ port-buffers-bad: $(FINAL_STAMP)
 		inside && cell != "" && $$1 == "-" && $$2 == cell { \
 			for (i = 3; i + 2 <= NF; i++) if ($$i == "PLACED" || $$i == "FIXED") $$(i + 2) -= west * units \
 		} \
-		{ print }' $(BUILD)/route/final.def $(BUILD)/route/final.def > $(PORT_BUFFERS_BAD)/final.def
-	@! cmp -s $(BUILD)/route/final.def $(PORT_BUFFERS_BAD)/final.def \
+		{ print }' $(PORT_BUFFERS_DEF) $(PORT_BUFFERS_DEF) > $(PORT_BUFFERS_BAD)/final.def
+	@! cmp -s $(PORT_BUFFERS_DEF) $(PORT_BUFFERS_BAD)/final.def \
 		|| { echo "port-buffers-bad: FAIL (the copy is unchanged)"; exit 1; }
 	@if $(PORT_BUFFERS) -- $(PORT_BUFFERS_BAD)/final.def > $(PORT_BUFFERS_BAD)/check.log; then \
 		echo "port-buffers-bad: FAIL (the moved buffer passed)"; exit 1; fi
