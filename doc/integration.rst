@@ -168,6 +168,177 @@ clock pin, and gives the mean and the spread of the late arrivals. The three cop
 tree, so the top balances them by giving each ``clk`` pin the same arrival. The tree of the top must absorb
 the block's insertion delay for paths between the top's registers and the block's ports (see Port budgets).
 
+Clock pin minimum pulse width
+-----------------------------
+
+Each Liberty view gives ``clk`` a minimum pulse width, high and low, as a table over the input slew at the pin
+(0 to about 319 ps). It is the pulse that the pin must see so that every clock sink inside the block still gets
+the pulse that its own cell requires. For each register and clock gate, the view takes the cell's own
+minimum pulse width at the clock slew on its pin and adds the distortion of the pulse between ``clk`` and that
+pin, counted as the late arrival of the edge that opens the pulse less the early arrival of the edge that
+closes it. The distortion therefore holds both the rise and fall imbalance of the tree buffers and gates on the
+way and the 5% derates of the two edges, with no credit for the path that they share. The SRAMs' Liberty gives
+their clock pins a minimum period (157 ps) and no pulse width, so the RAMs add nothing.
+
+The table gives the largest entry of each view's table and its margin against the func half period of 416.5
+ps. Shift runs at 10 ns, so a shift view's own half period is 5,000 ps. The low pulse is largest at the
+table's top slew and the high pulse at slews of 0 to 20 ps.
+
+.. list-table:: Minimum pulse width at ``clk``, largest over the input slew (ps)
+   :header-rows: 1
+
+   * - View
+     - Pulse
+     - Release 1.4
+     - Margin
+     - Release 1.5
+     - Margin
+     - Release 1.6
+     - Margin
+   * - SS func
+     - high
+     - 127.05
+     - 289.45
+     - 124.21
+     - 292.29
+     - @@mpw_ss_func_high@@
+     - @@mpw_ss_func_high_margin@@
+   * - SS func
+     - low
+     - 144.05
+     - 272.45
+     - 170.71
+     - 245.79
+     - @@mpw_ss_func_low@@
+     - @@mpw_ss_func_low_margin@@
+   * - TT func
+     - high
+     - 83.78
+     - 332.72
+     - 81.87
+     - 334.63
+     - @@mpw_tt_func_high@@
+     - @@mpw_tt_func_high_margin@@
+   * - TT func
+     - low
+     - 107.19
+     - 309.31
+     - 130.46
+     - 286.04
+     - @@mpw_tt_func_low@@
+     - @@mpw_tt_func_low_margin@@
+   * - FF func
+     - high
+     - 60.65
+     - 355.85
+     - 68.94
+     - 347.56
+     - @@mpw_ff_func_high@@
+     - @@mpw_ff_func_high_margin@@
+   * - FF func
+     - low
+     - 89.41
+     - 327.09
+     - 107.40
+     - 309.10
+     - @@mpw_ff_func_low@@
+     - @@mpw_ff_func_low_margin@@
+   * - SS shift
+     - high
+     - 127.04
+     - 289.46
+     - 124.21
+     - 292.29
+     - @@mpw_ss_shift_high@@
+     - @@mpw_ss_shift_high_margin@@
+   * - SS shift
+     - low
+     - 144.05
+     - 272.45
+     - 170.71
+     - 245.79
+     - @@mpw_ss_shift_low@@
+     - @@mpw_ss_shift_low_margin@@
+   * - FF shift
+     - high
+     - 60.65
+     - 355.85
+     - 68.94
+     - 347.56
+     - @@mpw_ff_shift_high@@
+     - @@mpw_ff_shift_high_margin@@
+   * - FF shift
+     - low
+     - 89.36
+     - 327.14
+     - 107.40
+     - 309.10
+     - @@mpw_ff_shift_low@@
+     - @@mpw_ff_shift_low_margin@@
+
+The same sink sets a view's width at every slew of its table, and a shift view's sinks are those of the func
+view of its corner.
+
+.. list-table:: Sink that sets the width
+   :header-rows: 1
+
+   * - Corner
+     - Pulse
+     - Release 1.4
+     - Release 1.5
+     - Release 1.6
+   * - SS, TT
+     - high
+     - ``u_statistics.u_long_array.left_broadcast[10]``, SDFHx3 RVT
+     - ``u_statistics.g_window[0].u_window.update_valid``, SDFHx3 RVT
+     - @@mpw_sink_ss_high@@
+   * - SS
+     - low
+     - ``u_broadcast.window_copy[7].u_copy_gate``, ICGx8DC LVT
+     - ``u_statistics.g_window[6].u_window.u_sum_gate``, ICGx8DC RVT
+     - @@mpw_sink_ss_low@@
+   * - TT
+     - low
+     - ``u_broadcast.window_copy[7].u_copy_gate``, ICGx8DC LVT
+     - ``u_statistics.u_estimator.u_hold_gate``, ICGx8DC RVT
+     - @@mpw_sink_tt_low@@
+   * - FF
+     - high
+     - ``u_statistics.u_long_array.left_broadcast[10]``, SDFHx3 RVT
+     - ``u_statistics.u_estimator.u_hold_gate``, ICGx8DC RVT
+     - @@mpw_sink_ff_high@@
+   * - FF
+     - low
+     - ``u_statistics.u_estimator.bank_long[95]``, SDFHx1 RVT
+     - ``u_statistics.u_estimator.u_hold_gate``, ICGx8DC RVT
+     - @@mpw_sink_ff_low@@
+
+The low pulse of release 1.5 is longer because five register clock gates are RVT cells, whose own minimum low
+pulse is much longer than that of an LVT or SLVT gate (at SS and a 5 ps clock slew, 108.7 ps for an RVT
+ICGx8DC against 75.7 ps for LVT and 59.1 ps for SLVT, in the kit's Liberty). The clock gate wrapper holds an
+RVT ICGx1, which the clock-tree stage sizes up. In release 1.4 it took all 46 gates to LVT or SLVT, while in
+release 1.5 it left RVT the forward-register gates that change R4 added in windows 4 to 7 and the estimator's
+hold gate (SLVT in release 1.4). The hold gate also hangs on a tree net near the root whose slew at its pin is
+68.9 ps at SS (19.1 ps in release 1.4), which lengthens its own requirement further. At SS, window 6's gate
+needs 119.8 ps of its own and its distortion is 32.6 ps, where release 1.4's window copy gate needed 88.5 ps
+with 37.1 ps, so the cell and not the tree accounts for the rise. The high pulse at SS and TT is still set by
+an RVT scan flop and barely moved, while at FF the hold gate's slow clock slew now sets it. The leaf buffers
+that the last stage swapped to RVT clock no sink that sets a width (their registers stand at least 13 ps below
+it in every view), and the frame-result set's gate (change R5) is LVT.
+
+Every margin is above 245 ps, so a top that drives ``clk`` at 833 ps with a 50% duty cycle keeps at least
+245.79 ps of it for the duty-cycle distortion of its own tree at SS. Inside the block the sign-off command's
+pulse width check passes, and on release 1.5's layout its worst func slack is 341.5 ps at SS (a low pulse at
+an estimator bank register), 366.2 ps at TT and 374.0 ps at FF.
+
+Release 1.5's figures are those of run 27's layout, whose Liberty views ``make views`` wrote and ``make
+release-1.5-views`` rebuilt, byte for byte the same. Release 1.4's come from run 24's layout as ``make
+release-1.4-views`` rebuilt it in ``build/release_1.4``. The sinks come from a timing session on each routed
+database, read as the views' session reads it (the corner's Liberty, the views' constraints without driving
+cells and the view's SPEF), with ``report_check_types -min_pulse_width -verbose`` at each slew of the table.
+Over every clock sink, the largest sum of own width and distortion equals each entry of the twenty tables of
+the two releases within 0.01 ps.
+
 Port budgets
 ------------
 
