@@ -265,6 +265,7 @@ proc accumulate_loop_nets {} {
 # padded first where the stage estimates its wires
 proc repair_hold {margin wires} {
   set loop [accumulate_loop_nets]
+  puts "hold repair: [dict size $loop] accumulate loop nets held"
   dict for {name net} $loop {
     $net setDoNotTouch 1
   }
@@ -272,10 +273,34 @@ proc repair_hold {margin wires} {
     pad_ram_write_data $wires $loop
   }
   repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
+
+  # A forward register's output also feeds the scan input of the next flop in its chain, on the held net. Each
+  # such link that still misses gets a buffer of its own at the scan input, off the loop, and repair runs again.
+  set links 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    if {![string match */SI [get_full_name $pin]]} {
+      continue
+    }
+    set name [string map {\\ {}} [get_full_name [get_nets -of_objects $pin]]]
+    if {![dict exists $loop $name]} {
+      continue
+    }
+    set net [dict get $loop $name]
+    $net setDoNotTouch 0
+    insert_buffer -buffer_cell $::ram_data_hold_buffer -load_pins [list $pin] -buffer_name scan_link_hold \
+      -net_name scan_link_hold
+    $net setDoNotTouch 1
+    incr links
+  }
+  if {$links > 0} {
+    puts "hold repair: $links scan links split off accumulate loop nets"
+    repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
+  }
   dict for {name net} $loop {
     $net setDoNotTouch 0
   }
-  puts "hold repair: [dict size $loop] accumulate loop nets held"
 }
 
 # Each bin RAM's write data must hold 50 ps after the write clock (the RAM's view). The short paths to it that

@@ -146,7 +146,7 @@ proc cell_class {inst} {
   if {[regexp {^(input|output)[0-9]+$} $name] || [regexp {^scan_out_buffer_[0-9]+$} $name]} {
     return port_buffer
   }
-  if {[regexp {^(ram_data_)?hold[0-9]+$} $name]} {
+  if {[regexp {^(ram_data_|scan_link_)?hold[0-9]+$} $name]} {
     return hold_delay
   }
   if {[dict exists $::synth_names $name]} {
@@ -185,7 +185,7 @@ puts "cell census: [dict size $cells] cells"
 
 # hold repair: each delay cell's chain, through further delay cells, to its sinks and back to its source
 proc is_delay_cell {inst} {
-  regexp {^(ram_data_)?hold[0-9]+$} [plain_name [$inst getName]]
+  regexp {^(ram_data_|scan_link_)?hold[0-9]+$} [plain_name [$inst getName]]
 }
 
 proc chain_sinks {inst} {
@@ -354,7 +354,7 @@ proc delay_cell_delay {path} {
   foreach point [get_property $path points] {
     set pin_name [get_full_name [get_property $point pin]]
     set owner [file dirname $pin_name]
-    if {![regexp {^(ram_data_)?hold[0-9]+$} $owner]} {
+    if {![regexp {^(ram_data_|scan_link_)?hold[0-9]+$} $owner]} {
       continue
     }
     set direction [get_property [get_property $point pin] direction]
