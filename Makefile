@@ -289,18 +289,19 @@ enable-stall-bad: $(FINAL_STAMP)
 		|| { echo "enable-stall-bad: FAIL (the false path was not counted)"; exit 1; }
 	@echo "enable-stall-bad: the false path in the func constraints failed the check"
 
-# worst hold slack of every endpoint at SS and FF on the final layout, one session a sign-off mode, against the
-# sign-off command's results for the same layout on its 100 worst hold endpoints of each corner
-HOLD_TABLES = $(BUILD)/reports/hold_func.tsv $(BUILD)/reports/hold_shift.tsv
+# worst hold slack of every endpoint at SS and FF on the final layout, one session a sign-off mode and corner,
+# against the sign-off command's results for the same layout on its 100 worst hold endpoints of each corner
+HOLD_TABLES = $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/reports/hold_$(mode)_$(corner).tsv))
 HOLD_TOLERANCE ?= 1.0
 HOLD_CORRELATION = python3 scripts/hold_correlation.py $(SIGNOFF_OUT)
 
 define hold_tables
-	@for mode in func shift; do \
-		$(FLOW_ENV) HOLD_MODE=$$mode $(PNR_RUN) -log $(BUILD)/logs/hold_$$mode.log scripts/hold_report.tcl > /dev/null \
-			|| { grep -E 'rror' $(BUILD)/logs/hold_$$mode.log; echo "$@: FAIL (no hold table for $$mode)"; exit 1; }; \
-		grep "^hold $$mode " $(BUILD)/logs/hold_$$mode.log; \
-	done
+	@for mode in func shift; do for corner in slow fast; do \
+		$(FLOW_ENV) HOLD_MODE=$$mode HOLD_CORNER=$$corner $(PNR_RUN) -log $(BUILD)/logs/hold_$${mode}_$$corner.log \
+			scripts/hold_report.tcl > /dev/null || { grep -E 'rror' $(BUILD)/logs/hold_$${mode}_$$corner.log; \
+			echo "$@: FAIL (no hold table for $$mode at $$corner)"; exit 1; }; \
+		grep "^hold $$mode " $(BUILD)/logs/hold_$${mode}_$$corner.log; \
+	done; done
 endef
 
 hold-correlation: $(FINAL_STAMP)

@@ -1,10 +1,13 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
 
+# One corner a session, as sign-off times them: the port budgets' reference pin is the register nearest the mean
+# clock arrival, which a session with both corners must pick once for both.
 set ::clock_tree_built 1
-read_technology
-read_libraries {slow fast}
-read_db [stage_file final odb]
 set mode $::env(HOLD_MODE)
+set corner $::env(HOLD_CORNER)
+read_technology
+read_libraries $corner
+read_db [stage_file final odb]
 set ::env(TIMING_MODE) $mode
 read_sdc $::env(SDC)
 
@@ -13,16 +16,14 @@ set spef [stage_file final spef]
 if {[info exists ::env(HOLD_SPEF)] && $::env(HOLD_SPEF) ne ""} {
   set spef $::env(HOLD_SPEF)
 }
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
+read_spef $spef
 
 # worst hold slack of every endpoint
-set table $build/reports/hold_$mode.tsv
+set table $build/reports/hold_${mode}_$corner.tsv
 set file [open $table w]
 puts $file "endpoint\tmode\tcorner\tslack_ps"
-foreach corner {slow fast} {
-  set paths [find_timing_paths -path_delay min -corner $corner -group_path_count 1000000 -endpoint_path_count 1]
+foreach corner [list $corner] {
+  set paths [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1]
   if {[llength $paths] == 0} {
     error "no hold path at $corner in mode $mode"
   }
