@@ -67,8 +67,8 @@ define clock_report
 	done
 endef
 
-.PHONY: all synth floorplan global_place place cts global_route route eco gds views clock-report check-floorplan \
-	check-floorplan-bad images clean
+.PHONY: all synth floorplan global_place place cts global_route route eco gds views clock-report loop-clock \
+	check-floorplan check-floorplan-bad images clean
 
 all: place check-floorplan
 
@@ -125,6 +125,24 @@ clock-report: $(FINAL_STAMP)
 			scripts/clock_report.tcl > /dev/null || exit 1; \
 		grep -E "^clock $$stage " $(BUILD)/logs/clock_$${stage}_$$corner.log; \
 	done; done
+
+# clock arrivals and worst slack at each window's accumulate loop, one session a corner, on the final layout of
+# any build folder (BUILD) as it stands, so no stage of the flow is run for it. The logs go to the build's reports,
+# the only folder that it writes, and the fast session writes the table.
+LOOP_CLOCK_RST = $(BUILD)/reports/loop_clock.rst
+
+# loop_clock CORNER TABLE
+define loop_clock
+	@$(FLOW_ENV) CLOCK_CORNER=$(1) LOOP_CLOCK_RST='$(2)' $(PNR_RUN) -log $(BUILD)/reports/loop_clock_$(1).log \
+		scripts/loop_clock.tcl > /dev/null || { grep -E 'rror' $(BUILD)/reports/loop_clock_$(1).log; exit 1; }
+	@grep -E '^loop clock $(1)' $(BUILD)/reports/loop_clock_$(1).log
+endef
+
+loop-clock:
+	@rm -f $(BUILD)/reports/loop_clock_slow.txt $(BUILD)/reports/loop_clock_fast.txt $(LOOP_CLOCK_RST)
+	$(call loop_clock,slow,)
+	$(call loop_clock,fast,$(LOOP_CLOCK_RST))
+	@echo "loop-clock: $(LOOP_CLOCK_RST)"
 
 # the kit has no layout for the SRAMs, so their cells stay empty in the GDS
 GDS_ALLOW_EMPTY := fake.*
