@@ -692,6 +692,9 @@ CENSUS_OUT ?= $(BUILD)/reports
 CENSUS_FIGURES ?= $(RELEASE_FIGURES_$(THIS_RELEASE))
 CENSUS_CELLS ?= $(shell sed -n 's/^placed_cells,//p' $(CENSUS_FIGURES) 2>/dev/null)
 CENSUS_AREA ?= $(shell sed -n 's/^cell_area_um2,//p' $(CENSUS_FIGURES) 2>/dev/null)
+# from release 1.6 no delay cell of hold repair stands on an accumulate loop path; an earlier layout is counted
+# with CENSUS_LOOP_MAX empty
+CENSUS_LOOP_MAX ?= 0
 
 cell-census:
 	@mkdir -p $(CENSUS_OUT)
@@ -700,9 +703,10 @@ cell-census:
 		-log $(CENSUS_OUT)/cell_census.log scripts/cell_census.tcl > /dev/null \
 		|| { grep -E 'rror' $(CENSUS_OUT)/cell_census.log; echo "cell-census: FAIL (the census did not run)"; exit 1; }
 	@python3 scripts/cell_census.py $(CENSUS_OUT)/cell_census.tsv --cells '$(CENSUS_CELLS)' --area '$(CENSUS_AREA)' \
-		--rst $(CENSUS_OUT)/cell_census.rst
+		$(if $(CENSUS_LOOP_MAX),--loop-max $(CENSUS_LOOP_MAX)) --rst $(CENSUS_OUT)/cell_census.rst
 
-# deliberate test bug: the census table less one flop's line must fail the totals
+# deliberate test bugs: the census table less one flop's line must fail the totals, and a table whose first
+# delay cell of hold repair stands on window 0's loop must fail the loop's limit of zero
 cell-census-bad:
 	@test -s $(CENSUS_OUT)/cell_census.tsv || { echo "cell-census-bad: run make cell-census first"; exit 1; }
 	@awk -F'\t' '!dropped && $$5 == "flop" { dropped = 1; next } { print }' $(CENSUS_OUT)/cell_census.tsv \
@@ -710,5 +714,15 @@ cell-census-bad:
 	@if python3 scripts/cell_census.py $(CENSUS_OUT)/cell_census_bad.tsv --cells '$(CENSUS_CELLS)' \
 		--area '$(CENSUS_AREA)'; then echo "cell-census-bad: FAIL (the short table passed)"; exit 1; fi
 	@echo "cell-census-bad: the table less one line failed the census"
+	@awk -F'\t' -v OFS='\t' '!moved && $$5 == "hold_delay" { $$(NF - 1) = 0; $$NF = "read"; moved = 1 } { print }' \
+		$(CENSUS_OUT)/cell_census.tsv > $(CENSUS_OUT)/cell_census_loop_bad.tsv
+	@! cmp -s $(CENSUS_OUT)/cell_census.tsv $(CENSUS_OUT)/cell_census_loop_bad.tsv \
+		|| { echo "cell-census-bad: FAIL (no delay cell to put on the loop)"; exit 1; }
+	@if python3 scripts/cell_census.py $(CENSUS_OUT)/cell_census_loop_bad.tsv --cells '$(CENSUS_CELLS)' \
+		--area '$(CENSUS_AREA)' --loop-max 0 > $(CENSUS_OUT)/cell_census_loop_bad.log; then \
+		echo "cell-census-bad: FAIL (a delay cell on the loop passed)"; exit 1; fi
+	@grep -q 'delay cells on accumulate loop paths, at most 0' $(CENSUS_OUT)/cell_census_loop_bad.log \
+		|| { tail -2 $(CENSUS_OUT)/cell_census_loop_bad.log; echo "cell-census-bad: FAIL (not failed on the loop)"; exit 1; }
+	@echo "cell-census-bad: a delay cell put on window 0's loop failed the loop's limit"
 
 .PHONY: cell-census cell-census-bad

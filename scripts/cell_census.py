@@ -295,6 +295,7 @@ def main():
     parser.add_argument("--area", required=True, help="sign-off figure cell_area_um2")
     parser.add_argument("--tolerance", type=float, default=0.01, help="area tolerance in um2")
     parser.add_argument("--rst", help="RST output (default: standard output)")
+    parser.add_argument("--loop-max", type=int, help="most delay cells allowed on accumulate loop paths")
     arguments = parser.parse_args()
 
     try:
@@ -335,12 +336,17 @@ def main():
           f"{', '.join(f'{window} {len(members)}/{len(from_read(members))}' for window, members in windows.items())})")
 
     text = census_rst(rows, f"{arguments.tsv}, the census of {layout}", arguments.cells, arguments.area)
-    if not arguments.rst:
+    loop_count = sum(len(members) for members in windows.values())
+    if arguments.rst:
+        with open(arguments.rst, "w") as stream:
+            stream.write(text)
+    else:
         sys.stdout.write(text)
-        return 0
-    with open(arguments.rst, "w") as stream:
-        stream.write(text)
-    print(f"cell-census: PASS ({len(rows)} cells and {total_area:.2f} um2 as signed off; tables in {arguments.rst})")
+    if arguments.loop_max is not None and loop_count > arguments.loop_max:
+        print(f"cell-census: FAIL ({loop_count} delay cells on accumulate loop paths, at most {arguments.loop_max})")
+        return 1
+    if arguments.rst:
+        print(f"cell-census: PASS ({len(rows)} cells and {total_area:.2f} um2 as signed off; tables in {arguments.rst})")
     return 0
 
 
