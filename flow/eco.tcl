@@ -17,9 +17,9 @@ extract_for_corners routed
 report_stage routed_extracted
 
 # the spread of the late clock arrivals at the registers within the tree's bound, with 2 ps in hand for the
-# clock report's own extraction: each leaf buffer that clocks a register earlier than the latest arrival less
-# that takes the RVT twin of its LVT master, which keeps the footprint and the wires. It comes before the
-# repair, since the swapped leaves move the hold of the paths that they clock.
+# repair that follows and the wires that it routes again: each leaf buffer that clocks a register earlier than
+# the latest arrival less that takes the RVT twin of its LVT master, which keeps the footprint and the wires. It
+# comes before the repair, since the swapped leaves move the hold of the paths that they clock.
 set clock_spread [expr {$clock_max_skew - 2}]
 set swapped {}
 for {set round 0} {$round < 4} {incr round} {
