@@ -27,3 +27,8 @@ run,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,slvt_pc
 26_record_first,signoff,26.2,0,3.4,0,0,8360,51522,11.1,54.5,"first record run of release 1.5 (R1 to R5, F1, F2): SIGNOFF PASS, 52.54 mW; enable-stall report failed on the text count of F2's implementation-mode multicycle; hold at SS +3.4 ps against the flow's +6.5 ps, so the last stage repairs to 9 ps"
 27_record,signoff,26.2,0,7.0,0,0,8361,51537,11.1,54.5,"release 1.5 record run: SIGNOFF PASS (28 checks, goals 57 mW, 54000 cells, 8600 um2) and 10 own checks, 52.54 mW, hold FF +8.0 ps and SS +7.0 ps, latency 646; routed DEF e8ccaf6a..."
 28_release,signoff,26.2,0,7.0,0,0,8361,51537,11.1,54.5,"release 1.5: make signoff --release in a clean clone of 05b5744: SIGNOFF PASS with the release bars (29 checks, record matched) and 10 own checks in about 40 min; routed DEF as run 27; test command 14/14 on a clean clone"
+29_clock_plan_first,signoff,24.3,0,7.7,0,0,8287,50777,11.3,54.1,"first release 1.6 layout in a scratch checkout: port buffers fixed (worst 4.31 um), clock gates chosen for hold at both corners, bin RAM clocks tapped for write-data hold, loop nets held in hold repair; 470 delay cells, none on the loop; SIGNOFF PASS without the lock; two RVT clock gates"
+30_gate_threshold,final,20.8,0,9.4,0,0,8277,50605,12.2,,"release 1.6 flow with clock gates in LVT and SLVT only, flow through the last stage in a scratch checkout: 466 delay cells, none on the loop"
+31_extraction,final,8.2,0,1.6,0,0,,50803,10.7,,"OpenROAD's extraction and one-by-one gate inputs in the flow (the layout tool's extraction read hold up to 4.6 ps better than sign-off on release 1.5's layout); the last stage left 1.6 ps at FF on seven scan links from forward registers, which hold repair held as loop nets"
+32_record_first,signoff,12.1,0,7.1,0,0,8286,50792,10.5,54.1,"first record run of release 1.6: SIGNOFF PASS and 11 of 12 own checks; hold correlation failed at FF by 3.3 ps on an input port's register, the report having timed both corners in one session"
+33_record,signoff,12.1,0,7.1,0,0,8286,50792,10.5,54.1,"release 1.6 record run: SIGNOFF PASS (28 checks, power goal 53.5 mW) and 12 own checks, 52.53 mW, hold FF +7.1 ps and SS +11.4 ps, 542 delay cells (none on the loop), port buffers within 4.60 um, flow within 0.78 ps of sign-off on the worst 100 hold endpoints; routed DEF 147fa415..."
