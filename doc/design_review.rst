@@ -527,6 +527,59 @@ random and long stalls at ``LANES`` of 24, 32 and 40.
      - The integration notes say that the gain table must be written again after any scan shift, as after
        power-up.
      - None needed
+   * - 47
+     - Release 1.6, V4: a forward register's output net is a held loop net and also carries the scan link to the
+       next flop of its chain. On the first layout (run 29) the link from ``g_window[3].written_word[0]`` to
+       ``u_long_array.left_delay[102]/SI`` kept 3.0 ps at FF after global route against a 10 ps margin, and hold
+       repair reported that it could not mend it; in run 31 seven such links ended at 1.6 to 6.2 ps at FF,
+       under the 6 ps that the block keeps.
+     - Serious. Hold below the block's kept margin, which no repair can mend.
+     - Each such link that still misses after repair gets a buffer of its own at the scan input, off the loop,
+       and repair runs again, in every stage (``repair_hold``).
+     - Run 32: the clock tree stage split 8 links, the last stage ended at +7.1 ps at FF; sign-off hold at FF
+   * - 48
+     - Release 1.6, V5 as first written gave the flow's extraction the cut resistances. The SPEFs with and
+       without them carry the same resistance, since the platform's RC settings already set the cuts in the
+       layout tool's database, and the flow still read ``u_estimator.long_hold[625]/D`` at SS 1.8 ps better
+       than sign-off, against the 1 ps target, with the last stage's margin still a fixed 9 ps.
+     - Serious. The release's correlation target fails and the margin keeps no stated cause.
+     - The cause was measured (run 31): the layout tool's own extractor and its timer's joint-input credit.
+       Every extraction now runs OpenROAD's extractor on the stage's DEF, the timer takes a gate's inputs one
+       by one, and the last stage repairs to 7 ps (6 ps kept and the 1 ps tolerance). ``make hold-correlation``
+       is one of the own checks of ``make signoff``.
+     - Run 31; ``hold-correlation`` in the record run
+   * - 49
+     - Release 1.6, V2: leaving RVT out does not bring the clock pin's minimum pulse width back to release
+       1.4's. The ICG masters with DC in their name have an own minimum pulse of about 76 to 91 ps at 40 ps
+       slew (40 to 45 ps for the others), so an SLVT DC gate at 59 ps slew sets about 131 ps at SS. When no
+       master fits, V2 keeps the tree builder's master without holding it, which could be RVT.
+     - Moderate. A view figure moves for a reason that is not the function; the timing margin stays large.
+     - The integration notes give each view's figure against the half period (416.5 ps) with its cause. In
+       the record run every gate is LVT or SLVT; the 11 gates that kept the tree builder's master kept LVT or
+       SLVT ones. A fallback to RVT would show in ``make compare-views`` against release 1.4.
+     - Record run's views, ``make compare-views``
+   * - 50
+     - Release 1.6, V2's 6 ps bound is judged on placement estimates at the clock tree stage. The first
+       layout's tree read 31.9 ps of skew at that stage, and on the final layout 10 of 38 gated branches stood
+       more than 6 ps from the free tree at SS (up to +15.7 ps), the sum gates of windows 0 to 3 among them.
+     - Moderate. The text promised a bound that the routed layout does not keep.
+     - The text says where the bound holds. The target that holds is the routed design's clock report
+       spread within 30 ps, which the last stage's leaf swap keeps.
+     - Clock report of the record run
+   * - 51
+     - Release 1.6, V3: where no tap and size reaches the 14 ps goal, the stage takes the best hold it finds
+       with no lead limit, and a remaining miss from the forward register could not be padded.
+     - Moderate.
+     - The stage prints each bin RAM's write data hold at FF, so a shortfall is seen in the log, and a remaining
+       miss from the forward register falls to the last stage's hold repair with the link split of row 47.
+       In the record run every bin RAM reached 14.2 to 21.7 ps.
+     - Clock tree stage log of the record run
+   * - 52
+     - Release 1.6, V3's cost leaves out the bin RAM's write address and write enable, which need the same
+       50 ps hold and move with the same lead.
+     - Minor. 34 delay cells on those pins in the first layout, counted under other RAM pins.
+     - The cost names them, and the specification gives the count and cause of the class.
+     - Cell census of the record run
 
 For release 1.4 these cases were worked through and hold: the port budgets inside the block (353 ps for the
 inputs, 253 ps for ``m_axis_tready`` and the outputs); the loop's budget of 513 ps; power at about 59 mW; the

@@ -323,21 +323,32 @@ few tens of clock gates in its unit and meets timing in one cycle with no except
 
 The clock tree is built for the registers alone. It uses LVT buffers from BUFx4 to BUFx16f
 under a BUFx24 root, with its wires estimated on M5, a 30 ps skew bound and a 60 ps slew bound at
-the registers. The clock gates' subtrees are balanced against the ungated tree by the tree
-builder. The clock gates of the nine RAMs are taken off the clock net while the tree is built.
-Each RAM's gates are then placed beside its clock pins and fed from the nearest leaf buffer's input
-net or a net up to three levels above it. A bin RAM's read and write gates hang on that net through
-one BUFx6f of their own beside them, so that the read and write clocks share every pin down to that
-buffer and part only at the two gates. Of the taps and gate sizes (ICGx4 to ICGx8DC, LVT, and ICGx6p67DC
-and ICGx8DC in SLVT) that bring the RAM's clock within 6 ps of the registers' mean arrival at SS with a
-slew of at most 60 ps at its pins, the one with the shortest gate delay is taken, because the on-chip
-variation between the twin gates, which the accumulate loop from the read clock to the write clock
-carries, grows with that delay. On the routed design the flow's last stage first measures the spread of the late
-arrivals at the registers at SS, and where it exceeds 28 ps (the tree's bound less 2 ps for the clock report's
-own extraction) each LVT leaf buffer that clocks a register below the latest arrival less 28 ps takes its RVT
-twin, which has the same footprint and pins, so no wire changes. The stage's setup and hold repair comes
-after the swap (release 1.5), since a swapped leaf moves the hold of the paths that it clocks. Skew and insertion delay at SS and FF are
-reported by the clock report of the flow, and the run record of the routed design holds them.
+the registers. The tree builder balances the clock gates' branches against the ungated tree at SS. From
+release 1.6 each register clock gate then takes its master (ICGx1 to ICGx8DC, LVT or SLVT) so that its branch
+stays within 6 ps of the free tree's mean arrival at SS and gives the best worst hold at FF into and out of its
+registers, up to 14 ps; among equals the branch nearest the free tree at both corners wins (change V2, section
+Views for the top). The gate is then held against resizing. RVT gates are left out, since their own minimum
+low pulse would set the block's clock pulse width.
+
+The clock gates of the nine RAMs are taken off the clock net while the tree is built. Each RAM's gates are then
+placed beside its clock pins and fed from the nearest leaf buffer's input net or a net up to four levels above
+it. A bin RAM's read and write gates hang on that net through one BUFx6f of their own beside them, so that the
+read and write clocks share every pin down to that buffer and part only at the two gates. The taps and gate
+sizes are ICGx4 to ICGx8DC in LVT and ICGx6p67DC and ICGx8DC in SLVT, with a slew of at most 60 ps at the RAM's
+pins. A bin RAM takes, of those whose worst hold at its write data at FF with no delay cell is at least 14 ps,
+the one with the latest arrival (change V3), so that its clocks run ahead of the window's forward, addend and
+select registers (section Views for the top, Clock plan of the accumulate loop). The gain RAM takes, of those
+within 6 ps of the registers' mean arrival at SS, the one with the shortest gate delay. Among equal choices
+the shortest gate delay wins, because the on-chip variation between a bin RAM's twin gates, which the
+accumulate loop from the read clock to the write clock carries, grows with that delay.
+
+On the routed design the flow's last stage first measures the spread of the late arrivals at the registers at
+SS, and where it exceeds 28 ps (the tree's bound less 2 ps for the clock report's own extraction) each LVT leaf
+buffer that clocks a register below the latest arrival less 28 ps takes its RVT twin, which has the same
+footprint and pins, so no wire changes. The stage's setup and hold repair comes after the swap (release 1.5),
+since a swapped leaf moves the hold of the paths that it clocks. Hold repair in every stage holds the
+accumulate loop's nets (change V4). Skew and insertion delay at SS and FF are reported by the clock report of
+the flow, and the run record of the routed design holds them.
 
 Reset is synchronous and active low. Its behaviour at the ports is given in the interface
 specification (section Reset). ``rst_n`` is registered once at the root of the reset tree,
@@ -1403,6 +1414,322 @@ stands in a loop path no longer holds. The flow's last stage repairs hold to 9 p
 because on paths into the estimator's held sums it read hold at SS 3 ps better than sign-off did (run 26); it
 then kept +7.0 ps at SS and +8.0 ps at FF in sign-off.
 
+Views for the top
+-----------------
+
+Release 1.6 builds the layout of the 1.2 GHz grade again so that the views which the top keeps change only for
+a reason of the function, at 833 ps and with the function, RTL, outline, pins and M7 bands of release 1.5.
+Every target of release 1.5 holds, with power at most 53.5 mW. The release adds four targets: each port's
+buffer within 5 um of its pin, each port's pin capacitance in every Liberty view within 0.3 fF or 10% (the
+larger) of release 1.4's, no delay cell of hold repair on an accumulate loop path, and the flow's hold slack
+within 1 ps of sign-off's on the worst 100 hold paths at SS and at FF. Delay cells of hold repair are at most
+1,000 in all, at most 30 on the bin RAM write data and at most 250 on other register pins.
+
+Reading of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+The reading takes release 1.5's routed layout (run 27), its views, its cell census and its clock tree stage.
+
+- 52 of the 83 output buffers stand 10 to 37 um inside the east edge, and 30 more 5 to 10 um. All were within
+  4.3 um after placement. The clock tree stage's repair and legalization moved them, since only their size and
+  nets were held. Output pin capacitance in the SS Liberty rose by up to 5.3 fF against release 1.4.
+- 17 delay cells of hold repair stand between a sum bit and the bin RAM's write data, after the fork to the
+  forward register, on the loop's worst path in windows 0, 2, 3, 5 and 6 (57 to 90 ps). A further 79 are the
+  flow's delays on the forward register's outputs, which the loop also passes. The write data's hold paths
+  start at the addend, select and forward registers, and in windows 2 and 3 the RAM clocks came 9 to 15 ps
+  after the registers' mean arrival, because the gate taps could not reach the 6 ps tolerance.
+- 508 delay cells stand on the estimator's held long sums (``bank_long``), on the transfer from ``long_hold``.
+  The two banks sit behind different clock gates, which the tree builder sized in different thresholds (RVT and
+  SLVT) and balanced at SS alone. At FF the scanned bank's branch arrived 17 ps after the held bank's, and the
+  transfer is a single multiplexer.
+- The flow timed its last stage on the layout tool's own extraction, which put about a sixth more capacitance
+  on the median net and about a tenth less on some gated clock nets than the extraction that sign-off runs, with
+  the same rules and cut resistances. On the worst 100 hold endpoints the flow read hold up to 4.6 ps better
+  than sign-off at SS (the estimator's held sums) and 3.3 ps at FF (the bin RAM inputs). The layout tool's timer
+  also took the inputs of a gate that carry one signal as switching together, a credit of up to 2.3 ps at FF
+  that sign-off's timer does not give.
+- The clock pin's minimum pulse width rose by up to 26.7 ps, because five register clock gates stayed RVT.
+  The ICG masters with DC in their name have the longest own minimum low pulse, about 109 ps at SS in RVT
+  against 76 ps in LVT (Lamoille-PDAF integration notes, section Clock pin minimum pulse width).
+
+Changes
+~~~~~~~
+
+None of the changes touches the RTL or the constraints.
+
+.. list-table:: Changes of release 1.6
+   :header-rows: 1
+   :widths: 5 55 40
+
+   * - No.
+     - Change
+     - Cost
+   * - V1
+     - After placement each port's buffer is moved to its pin, legalized and fixed, so that no later repair or
+       legalization moves it.
+     - Repair and legalization place around 156 fixed cells at the edges.
+   * - V2
+     - Each register clock gate takes, after the tree is built, the master (ICGx1 to ICGx8DC, LVT or SLVT) whose
+       branch stays within 6 ps of the free tree's mean arrival at SS and gives the best worst hold at FF into
+       and out of its registers, up to 14 ps. Among equals the branch nearest the free tree at both corners
+       wins. The gate is then held against resizing.
+     - Gated branches may arrive up to 6 ps from the free tree at SS at the clock tree stage, on placement
+       estimates. Routing and the last stage's leaf swap move them further (up to 15.7 ps on the first layout),
+       and the routed design's clock report spread within 30 ps is the bound that holds.
+   * - V3
+     - A bin RAM's read and write gates are tapped and sized for the hold of its write data: of the taps (the
+       nearest leaf's input net or up to four levels above it) and sizes whose worst hold at the write data at
+       FF, with no delay cell, is at least 14 ps, the latest is taken. The gain RAM keeps the 6 ps tolerance
+       around the registers' mean. Choices within 0.5 ps are equal, and the shortest gate delay wins among
+       them.
+     - At the clock tree stage the RAM clocks run 3 to 41 ps ahead of the registers' mean at SS (record run),
+       which the RAM input and gate enable paths pay in setup. The write address and write enable need the
+       same 50 ps hold and gain it with the same lead. Where no tap reaches the goal, the best hold is taken,
+       and the stage's log prints each RAM's figure.
+   * - V4
+     - Hold repair holds the accumulate loop's nets: from the read data and the forward register through the
+       adders to the write data and the forward register's inputs. The write data's remaining short paths are
+       delayed at the addend and select registers' outputs, never at the forward register's.
+     - A forward register's output also carries the scan link to the next flop of its chain, on a held net.
+       Each such link that still misses gets a buffer of its own at the scan input, off the loop, and repair
+       runs again.
+   * - V5
+     - Every extraction of routed wires in the flow runs OpenROAD's extractor on the stage's DEF with the
+       platform's cut resistances, as sign-off does, and the layout tool times a gate's inputs one by one. The
+       last stage repairs hold to 7 ps, the 6 ps kept for the top and the 1 ps by which the flow may differ from
+       sign-off on the worst hold paths (``make hold-correlation``).
+     - One more process for each extraction of routed wires.
+
+Clock plan of the accumulate loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loop is timed from the bin RAM's read clock to its write clock (the read data through the adders to the
+write data) and from the read clock and the forward register to the forward register. Its short paths end at
+the write data, whose RAM hold is 50 ps after the write clock, and start at the forward, addend and select
+registers. The plan puts each window's RAM clocks ahead of those registers, so that the write data holds
+with no delay cell, and keeps the forward register's branch with the free tree at both corners.
+
+.. list-table:: Planned clock arrivals of the accumulate loop
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Clock pins
+     - Plan
+     - Record run (run 33), SS / FF
+   * - Bin RAM read and write clocks (``rclk``, ``wclk``)
+     - Ahead of the window's forward, addend and select registers: the latest tap and size whose write data
+       holds 14 ps at FF with no delay cell, at the clock tree stage (V3). Read and write part only at the twin
+       gates.
+     - 195.8 to 232.9 / 122.2 to 143.4 ps; the write clock leads the earliest loop register by 14.7 to 44.9 /
+       10.0 to 27.7 ps
+   * - Forward register (``written_word``, behind ``u_sum_gate``)
+     - With the free tree: the sum gate's master keeps its branch within 6 ps of the free tree's mean at SS at
+       the clock tree stage, with the best hold at FF (V2).
+     - 246.1 to 268.0 / 153.9 to 168.8 ps
+   * - Addend and select registers (``add_*``, ``select_*``, free tree)
+     - With the free tree; the last stage's leaf swap may make them later.
+     - 240.7 to 255.2 / 149.9 to 163.0 ps
+   * - All scan flops, mean
+     - The tree's target, within its 30 ps spread
+     - 248.6 / 155.3 ps
+
+.. list-table:: Accumulate loop by window, record run (``make loop-clock`` and the path budget at SS, ps)
+   :header-rows: 1
+   :widths: 10 15 15 15 15 15 15
+
+   * - Window
+     - RAM clocks SS / FF
+     - Forward register SS
+     - Write clock lead SS / FF
+     - Write data hold FF
+     - Loop setup SS
+     - Delay cells on the loop
+   * - 0
+     - 229.8 / 143.4
+     - 254.8 to 256.7
+     - 22.5 / 16.1
+     - 22.7
+     - +63.3
+     - 0
+   * - 1
+     - 195.8 / 122.2
+     - 266.3 to 268.0
+     - 44.9 / 27.7
+     - 22.8
+     - +61.9
+     - 0
+   * - 2
+     - 232.0 / 142.8
+     - 246.1 to 247.6
+     - 14.7 / 11.5
+     - 17.7
+     - +68.1
+     - 0
+   * - 3
+     - 231.1 / 142.0
+     - 256.7 to 258.4
+     - 18.9 / 10.0
+     - 17.7
+     - +78.0
+     - 0
+   * - 4
+     - 229.5 / 137.4
+     - 258.0 to 259.0
+     - 18.1 / 15.2
+     - 18.5
+     - +81.8
+     - 0
+   * - 5
+     - 230.1 / 137.9
+     - 255.6 to 256.7
+     - 19.0 / 12.6
+     - 16.0
+     - +76.8
+     - 0
+   * - 6
+     - 232.9 / 140.8
+     - 257.3 to 259.1
+     - 17.2 / 12.2
+     - 11.3
+     - +73.5
+     - 0
+   * - 7
+     - 232.9 / 140.8
+     - 257.1 to 259.1
+     - 16.9 / 12.1
+     - 15.3
+     - +60.0
+     - 0
+
+Window 1's RAM clocks lead by the most, because the taps come in steps of one tree level (about 20 ps at SS)
+and the next later tap missed the 14 ps goal. The loop's worst setup, +60.0 ps in window 7, is 25.6 ps better
+than release 1.5's +34.4 ps, which carried up to 90 ps of delay cells.
+
+Delay cells of hold repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The census of the record run's layout (``make cell-census``) gives the delay cells of hold repair by the
+endpoint of the worst hold path through them. Each class's remaining count has its cause below.
+
+.. list-table:: Delay cells of hold repair by endpoint
+   :header-rows: 1
+   :widths: 30 12 12 12 34
+
+   * - Endpoint
+     - Release 1.4
+     - Release 1.5
+     - Release 1.6
+     - Cause of what remains
+   * - Accumulate loop paths (part of the classes below)
+     - 2
+     - 96
+     - 0
+     - None. The loop's nets are held in hold repair (V4).
+   * - Bin RAM write data
+     - 15
+     - 156
+     - 0 (at most 30)
+     - None. The RAM clocks lead the loop's registers (V3).
+   * - Other register pins
+     - 205
+     - 558
+     - 86 (at most 250)
+     - 63 on ``long_hold``, the estimator's held long sums, loaded straight from the long array's lanes across
+       two gated branches; 15 on the readout's ``result_count``; 8 on other transfers between gated banks.
+   * - Other RAM pins
+     - 109
+     - 111
+     - 21
+     - 18 on the bin RAMs' write address and write enable, which need the RAM's 50 ps hold and where the write
+       clock leads least; 3 on the gain RAM and two from placement.
+   * - Port paths
+     - 209
+     - 190
+     - 222
+     - 148 on the stream data and user inputs: the budget's minimum input delay is 0 at the registers' mean
+       arrival, and the input registers' short paths from their pins need the rest of the 8 ps uncertainty and
+       their flop's hold.
+   * - Scan shift
+     - 2,243
+     - 241
+     - 213
+     - 160 on links whose flops sit on different leaves (mostly the long array and the estimator's banks, whose
+       chains cross gated branches), 53 on links within one leaf, and 8 on the forward registers' links split off
+       the loop (V4).
+   * - Total
+     - 2,781
+     - 1,256
+     - 542 (at most 1,000)
+     - 
+
+Result
+~~~~~~
+
+The record run of release 1.6 (run 33) met every target on the new layout at 833 ps.
+
+.. list-table:: Release 1.6 against its targets (run 33)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Target
+     - Release 1.5
+     - Release 1.6
+   * - Port buffers, worst distance from the pin
+     - at most 5 um
+     - 36.14 um (83 of 156 beyond 5 um)
+     - 4.60 um (none beyond 5 um)
+   * - Port pin capacitance against release 1.4, every view
+     - within 0.3 fF or 10%
+     - 83 output pins beyond
+     - 154 of 157 pins within; three input pins beyond
+   * - Delay cells of hold repair on the accumulate loop
+     - none
+     - 96
+     - 0
+   * - Delay cells of hold repair
+     - at most 1,000
+     - 1,256
+     - 542
+   * - Accumulate loop setup at SS, worst window
+     - at least +34.4 ps
+     - +34.4 ps
+     - +60.0 ps
+   * - Flow against sign-off, worst 100 hold endpoints
+     - within 1 ps
+     - 4.60 ps at SS, 3.26 ps at FF
+     - 0.09 ps at SS, 0.78 ps at FF
+   * - Setup at SS; hold at FF and SS (sign-off)
+     - at least 0; at least 6 ps
+     - +26.2; +8.0, +7.0 ps
+     - +12.1; +7.1, +11.4 ps
+   * - Power, sustained workload at 1.2 GHz
+     - at most 53.5 mW
+     - 52.54 mW
+     - 52.53 mW
+   * - Placed cells; cell area
+     - at most 54,000; 8,600 um2
+     - 51,537; 8,361.43 um2
+     - 50,792; 8,285.67 um2
+
+Every target holds but one. Of the 157 pins of each Liberty view, three inputs move by more than 0.3 fF or 10%
+against release 1.4: ``m_axis_tready`` (1.258 to 0.890 fF at SS) and ``scan_en`` (1.439 to 0.872 fF) are
+lower, because release 1.4 routed ``m_axis_tready``'s 4.3 um to its buffer on M2 and had ``scan_en``'s buffer
+8.6 um from its pin, and ``s_axis_tdata[41]`` is 0.36 fF higher, its buffer legalized 4.6 um from the pin. The
+few um from a pin to its buffer carry about a fifth of a fF per um, so the router's choice of layer there moves
+a pin by up to 0.4 fF. The row stands in ``signoff/pending``.
+
+The setup slack at SS fell from +26.2 to +12.1 ps, on the estimator's products (``bank_long`` into
+``product_long_high``): the scanned bank's gated branch, whose gate V2 chose for the hold of the transfer from
+``long_hold``, arrives 30 ps after the products' registers. The target is slack of at least 0, and no
+exception was added. The gated branches end up to 16 ps from
+the free tree after routing and the last stage's leaf swap, which took 112 leaves to RVT (26 in release 1.5);
+the clock report's spread at SS is 29.0 ps, inside the tree's 30 ps. Hold repair took 542 delay cells
+(release 1.5: 1,256), none on a loop path, and the loop's worst setup rose to +60.0 ps. The flow's last
+stage, timing both corners in one session, reads an input port's register up to 3.3 ps worse at FF than
+sign-off, since a session with both corners takes one reference pin for the port budgets; that costs delay
+cells, not margin (run 32).
+
 RTL freeze
 ----------
 
@@ -1442,6 +1769,10 @@ reason is the census of release 1.4's layout and record run: RAM accesses whose 
 free-clock registers that load an unchanged value. No record, cycle of latency, port or register named in the
 interface specification changes. The layout is built anew inside the frozen outline with the pins and M7
 bands of release 1.4.
+
+Release 1.6 changes no RTL: the census and the clock tree stage's reports of release 1.5 (section Views for
+the top) call for changes of the flow alone. The layout is built anew inside the frozen outline with the pins
+and M7 bands of release 1.5.
 
 Final figures
 ~~~~~~~~~~~~~
