@@ -4,15 +4,16 @@ Lamoille-PDAF integration notes
 ``lamoille_pdaf`` is delivered as a hardened ASAP7 block of 180.468 x 120.96 um, placed three times in the
 ISP, once per sensor pipe. Its function, ports and register map are given in the Lamoille-PDAF interface
 specification, and its plan in the Lamoille-PDAF specification. These notes give the top-level owner what is
-needed to place, route, time and test the three copies. They describe release 1.5, the power and area
-recovery of the 1.2 GHz grade, and figures come from its record run (run 27). What changed for the top since
-release 1.4, and what did not, is in the section Changes from release 1.4, with the comparison of the two
-releases' views; the changes of the earlier releases follow it.
+needed to place, route, time and test the three copies. They describe release 1.6, the respin of the 1.2 GHz
+grade for views that the top can keep, and figures come from its record run (run 33). What changed for the
+top since release 1.5, and what did not, is in the section Changes from release 1.5, with the comparison of
+the two releases' views and of release 1.6's with release 1.4's; the changes of the earlier releases follow
+it.
 
 Views
 -----
 
-``make views`` writes the views of release 1.5 into ``build/lamoille_pdaf/views``, together with
+``make views`` writes the views of release 1.6 into ``build/lamoille_pdaf/views``, together with
 ``MANIFEST.txt``, which
 lists each file with its kind, corner, mode, size and SHA-256, and names the commit the views were built
 from. Each timing model and each SPEF is written in a session that has only its own corner loaded, so that
@@ -125,18 +126,20 @@ rails.
 The specification limits static drop to 3% per rail at TT. A third of it, 7 mV per rail, is kept for the
 block's grid from its M7 pins to the cell rails, and two thirds, 14 mV per rail, are left for the ISP's grid
 that feeds the three copies. The block measured 4.23 mV (0.60%) on VSS and 3.80 mV (0.54%) on VDD with all
-straps fed, at 52.5 mW for the sustained workload at 1.2 GHz (release 1.4: 4.64 mV, 4.17 mV, 59.4 mW), so the
-three copies take about 158 mW of the ISP's budget. The power is an estimate on the high side, because each
+straps fed, at 52.5 mW for the sustained workload at 1.2 GHz (release 1.6, run 33, as release 1.5; release
+1.4: 4.64 mV, 4.17 mV, 59.4 mW), so the three copies take about 158 mW of the ISP's budget. The power is an estimate on the high side, because each
 SRAM is taken at 2 mW (see Estimates).
 
 Clock
 -----
 
 ``clk`` is the only clock, 1.2 GHz (833 ps) in functional mode and 100 MHz in scan shift. The tree of LVT
-buffers under a BUFx24 root reaches 12,103 registers through 38 register clock gates. 26 leaf buffers, most of
-them under the estimator's hold gate, are RVT, to hold the spread of the arrivals within 30 ps. Each of the 17 SRAM
-clock pins has a clock gate of its own, which runs it only in cycles with an access on its port; the gates
-are placed at the pins, a bin RAM's two gates behind a buffer of their own, and sized to arrive within 6 ps
+buffers under a BUFx24 root reaches 12,103 registers through 38 register clock gates, each an LVT or SLVT gate
+chosen after the tree for hold at both corners. 112 leaf buffers are RVT, to hold the spread of the arrivals
+within 30 ps (26 in release 1.5). Each of the 17 SRAM clock pins has a clock gate of its own, which runs it
+only in cycles with an access on its port; the gates are placed at the pins, a bin RAM's two gates behind a
+buffer of their own. A bin RAM's clocks run ahead of its window's registers, so that its write data holds with
+no delay cell (the Lamoille-PDAF specification, section Views for the top); the gain RAM's arrive within 6 ps
 of the registers' mean arrival at SS, as the tree step estimates it.
 
 .. list-table::
@@ -147,19 +150,19 @@ of the registers' mean arrival at SS, as the tree step estimates it.
      - Skew at the registers (ps)
      - Source
    * - SS
-     - 233.9
-     - 27.9
+     - 248.6
+     - 29.0
      - clock report of the final layout
    * - FF
-     - 146.7
-     - 20.8
+     - 155.3
+     - 24.4
      - clock report of the final layout
    * - SS
-     - 216.0
-     - 25.3
+     - 228.3
+     - 27.4
      - sign-off command's figures ``clock_latency_ns`` and ``clock_skew_ns``
    * - FF
-     - 136.6
+     - 143.3
      -
      - sign-off command's figure ``clock_arrival_clk_func_FF_ns``
 
@@ -201,80 +204,80 @@ table's top slew and the high pulse at slews of 0 to 20 ps.
      - 289.45
      - 124.21
      - 292.29
-     - @@mpw_ss_func_high@@
-     - @@mpw_ss_func_high_margin@@
+     - 125.51
+     - 290.99
    * - SS func
      - low
      - 144.05
      - 272.45
      - 170.71
      - 245.79
-     - @@mpw_ss_func_low@@
-     - @@mpw_ss_func_low_margin@@
+     - 138.26
+     - 278.24
    * - TT func
      - high
      - 83.78
      - 332.72
      - 81.87
      - 334.63
-     - @@mpw_tt_func_high@@
-     - @@mpw_tt_func_high_margin@@
+     - 83.54
+     - 332.96
    * - TT func
      - low
      - 107.19
      - 309.31
      - 130.46
      - 286.04
-     - @@mpw_tt_func_low@@
-     - @@mpw_tt_func_low_margin@@
+     - 115.03
+     - 301.47
    * - FF func
      - high
      - 60.65
      - 355.85
      - 68.94
      - 347.56
-     - @@mpw_ff_func_high@@
-     - @@mpw_ff_func_high_margin@@
+     - 82.94
+     - 333.56
    * - FF func
      - low
      - 89.41
      - 327.09
      - 107.40
      - 309.10
-     - @@mpw_ff_func_low@@
-     - @@mpw_ff_func_low_margin@@
+     - 111.95
+     - 304.55
    * - SS shift
      - high
      - 127.04
      - 289.46
      - 124.21
      - 292.29
-     - @@mpw_ss_shift_high@@
-     - @@mpw_ss_shift_high_margin@@
+     - 125.03
+     - 291.47
    * - SS shift
      - low
      - 144.05
      - 272.45
      - 170.71
      - 245.79
-     - @@mpw_ss_shift_low@@
-     - @@mpw_ss_shift_low_margin@@
+     - 138.26
+     - 278.24
    * - FF shift
      - high
      - 60.65
      - 355.85
      - 68.94
      - 347.56
-     - @@mpw_ff_shift_high@@
-     - @@mpw_ff_shift_high_margin@@
+     - 82.94
+     - 333.56
    * - FF shift
      - low
      - 89.36
      - 327.14
      - 107.40
      - 309.10
-     - @@mpw_ff_shift_low@@
-     - @@mpw_ff_shift_low_margin@@
+     - 111.94
+     - 304.56
 
 The same sink sets a view's width at every slew of its table, and a shift view's sinks are those of the func
 view of its corner.
@@ -291,27 +294,27 @@ view of its corner.
      - high
      - ``u_statistics.u_long_array.left_broadcast[10]``, SDFHx3 RVT
      - ``u_statistics.g_window[0].u_window.update_valid``, SDFHx3 RVT
-     - @@mpw_sink_ss_high@@
+     - ``u_statistics.u_long_array.left_broadcast[38]``, SDFHx3 RVT
    * - SS
      - low
      - ``u_broadcast.window_copy[7].u_copy_gate``, ICGx8DC LVT
      - ``u_statistics.g_window[6].u_window.u_sum_gate``, ICGx8DC RVT
-     - @@mpw_sink_ss_low@@
+     - ``u_statistics.u_estimator.u_bank_gate``, ICGx8DC SLVT
    * - TT
      - low
      - ``u_broadcast.window_copy[7].u_copy_gate``, ICGx8DC LVT
      - ``u_statistics.u_estimator.u_hold_gate``, ICGx8DC RVT
-     - @@mpw_sink_tt_low@@
+     - ``u_statistics.u_estimator.u_hold_gate``, ICGx2 SLVT
    * - FF
      - high
      - ``u_statistics.u_long_array.left_broadcast[10]``, SDFHx3 RVT
      - ``u_statistics.u_estimator.u_hold_gate``, ICGx8DC RVT
-     - @@mpw_sink_ff_high@@
+     - ``u_statistics.u_estimator.u_hold_gate``, ICGx2 SLVT
    * - FF
      - low
      - ``u_statistics.u_estimator.bank_long[95]``, SDFHx1 RVT
      - ``u_statistics.u_estimator.u_hold_gate``, ICGx8DC RVT
-     - @@mpw_sink_ff_low@@
+     - ``u_statistics.u_estimator.u_hold_gate``, ICGx2 SLVT
 
 The low pulse of release 1.5 is longer because five register clock gates are RVT cells, whose own minimum low
 pulse is much longer than that of an LVT or SLVT gate (at SS and a 5 ps clock slew, 108.7 ps for an RVT
@@ -326,18 +329,30 @@ an RVT scan flop and barely moved, while at FF the hold gate's slow clock slew n
 that the last stage swapped to RVT clock no sink that sets a width (their registers stand at least 13 ps below
 it in every view), and the frame-result set's gate (change R5) is LVT.
 
-Every margin is above 245 ps, so a top that drives ``clk`` at 833 ps with a 50% duty cycle keeps at least
-245.79 ps of it for the duty-cycle distortion of its own tree at SS. Inside the block the sign-off command's
-pulse width check passes, and on release 1.5's layout its worst func slack is 341.5 ps at SS (a low pulse at
-an estimator bank register), 366.2 ps at TT and 374.0 ps at FF.
+Release 1.6 has no RVT clock gate, but the estimator's bank and hold gates and the long lane array's gate hang
+on the net of the single buffer below the root, whose wire grew from 23.6 fF in release 1.5 to 36.3 fF (6.6 fF
+of it the branch to window 1's bin RAM clocks, which change V3 taps there). Their clock slew is therefore 83 to
+85 ps at SS and 71 to 74 ps at FF. At the table's top slew the bank gate needs 100.5 ps of its own for the low
+pulse at SS (59.1 ps at a 5 ps clock slew) and adds 37.7 ps of distortion, against 55.6 ps for release 1.4's
+window copy gate, and at FF the hold gate needs 73.4 ps for the high pulse, about its slew (60.3 ps in release
+1.5), and adds 9.5 ps. The high pulse at SS and TT is set by an RVT scan flop behind a leaf buffer that the last
+stage swapped to RVT. Its falling clock slew of 43.5 ps at SS raises the flop's own high pulse from 92.2 to
+97.3 ps and puts it 2.3 ps above the next sink.
 
-Release 1.5's figures are those of run 27's layout, whose Liberty views ``make views`` wrote and ``make
+In release 1.6 every margin is above 278 ps, so a top that drives ``clk`` at 833 ps with a 50% duty cycle keeps
+at least 278.24 ps of it for the duty-cycle distortion of its own tree at SS (release 1.5: 245.79 ps). Inside
+the block the sign-off command's pulse width check passes, and on release 1.6's layout its worst func slack is
+337.9 ps at SS (a low pulse at an estimator held-sum register), 361.5 ps at TT and 369.6 ps at FF
+(release 1.5: 341.5, 366.2 and 374.0 ps).
+
+Release 1.6's figures are those of run 33's layout, the record run, and of the Liberty views that it wrote.
+Release 1.5's are those of run 27's layout, whose Liberty views ``make views`` wrote and ``make
 release-1.5-views`` rebuilt, byte for byte the same. Release 1.4's come from run 24's layout as ``make
 release-1.4-views`` rebuilt it in ``build/release_1.4``. The sinks come from a timing session on each routed
 database, read as the views' session reads it (the corner's Liberty, the views' constraints without driving
 cells and the view's SPEF), with ``report_check_types -min_pulse_width -verbose`` at each slew of the table.
 Over every clock sink, the largest sum of own width and distortion equals each entry of the twenty tables of
-the two releases within 0.01 ps.
+releases 1.4 and 1.5 within 0.01 ps, and of release 1.6's ten within 0.02 ps.
 
 Port budgets
 ------------
@@ -404,8 +419,9 @@ SDC time the scan ports at SS and FF.
 Hold margin
 -----------
 
-Inside the block, hold is met at FF with at least 8.0 ps of slack in both modes, and at SS with 7.0 ps, after
-8 ps of hold uncertainty (release 1.4: 7.0 ps at FF, release 1.1: 6.9 ps, release 1.0: 8.1 ps). Flat timing of the three copies with the top can read hold inside a block a few ps worse than
+Inside the block, hold is met at FF with at least 7.1 ps of slack in both modes, and at SS with 11.4 ps, after
+8 ps of hold uncertainty (release 1.6, run 33; release 1.5: 8.0 ps at FF, release 1.4: 7.0 ps, release 1.1:
+6.9 ps, release 1.0: 8.1 ps). Flat timing of the three copies with the top can read hold inside a block a few ps worse than
 the block alone, because the top's clock tree and parasitics take the place of the BUFx4 driver that the
 block's ``clk`` pin was closed with. The margin is kept inside the block for that, and the top should run
 flat timing at FF in both modes with the netlist and SPEF of each copy (``read_spef -path``) before
@@ -422,6 +438,54 @@ These figures rest on views that are not sign-off quality, and the top should tr
   39.7 mW of the block's 52.5 mW, so the power and the IR drop are high-side estimates. The SRAM clock pins'
   energy per edge is flat in slew in the typical-only view.
 - One set of RC rules serves all corners.
+
+Changes from release 1.5
+------------------------
+
+Release 1.6 builds the layout of the 1.2 GHz grade again with the function, RTL, constraints, latency (646
+cycles), outline, pins and M7 bands of release 1.5 (the Lamoille-PDAF specification, section Views for the
+top). Each port's buffer is fixed at its pin after placement, the clock gates and the bin RAM clocks are
+chosen for hold at both corners, hold repair keeps off the accumulate loop, and the flow extracts and times the
+routed wires as sign-off does. ``make release-1.5-views`` rebuilt release 1.5 from its commit (routed DEF
+SHA-256 e8ccaf6a6280..., as released), and ``make compare-views`` set the views side by side, against release
+1.5 below and against release 1.4 after it; release 1.5's and 1.4's power and IR drop come from their release
+runs (runs 28 and 24).
+
+For the top owner:
+
+- Unchanged, as compared with release 1.5: the die outline (180.468 x 120.96 um); the 157 signal pins' names,
+  directions, layers and rectangles, and the pin order file; the 32 supply pin rectangles on M7; the four M7
+  bands, with no M7 pin or obstruction inside them; the set of Liberty models; the func and shift constraints
+  of the views, with the same clock, uncertainties, port delays and budgets inside the block; the 16 scan
+  chains' ports and lengths (756 and 757 flops); the power for the top's budget, 52.5 mW a copy and about
+  158 mW for the three, and the IR drop (0.60%).
+- Changed against release 1.5: the output pins' capacitance, back under 0.3 fF (up to 5.3 fF in release 1.5),
+  since every port buffer now stands within 4.6 um of its pin; the Liberty arcs, from a new layout (at SS,
+  clock to output up to 64.3 ps longer, input setup up to 51.5 ps shorter, input hold up to 26.6 ps longer,
+  19.2 ps at FF); the clock pin's minimum pulse width (section Clock pin minimum pulse width, at most 138.3 ps
+  at SS against 170.7 ps); the clock insertion delay (248.6 ps at SS, spread 29.0 ps, against 233.9 and 27.9
+  ps); the netlist, the SPEF, the abstract's obstructions outside the bands, the scan chains' order and the
+  register that the port delays are referred to.
+- Against release 1.4, which the top may still hold: each port's pin capacitance in every Liberty view is within
+  0.3 fF or 10% of release 1.4's, but for three input pins. ``m_axis_tready`` (1.258 to 0.890 fF at SS) and
+  ``scan_en`` (1.439 to 0.872 fF) are lower, because release 1.4 routed ``m_axis_tready``'s 4.3 um to its
+  buffer on M2 and had ``scan_en``'s buffer 8.6 um from its pin; ``s_axis_tdata[41]`` is 0.36 fF higher (0.946
+  to 1.301 fF), its buffer 4.6 um from the pin where most stand at 3.3 to 4.3 um. Clock to output is up to
+  45.9 ps longer at SS (``m_axis_tdata[29]``): its register's clock arrives 22 ps later and the register is
+  RVT (91.1 ps from clock to output at SS) where release 1.4's was LVT (67.5 ps). Power is 6.9 mW lower, as in
+  release 1.5.
+
+A top that was placed and routed with release 1.5's views takes release 1.6's abstract, netlist, SPEF and
+Liberty in their place and times its paths to and from the block's ports again (setup at its capturing
+registers with the longer clock-to-output arcs). Its floorplan, pin access, bus routing in the bands, supply
+connections, power budget and scan patterns' chain lengths stay as they are; the chains' order changed, so
+the patterns are generated anew from the chain file.
+
+.. include:: views_1.5_1.6.rst
+
+Release 1.6 against release 1.4:
+
+.. include:: views_1.4_1.6.rst
 
 Changes from release 1.4
 ------------------------
