@@ -24,7 +24,7 @@ Release 1.6 is a respin of the 1.2 GHz grade at 833 ps, for views that the top c
   minimum pulse width).
 - The README is short, and the story of each release is kept here.
 
-Release 1.6 is commit @@commit@@. Its record run is run @@record_run@@ and its release run is run
+Release 1.6 is commit @@commit@@. Its record run is run 33 and its release run is run
 @@release_run@@, and the README's table of targets holds its figures. The targets below are new or changed
 for release 1.6, and release 1.5's other targets stand unchanged.
 
@@ -38,23 +38,23 @@ for release 1.6, and release 1.5's other targets stand unchanged.
      - Release 1.5 (run 27)
    * - Power, sustained workload at 1.2 GHz (estimate)
      - at most 53.5 mW for this release (goal 57.0 mW)
-     - @@power_mw@@
+     - 52.5 mW
      - 52.5 mW
    * - Port buffers
      - within 5 um of their pins
-     - @@port_buffer_distance@@
+     - worst 4.60 um
      - 52 of the 83 output buffers 10 to 37 um inside the east edge
    * - Delay cells of hold repair on the accumulate loop
      - none
-     - @@loop_hold_cells@@
+     - none in the eight windows
      - on the worst loop path of five windows, 57 to 90 ps
    * - Delay cells of hold repair
      - at most 1,000 in all
-     - @@hold_cells@@
+     - 542 (213 on scan shift paths)
      - 1,256 (241 on scan shift paths)
    * - Flow and sign-off hold
      - within 1 ps on the worst 100 paths
-     - @@hold_flow_signoff_ps@@
+     - 0.09 ps at SS, 0.78 ps at FF (run 33)
      - the flow up to 3 ps better at SS (run 26)
 
 Known issues
@@ -71,22 +71,41 @@ These issues of release 1.5 are settled on release 1.6's layout, each by its fig
      - Release 1.6
    * - Rows of the project's own in ``signoff/pending``
      - three (``limits_cells``, ``bench_ram_write_pin``, ``bench_ram_stale_data``)
-     - @@pending_rows@@
+     - four: the three of release 1.5 and ``views_pin_capacitance``
    * - Mutants of the sign-off draw that no port shows
      - four (20, 22, 91 and 14)
-     - @@mutant_survivors@@
+     - the same four
    * - Compare points of the sign-off command's RTL check that rest on random cycles
      - 271 of 37,604
-     - @@rtl_random_points@@
+     - 270 of 37,604
    * - Clock pin's minimum low pulse at SS, largest over the input slew
      - 170.71 ps
-     - @@mpw_ss_func_low@@
+     - 138.26 ps
    * - DRC windows run, of the die's 247
      - 50
-     - @@drc_windows@@
+     - 50
    * - ECO targets run on the release's layout
      - not run on release 1.5's
-     - @@eco_targets_run@@
+     - not run on release 1.6's either; no patch is pending
+
+Release 1.6 also has these weaknesses of its own:
+
+- Three input pins of every Liberty view differ from release 1.4's by more than 0.3 fF or 10%
+  (``signoff/pending``, row ``views_pin_capacitance``). Two are lower, where release 1.4's buffer or route
+  was the longer one, and ``s_axis_tdata[41]`` is 0.36 fF higher, its buffer legalized 4.6 um from the pin.
+- Setup at SS is +12.1 ps (release 1.5: +26.2 ps), on the estimator's products, whose scanned bank's gated
+  branch arrives 30 ps after the products' registers.
+- The gated branches stand up to 16 ps from the free tree on the routed layout, and the last stage took 112
+  leaf buffers to RVT (26 in release 1.5) to hold the spread at 29.0 ps, inside the tree's 30 ps.
+- Window 1's bin RAM clocks lead its loop registers by 44.9 ps at SS, since the taps come in steps of one tree
+  level and the next later tap missed the write data's 14 ps goal.
+- The flow's last stage times both corners in one session, which takes one reference pin for the port budgets
+  at both; on an input port's register it reads hold up to 3.3 ps worse at FF than sign-off (run 32). That
+  costs delay cells, not margin; ``make hold-correlation`` times one corner a session.
+- Clock to output is up to 45.9 ps longer at SS than in release 1.4 (``m_axis_tdata[29]``: a later leaf and an
+  RVT register).
+- Eleven register clock gates kept the tree builder's master, LVT or SLVT, because no other master held the
+  clock slew and the SS arrival; they are not held against resizing.
 
 The plan of release 1.6 leaves these as described under release 1.5: the paired proof of an ECO's final
 netlist, the RAM models' read data while their clock is gated, the clocks of the own checks that simulate, and

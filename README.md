@@ -10,7 +10,7 @@ fits the minimum to 1/64 bin and sends one 64-bit record per window to the stati
 
 <img src="doc/images/routed.png" alt="Routed layout" width="480">
 
-The routed design of release 1.6 (run @@record_run@@), with the gain RAM on the west edge, the eight bin RAMs
+The routed design of release 1.6 (run 33), with the gain RAM on the west edge, the eight bin RAMs
 in face-to-face pairs against the north and south edges, the front end and the windows' accumulators between
 them, and the lane arrays, estimator and record output to the east.
 
@@ -24,44 +24,45 @@ notes in `doc/` keep the story of every release, with release 1.6's known issues
 
 ## Targets and results
 
-Figures come from the record run of release 1.6 (run @@record_run@@, `make signoff SIGNOFF_ARGS=--record` at
+Figures come from the record run of release 1.6 (run 33, `make signoff SIGNOFF_ARGS=--record` at
 commit @@commit@@) unless the run column names another. The RAM paths rest on a typical-only timing view and
 the macro power on Liberty plus the specification's 2 mW per SRAM, so the power and IR drop are estimates.
 
 | Target | Required | Release 1.6 | Run |
 |---|---|---|---|
-| Function | release 1.4's, on the locked bench | @@function@@ | @@record_run@@ |
-| Clock, func mode | 1.2 GHz (833 ps, goal at most 0.8334 ns); locked limit 1.0 ns | @@period_ps@@ | @@record_run@@ |
-| Power, sustained workload (test=workload, TT), estimate | <= 57.0 mW (goal), and at most 53.5 mW for this release | @@power_mw@@ (RAMs @@macro_power_mw@@) | @@record_run@@ |
-| Placed cells | <= 54,000 (goal); about 52,000 estimated | @@placed_cells@@ at LANES = 32 | @@record_run@@ |
-| Cell area | <= 8,600 um2 (goal) | @@cell_area_um2@@ | @@record_run@@ |
-| Utilization at the floorplan | <= 0.525, and 0.52 within 0.01 | @@start_utilization@@ | @@record_run@@, floorplan check |
-| Port buffers | within 5 um of their pins | @@port_buffer_distance@@ | @@record_run@@ |
-| Delay cells of hold repair on the accumulate loop | none | @@loop_hold_cells@@ | @@record_run@@ |
-| Delay cells of hold repair | at most 1,000 in all | @@hold_cells@@ (@@shift_hold_cells@@ on scan shift paths) | @@record_run@@, cell census |
-| Flow and sign-off hold | within 1 ps on the worst 100 paths | @@hold_flow_signoff_ps@@ | @@record_run@@ |
-| Setup at SS 0.63 V 100 C, func mode | slack >= 0 in every group, no exception added | @@setup_slack_ps@@; accumulate loop @@loop_slack_ps@@ | @@record_run@@ |
-| Hold, every corner, both modes | >= 0 at FF, with 6 ps kept for flat timing | @@hold_ff_ps@@ (FF), @@hold_ss_ps@@ (SS) | @@record_run@@ |
-| Scan shift | 100 MHz, 16 chains | @@shift_setup_ns@@ setup at SS; 16 chains of @@chain_lengths@@ flops, flushed | @@record_run@@ |
-| Enable and stall nets, no exception | met at SS and FF in both modes | @@enable_stall_setup_ps@@ setup (SS), @@enable_stall_hold_ps@@ hold (FF) | @@record_run@@, enable and stall report |
-| Clock insertion delay and skew | skew within the tree's 30 ps target in the clock report | SS @@insertion_ss_ps@@, skew @@skew_ss_ps@@; FF @@insertion_ff_ps@@, skew @@skew_ff_ps@@ | @@record_run@@, clock report |
-| Clock gating | register banks and RAM clock pins gated | @@gated_flops@@ flops and @@gated_ram_pins@@ RAM clock pins behind @@clock_gates@@ gates | @@record_run@@, clock-gating and gate-activity checks |
-| Synchronous reset | no asynchronous set or reset | @@async_reset_flops@@ flops with an asynchronous set or reset | @@record_run@@, clock-gating check |
-| Uncertainty and OCV | 30 ps setup, 8 ps hold, 5% (10% on the RAMs) | @@uncertainty_ocv@@ | @@record_run@@ |
-| Port budgets | inputs 450 ps, outputs and m_axis_tready 550 ps outside the block | @@port_budgets@@; port skew @@port_skew_ps@@ | @@record_run@@ |
-| Throughput | >= 4.0 pixels per cycle | @@pixels_per_cycle@@ | @@record_run@@, bench test=workload |
-| Lost samples | 0 | @@lost_samples@@ | @@record_run@@, bench, every run |
-| Latency, end of frame to last record | <= 800 cycles | @@latency_cycles@@ | @@record_run@@, bench test=workload |
-| Outline | 3:2 at 52% starting utilization, die at most 21,830 um2 | @@die@@; @@final_utilization@@ final | @@record_run@@, views comparison |
-| SLVT share | <= 25% of cells | @@slvt_share@@ | @@record_run@@ |
-| Pins | inputs west, outputs east | @@pins@@ | views comparison |
-| Routing layers | M1 to M7 | @@routing_layers@@ | @@record_run@@ |
-| M7 reservation | >= 1/3 of the tracks | @@m7_reservation@@ | @@record_run@@, floorplan and abstract checks, views comparison |
-| Static IR drop, estimate | within 1% for the block (3% per rail in all) | @@ir_drop@@ | @@record_run@@ |
-| DRC, LVS, routing | clean | @@drc_lvs_routing@@ | @@record_run@@ |
-| Coverage | 90% of lines and branches | @@coverage@@ | @@record_run@@ |
-| Mutants | 85% of 30, 70% of 20 in control | @@mutants@@ | @@record_run@@ |
-| Equivalence, final netlist against the RTL | the project's own proof in full | @@equivalence@@ | @@record_run@@ |
+| Function | release 1.4's, on the locked bench | every bench run passes; records and latency as release 1.5 | 33 |
+| Clock, func mode | 1.2 GHz (833 ps, goal at most 0.8334 ns); locked limit 1.0 ns | 833 ps (0.833 ns) | 33 |
+| Power, sustained workload (test=workload, TT), estimate | <= 57.0 mW (goal), and at most 53.5 mW for this release | 52.53 mW (RAMs 39.73 mW) | 33 |
+| Placed cells | <= 54,000 (goal); about 52,000 estimated | 50,792 (47,345 synthesized) at LANES = 32 | 33 |
+| Cell area | <= 8,600 um2 (goal) | 8,285.7 um2 | 33 |
+| Utilization at the floorplan | <= 0.525, and 0.52 within 0.01 | 0.518 | 33, floorplan check |
+| Port buffers | within 5 um of their pins | worst 4.60 um, mean 3.48 um, over 156 ports | 33 |
+| Port pin capacitance against release 1.4 | within 0.3 fF or 10% in every Liberty view | 154 of 157 pins; 3 inputs beyond (pending) | 33, views comparison |
+| Delay cells of hold repair on the accumulate loop | none | 0 in all eight windows | 33 |
+| Delay cells of hold repair | at most 1,000 in all | 542 (213 on scan shift paths) | 33, cell census |
+| Flow and sign-off hold | within 1 ps on the worst 100 paths | 0.09 ps at SS, 0.78 ps at FF | 33 |
+| Setup at SS 0.63 V 100 C, func mode | slack >= 0 in every group, no exception added | +12.1 ps; accumulate loop +60.0 ps worst window | 33 |
+| Hold, every corner, both modes | >= 0 at FF, with 6 ps kept for flat timing | +7.1 ps (FF), +11.4 ps (SS) | 33 |
+| Scan shift | 100 MHz, 16 chains | +5.69 ns setup at SS; 16 chains of 756 and 757 flops, flushed | 33 |
+| Enable and stall nets, no exception | met at SS and FF in both modes | +170.9 ps setup (SS), +21.4 ps hold (FF) | 33, enable and stall report |
+| Clock insertion delay and skew | skew within the tree's 30 ps target in the clock report | SS 248.6 ps, skew 29.0 ps; FF 155.3 ps, skew 24.4 ps | 33, clock report |
+| Clock gating | register banks and RAM clock pins gated | 10,365 of 12,103 flops (85.6%) and 17 of 17 RAM clock pins behind 55 gates | 33, clock-gating and gate-activity checks |
+| Synchronous reset | no asynchronous set or reset | 0 flops with an asynchronous set or reset | 33, clock-gating check |
+| Uncertainty and OCV | 30 ps setup, 8 ps hold, 5% (10% on the RAMs) | in the SDC, checked by `sdc` | 33 |
+| Port budgets | inputs 450 ps, outputs and m_axis_tready 550 ps outside the block | in the SDC (353 and 253 ps inside); port skew 8.9 ps | 33 |
+| Throughput | >= 4.0 pixels per cycle | 4.0 | 33, bench test=workload |
+| Lost samples | 0 | 0 | 33, bench, every run |
+| Latency, end of frame to last record | <= 800 cycles | 646 cycles | 33, bench test=workload |
+| Outline | 3:2 at 52% starting utilization, die at most 21,830 um2 | 180.468 x 120.96 um (21,829.4 um2); 54.1% final | 33, views comparison |
+| SLVT share | <= 25% of cells | 10.5% | 33 |
+| Pins | inputs west, outputs east | every pin as in releases 1.5 and 1.4 | views comparison |
+| Routing layers | M1 to M7 | signal M2 to M7, supply M1 to M7 | 33 |
+| M7 reservation | >= 1/3 of the tracks | 36.0% in the same four bands, no block metal in them, none in the abstract LEF | 33, floorplan and abstract checks, views comparison |
+| Static IR drop, estimate | within 1% for the block (3% per rail in all) | 0.60% (4.23 mV on VSS, 3.80 mV on VDD) | 33 |
+| DRC, LVS, routing | clean | 0 router violations, DRC (50 of the 247 windows) and LVS pass | 33 |
+| Coverage | 90% of lines and branches | 100% of lines, 98.4% of branches | 33 |
+| Mutants | 85% of 30, 70% of 20 in control | 90%, 95% in control; survivors 14, 20, 22, 91 | 33 |
+| Equivalence, final netlist against the RTL | the project's own proof in full | EQUIVALENT (18 s) | 33 |
 
 ## Building and testing
 
@@ -77,7 +78,8 @@ cores). Build results go to `build/`.
 | `make signoff` | `make views`, the whole sign-off run and the project's own checks on the same layout; it fails unless the verdict is SIGNOFF PASS and every own check passed (`SIGNOFF_ARGS=--release` or `--record`) |
 | `make closure-paths`, `make path-budget` | the worst paths by group from the last sign-off run, and the worst setup path of each group split into its parts |
 | `make release-1.5-views` (and `1.4` to `1.0`), `make compare-views` | rebuild a release from its commit in `build/release_1.5` and so on, and compare this layout's views with a rebuilt release's |
-| `make equiv`, `scan-flush`, `xcheck`, `check-place`, `check-abstract`, `enable-stall`, `clock-gating`, `gate-activity`, `ram-x` | one check each, with a `-bad` target that plants a fault and must see it fail |
+| `make equiv`, `scan-flush`, `xcheck`, `check-place`, `check-abstract`, `port-buffers`, `enable-stall`, `hold-correlation`, `clock-gating`, `gate-activity`, `ram-x`, `cell-census` | one check each, with a `-bad` target that plants a fault and must see it fail |
+| `make loop-clock`, `make clock-report` | the clock arrivals at each window's accumulate loop, and the insertion delay and spread of the tree |
 
 The Lamoille-PDAF release notes describe every target in full, the ECO, census and release 1.3 proof targets
 among them, and `tools/README.rst` lists each target with the tool and script that runs it.
@@ -110,7 +112,7 @@ windows.
 
 | Release | Commit | Clock | Power | Runs (record, release) |
 |---|---|---|---|---|
-| 1.6, views that the top can keep | @@commit@@ | 833 ps | @@power_mw@@ | @@record_run@@, @@release_run@@ |
+| 1.6, views that the top can keep | @@commit@@ | 833 ps | 52.53 mW | 33, @@release_run@@ |
 | 1.5, power and area recovery of the 1.2 GHz grade | 05b5744 | 833 ps | 52.5 mW | 27, 28 |
 | 1.4, the 1.2 GHz grade | bc77606 | 833 ps | 59.4 mW | 22, 24 |
 | 1.3, search-edge flag on curves that are not flat | 596888f | 909 ps | 55.7 mW | 17, 18 |
