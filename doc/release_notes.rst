@@ -24,8 +24,8 @@ Release 1.6 is a respin of the 1.2 GHz grade at 833 ps, for views that the top c
   minimum pulse width).
 - The README is short, and the story of each release is kept here.
 
-Release 1.6 is commit @@commit@@. Its record run is run 33 and its release run is run
-@@release_run@@, and the README's table of targets holds its figures. The targets below are new or changed
+Release 1.6 is commit fa88ea0. Its record run is run 33 and its release run is run
+34, and the README's table of targets holds its figures. The targets below are new or changed
 for release 1.6, and release 1.5's other targets stand unchanged.
 
 .. list-table:: Targets new or changed in release 1.6
@@ -411,8 +411,9 @@ Earlier releases
 Every earlier release stays buildable from its commit, and a clean clone of any of them rebuilds its routed
 DEF byte for byte. ``make release-1.4-views``, ``release-1.3-views``, ``release-1.2-views``,
 ``release-1.1-views`` or ``release-1.0-views`` does so in ``build/release_1.4`` and so on, and checks the
-SHA-256 of the routed DEF of releases 1.4, 1.3 and 1.2 (``make release-1.5-views`` does the same for release
-1.5).
+SHA-256 of the routed DEF of releases 1.4, 1.3 and 1.2. ``make release-1.5-views`` and ``make
+release-1.6-views`` do the same for releases 1.5 (e8ccaf6a6280..., rebuilt again while release 1.6 was made)
+and 1.6 (147fa415b469..., the record and release runs' DEF).
 
 .. list-table::
    :header-rows: 1
@@ -423,6 +424,18 @@ SHA-256 of the routed DEF of releases 1.4, 1.3 and 1.2 (``make release-1.5-views
      - Power
      - Signed off in
      - Layout
+   * - 1.6, views that the top can keep
+     - fa88ea0
+     - 833 ps
+     - 52.5 mW
+     - runs 33, 34
+     - ``make views``
+   * - 1.5, power and area recovery of the 1.2 GHz grade
+     - 05b5744
+     - 833 ps
+     - 52.5 mW
+     - runs 27, 28
+     - ``make views``
    * - 1.4, the 1.2 GHz grade
      - bc77606
      - 833 ps

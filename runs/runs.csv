@@ -32,3 +32,4 @@ run,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,slvt_pc
 31_extraction,final,8.2,0,1.6,0,0,,50803,10.7,,"OpenROAD's extraction and one-by-one gate inputs in the flow (the layout tool's extraction read hold up to 4.6 ps better than sign-off on release 1.5's layout); the last stage left 1.6 ps at FF on seven scan links from forward registers, which hold repair held as loop nets"
 32_record_first,signoff,12.1,0,7.1,0,0,8286,50792,10.5,54.1,"first record run of release 1.6: SIGNOFF PASS and 11 of 12 own checks; hold correlation failed at FF by 3.3 ps on an input port's register, the report having timed both corners in one session"
 33_record,signoff,12.1,0,7.1,0,0,8286,50792,10.5,54.1,"release 1.6 record run: SIGNOFF PASS (28 checks, power goal 53.5 mW) and 12 own checks, 52.53 mW, hold FF +7.1 ps and SS +11.4 ps, 542 delay cells (none on the loop), port buffers within 4.60 um, flow within 0.78 ps of sign-off on the worst 100 hold endpoints; routed DEF 147fa415..."
+34_release,signoff,12.1,0,7.1,0,0,8286,50792,10.5,54.1,"release 1.6: make signoff --release in a clean clone of fa88ea0: SIGNOFF PASS with the release bars (29 checks, record matched) and 12 own checks in about 50 min; routed DEF as run 33"

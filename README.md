@@ -24,8 +24,9 @@ notes in `doc/` keep the story of every release, with release 1.6's known issues
 
 ## Targets and results
 
-Figures come from the record run of release 1.6 (run 33, `make signoff SIGNOFF_ARGS=--record` at
-commit @@commit@@) unless the run column names another. The RAM paths rest on a typical-only timing view and
+Figures come from the record run of release 1.6 (run 33, `make signoff SIGNOFF_ARGS=--record`, views built
+from commit 96dff83) unless the run column names another. The release run (run 34, `make signoff
+SIGNOFF_ARGS=--release` in a clean clone of fa88ea0) rebuilt the same routed DEF with the same figures. The RAM paths rest on a typical-only timing view and
 the macro power on Liberty plus the specification's 2 mW per SRAM, so the power and IR drop are estimates.
 
 | Target | Required | Release 1.6 | Run |
@@ -77,7 +78,7 @@ cores). Build results go to `build/`.
 | `make views` | everything to the routed GDS and the hand-off views in `build/lamoille_pdaf/views/` |
 | `make signoff` | `make views`, the whole sign-off run and the project's own checks on the same layout; it fails unless the verdict is SIGNOFF PASS and every own check passed (`SIGNOFF_ARGS=--release` or `--record`) |
 | `make closure-paths`, `make path-budget` | the worst paths by group from the last sign-off run, and the worst setup path of each group split into its parts |
-| `make release-1.5-views` (and `1.4` to `1.0`), `make compare-views` | rebuild a release from its commit in `build/release_1.5` and so on, and compare this layout's views with a rebuilt release's |
+| `make release-1.6-views` (and `1.5` to `1.0`), `make compare-views` | rebuild a release from its commit in `build/release_1.6` and so on, and compare this layout's views with a rebuilt release's |
 | `make equiv`, `scan-flush`, `xcheck`, `check-place`, `check-abstract`, `port-buffers`, `enable-stall`, `hold-correlation`, `clock-gating`, `gate-activity`, `ram-x`, `cell-census` | one check each, with a `-bad` target that plants a fault and must see it fail |
 | `make loop-clock`, `make clock-report` | the clock arrivals at each window's accumulate loop, and the insertion delay and spread of the tree |
 
@@ -95,24 +96,29 @@ among them, and `tools/README.rst` lists each target with the tool and script th
 ## Open
 
 Releases 1.0 to 1.5 are signed off, each with SIGNOFF PASS under the release bars in a clean clone and every
-own check passing on the same layout. Release 1.6 is @@release_1_6_status@@.
+own check passing on the same layout. Release 1.6 is signed off too: commit fa88ea0
+gave SIGNOFF PASS with the release bars in a clean clone (run 34) and all twelve own checks passed, with one
+target missed and listed (`views_pin_capacitance` below).
 
-`signoff/pending` holds three rows of the project's own. `limits_cells` stands because the locked planned size
+`signoff/pending` holds four rows of the project's own. `limits_cells` stands because the locked planned size
 of 104,000 cells is twice the requirements' estimate of about 52,000, so the configuration tightens the size
 bar to 1.5 times 52,000. `bench_ram_write_pin` and `bench_ram_stale_data` are misses that the locked bench
 can't show since the RAM clocks are gated, and the clock-gate activity and `ram-x` checks find them instead.
+`views_pin_capacitance` is release 1.6's one missed target: three input pins of each Liberty view differ from
+release 1.4's by more than 0.3 fF or 10% (two are lower, where release 1.4's buffer or route was longer).
 
 Release 1.6 takes up three weaknesses of release 1.5: delay cells of hold repair on the accumulate loop, output
-buffers away from their pins, and the flow reading hold better than sign-off. The release notes list the
-others in full, among them four mutant survivors that no port shows, 271 compare points of the RTL check that
-rest on random cycles, RAM models that hold their read data while gated, and DRC on 50 of the die's 247
-windows.
+buffers away from their pins, and the flow reading hold better than sign-off. Its own are setup at SS down to
++12.1 ps on the estimator's products, 112 RVT leaf buffers to hold the clock spread at 29.0 ps, and clock to
+output up to 46 ps longer than release 1.4's. The release notes list all of them, among them four mutant
+survivors that no port shows, 270 compare points of the RTL check that rest on random cycles, RAM models that
+hold their read data while gated, and DRC on 50 of the die's 247 windows.
 
 ## Releases
 
 | Release | Commit | Clock | Power | Runs (record, release) |
 |---|---|---|---|---|
-| 1.6, views that the top can keep | @@commit@@ | 833 ps | 52.53 mW | 33, @@release_run@@ |
+| 1.6, views that the top can keep | fa88ea0 | 833 ps | 52.5 mW | 33, 34 |
 | 1.5, power and area recovery of the 1.2 GHz grade | 05b5744 | 833 ps | 52.5 mW | 27, 28 |
 | 1.4, the 1.2 GHz grade | bc77606 | 833 ps | 59.4 mW | 22, 24 |
 | 1.3, search-edge flag on curves that are not flat | 596888f | 909 ps | 55.7 mW | 17, 18 |
