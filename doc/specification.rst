@@ -1783,8 +1783,9 @@ and its release run (run 15), and release 1.3, the ECO on release 1.2's layout, 
 and its release run (run 18). Release 1.3 has release 1.2's figures in every row of the table below but
 these: 46,450 synthesized and 52,072 placed cells, a cell area 0.087 um2 larger, and power 15 nW higher
 (55.7 mW either way). Release 1.4, the 1.2 GHz grade, was judged by its record run (run 22) and its release
-run (run 24) on one routed layout, and release 1.5, its power and area recovery, by its record run (run 27) and
-its release run (run 28).
+run (run 24) on one routed layout, release 1.5, its power and area recovery, by its record run (run 27) and
+its release run (run 28), and release 1.6, the respin for views that the top can keep, by its record run (run
+33) and its release run (run 34).
 
 .. list-table::
    :header-rows: 1
@@ -1795,14 +1796,17 @@ its release run (run 28).
      - Release 1.2
      - Release 1.4
      - Release 1.5
+     - Release 1.6
    * - Clock, func mode
      - 1000 ps
      - 1000 ps
      - 909 ps
      - 833 ps
      - 833 ps
+     - 833 ps
    * - Die, core
      - 180.468 x 120.96 um (21,829.4 um2), core 173.988 x 116.64 um
+     - the same, frozen
      - the same, frozen
      - the same, frozen
      - the same, frozen
@@ -1813,41 +1817,48 @@ its release run (run 28).
      - 46,449, 52,071, 12,477
      - 48,122, 56,405, 12,550
      - 47,345, 51,537, 12,103
+     - 47,345, 50,792, 12,103
    * - Utilization, final
      - 55.2%
      - 55.5%
      - 55.2%
      - 56.8%
      - 54.5%
+     - 54.1%
    * - Setup slack, SS, func
      - +36.9 ps
      - +25.7 ps (accumulate loop +46.0 ps, was +63.5 ps)
      - +34.3 ps (accumulate loop +39.2 ps)
      - +15.4 ps (accumulate loop +28.6 ps)
      - +26.2 ps (accumulate loop +34.4 ps)
+     - +12.1 ps (accumulate loop +60.0 ps)
    * - Hold slack, FF, both modes
      - +8.1 ps
      - +6.9 ps
      - +7.0 ps
      - +7.0 ps
      - +8.0 ps (SS +7.0 ps)
+     - +7.1 ps (SS +11.4 ps)
    * - Setup slack, SS, shift
      - +5.63 ns
      - +5.66 ns
      - +5.65 ns
      - +5.68 ns
      - +5.70 ns
+     - +5.69 ns
    * - Clock insertion delay and skew (clock report)
      - SS 228.1 ps and 30.3 ps, FF 141.3 ps and 19.9 ps
      - SS 241.0 ps and 33.7 ps, FF 149.8 ps and 26.4 ps
      - SS 237.1 ps and 27.7 ps, FF 147.4 ps and 20.2 ps
      - SS 237.4 ps and 27.4 ps, FF 148.6 ps and 19.7 ps
      - SS 233.9 ps and 27.9 ps, FF 146.7 ps and 20.8 ps
+     - SS 248.6 ps and 29.0 ps, FF 155.3 ps and 24.4 ps
    * - Flops and RAM clock pins behind clock gates
      - 9,529 of 12,478 flops (76.4%), 29 gates; RAM clock pins on the free clock
      - 9,529 of 12,477 flops (76.4%) and 17 of 17 RAM clock pins, 46 gates
      - the same as release 1.1
      - 9,529 of 12,550 flops (75.9%) and 17 of 17 RAM clock pins, 46 gates
+     - 10,365 of 12,103 flops (85.6%) and 17 of 17 RAM clock pins, 55 gates
      - 10,365 of 12,103 flops (85.6%) and 17 of 17 RAM clock pins, 55 gates
    * - Static IR drop, worst rail
      - 6.4 mV (0.91%)
@@ -1855,11 +1866,13 @@ its release run (run 28).
      - 4.4 mV (0.63%)
      - 4.6 mV (0.66%)
      - 4.2 mV (0.60%)
+     - 4.2 mV (0.60%)
    * - Power, sustained workload
      - 78.6 mW, of which 65.0 mW in the SRAMs
      - 52.4 mW, of which 40.5 mW in the SRAMs
      - 55.7 mW at 1.1 GHz, of which 42.6 mW in the SRAMs
      - 59.4 mW at 1.2 GHz, of which 44.7 mW in the SRAMs
+     - 52.5 mW at 1.2 GHz, of which 39.7 mW in the SRAMs
      - 52.5 mW at 1.2 GHz, of which 39.7 mW in the SRAMs
    * - SLVT share
      - 8.9%
@@ -1867,10 +1880,12 @@ its release run (run 28).
      - 10.9%
      - 13.3%
      - 11.1%
+     - 10.5%
    * - Throughput, latency, lost samples
      - 4.0 pixels per cycle, 645 cycles, 0
      - the same
      - the same
+     - 4.0 pixels per cycle, 646 cycles, 0
      - 4.0 pixels per cycle, 646 cycles, 0
      - 4.0 pixels per cycle, 646 cycles, 0
 
