@@ -343,11 +343,12 @@ the shortest gate delay wins, because the on-chip variation between a bin RAM's 
 accumulate loop from the read clock to the write clock carries, grows with that delay.
 
 On the routed design the flow's last stage first measures the spread of the late arrivals at the registers at
-SS, and where it exceeds 28 ps (the tree's bound less 2 ps for the clock report's own extraction) each LVT leaf
+SS, and where it exceeds 28 ps (the tree's bound less 2 ps for the repair that follows) each LVT leaf
 buffer that clocks a register below the latest arrival less 28 ps takes its RVT twin, which has the same
 footprint and pins, so no wire changes. The stage's setup and hold repair comes after the swap (release 1.5),
 since a swapped leaf moves the hold of the paths that it clocks. Hold repair in every stage holds the
-accumulate loop's nets (change V4). Skew and insertion delay at SS and FF are reported by the clock report of
+accumulate loop's nets, and gives a forward register's scan link that still misses a buffer of its own off the
+loop (change V4). Skew and insertion delay at SS and FF are reported by the clock report of
 the flow, and the run record of the routed design holds them.
 
 Reset is synchronous and active low. Its behaviour at the ports is given in the interface
