@@ -21,13 +21,25 @@ module pdaf_record_output
   logic                   full;
   logic                   incoming;
   logic                   load_output;
+  logic                   load_hold;
   logic                   skid_valid;
   logic                   skid_valid_next;
   logic [RECORD_BITS-1:0] skid_record;
 
   assign full = stall[0];
   assign incoming = record_valid && !full;
-  assign load_output = !m_axis_tvalid && (skid_valid || incoming);
+  assign load_output = !m_axis_tvalid && !load_hold && (skid_valid || incoming);
+
+  // the output register takes reset from the pin, three edges before the skid entry and the estimator's
+  // record take it from this unit's copy, so a reset shorter than that would let out a record in flight.
+  // Loads wait from the first edge of reset until the unit copy has been low.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_hold <= 1'b1;
+    end else if (!reset_n) begin
+      load_hold <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
