@@ -392,7 +392,11 @@ Reset is synchronous and active low, and ``rst_n`` is timed as a data input. At 
 edge, because their registers take ``rst_n`` straight from the pin. No beat is taken at an edge at which
 ``rst_n`` is low, whatever ``s_axis_tready`` showed in the cycle before, so the stream source must be reset
 by the same ``rst_n`` or drop its beat at such an edge. After ``rst_n`` rises the block clears its bin RAMs in
-128 cycles with ``s_axis_tready`` low, and a beat offered in the first cycle after reset is not taken. The gain
+128 cycles, and ``s_axis_tready`` rises after the 133rd edge at which ``rst_n`` is high, for any length of
+reset. A record shown with ``m_axis_tready`` high at the first edge of reset is delivered, and the frame's later
+records are dropped, so that frame's records end without ``m_axis_tlast``. The statistics DMA must therefore be
+reset by the same ``rst_n`` or drop an open packet at reset. Reset of any length, one edge included, lets no
+record out after it: ``m_axis_tvalid`` stays low until a frame taken after the reset has records. The gain
 RAM keeps its contents through reset and is undefined at power-up, so the first frame after power-up must be
 preceded by configuration beats for the windows, the pattern table and the gain table. A scan shift can write
 the gain RAM, whose clock gate ``scan_en`` opens and whose write, address and data come from scan flops, so the

@@ -21,8 +21,7 @@ Ports
      - in
      - 1
      - west
-     - Clock, 1.1 GHz (909 ps) in functional mode in release 1.2 (1.0 GHz in releases 1.0 and 1.1), 100 MHz
-       in scan shift.
+     - Clock, 1.2 GHz (833 ps) in functional mode, 100 MHz in scan shift.
    * - ``rst_n``
      - in
      - 1
@@ -114,13 +113,14 @@ A frame begins with a pixel beat that has ``s_axis_tuser[0]`` set and is taken w
 is open. It ends with a pixel beat that has ``s_axis_tuser[1]`` set. A single beat with both
 bits set is a frame of one beat. Inside a frame, ``s_axis_tuser[0]`` is ignored. Outside a
 frame, a pixel beat without ``s_axis_tuser[0]`` is dropped, and a configuration beat is
-applied. Inside a frame, a configuration beat is dropped and counts as no pixel. A
+applied. Inside a frame, a configuration beat is dropped whole, its ``s_axis_tlast`` and
+``s_axis_tuser`` included, and counts as no pixel. A
 configuration beat never starts or ends a frame, whatever its ``s_axis_tuser[1:0]``.
 
 Pixel coordinates
 ~~~~~~~~~~~~~~~~~
 
-Each beat belongs to a line, and each line to one exposure, given by ``s_axis_tuser[2]`` of
+Each pixel beat of a frame belongs to a line, and each line to one exposure, given by ``s_axis_tuser[2]`` of
 the beat (0 long, 1 short). Every beat of a line must carry the same exposure bit. ``s_axis_tlast`` marks the last beat of a line. The horizontal beat
 index ``bx`` counts the beats of a line from 0. It is cleared by the start-of-frame beat (which
 has ``bx = 0``) and after every beat with ``s_axis_tlast``. Each exposure has its own line
@@ -396,10 +396,9 @@ A low ``m_axis_tready`` stalls readout, correlation and estimation together once
 buffer, which holds two records, is full. Nothing is lost, and the records keep their order. A stall during readout
 keeps ``s_axis_tready`` low for as long as the readout is held.
 
-With ``m_axis_tready`` high, the last record of a frame is delivered at most 800 cycles after
-its end-of-frame beat is taken. Readout of a frame begins once the previous frame's records
-have been delivered, so a frame shorter than the previous frame's estimation time waits for
-it, and is not held to that figure.
+With ``m_axis_tready`` high since the previous frame's end-of-frame beat, the last record of every
+frame is delivered at most 800 cycles after its end-of-frame beat is taken. Readout of a frame
+begins once the previous frame's records have been delivered.
 
 Reset
 -----
@@ -415,7 +414,11 @@ At every edge at which ``rst_n`` is low the block is in reset. From the first su
   rises, with ``s_axis_tready`` low until that clear has ended,
 - keeps the gain RAM contents.
 
-A beat offered in the first cycle after reset is therefore not taken. The first frame after
+``s_axis_tready`` rises after the 133rd edge at which ``rst_n`` is high, for any length of reset, so
+a beat offered in the first cycle after reset is not taken. ``m_axis_tvalid`` stays low after reset
+until a frame taken after it has records. A record shown with ``m_axis_tready`` high at the first
+edge of reset is delivered. The frame's later records are dropped, so its records end without
+``m_axis_tlast``. The first frame after
 reset must be preceded by configuration beats for the windows, the pattern table and the gain
 table, because the gain RAM is undefined at power-up.
 
@@ -434,7 +437,7 @@ Where requests meet
    * - The beat after an end-of-frame beat
      - Not taken, because ``s_axis_tready`` is low in that cycle.
    * - Configuration beat inside a frame
-     - Dropped.
+     - Dropped whole, with its ``s_axis_tlast`` and ``s_axis_tuser``.
    * - Configuration beat between frames
      - Applied. Frame settings take effect at the next start of frame, the pattern and gain tables
        at once.
@@ -449,6 +452,7 @@ Where requests meet
    * - ``m_axis_tready`` low during readout
      - Readout, correlation and estimation stop together. No bin read is lost.
    * - Reset during a frame or during readout
-     - The frame and its records are lost. The next frame starts after the clear.
+     - The frame and its records are lost, but for a record shown with ``m_axis_tready`` high at the
+       first edge of reset. The next frame starts after the clear.
    * - Window settings overlap
      - Each window accumulates independently. A sample can enter all eight windows.

@@ -16,7 +16,7 @@ The block takes one beat of four pixels per cycle, which is 4.0 Gpixel/s at 1.0 
 at 1.1 GHz). A 50 MP sensor at 30 fps with two exposures delivers 3.0 Gpixel/s, so at 1.0 GHz 25% of the
 cycles are blanking.
 A frame of that sensor takes 25 million beats in a frame time of 33.3 million cycles. The
-block needs about 590 cycles with ``s_axis_tready`` low after each frame, and one cycle per
+block needs exactly 590 cycles with ``s_axis_tready`` low after each frame at every ``LANES``, and one cycle per
 configuration beat, which is a small part of the 8.3 million cycles of blanking.
 
 A beat gives at most one sample, and the windows see at most one sample per cycle.
@@ -302,10 +302,12 @@ of the frame with ``m_axis_tready`` high.
      - 2
      - 2
    * - Total
-     - about 646
-     - about 654
+     - 646
+     - 654
 
-The margin is about 150 cycles at any accepted ``LANES``.
+When readout starts at once and ``m_axis_tready`` stays high, the last record comes exactly 614 + ``LANES``
+cycles after the end-of-frame beat (638, 646 and 654 cycles at ``LANES`` = 24, 32 and 40), so the margin to
+800 cycles is 146 to 162 cycles.
 
 Clocking, reset and test
 ------------------------
