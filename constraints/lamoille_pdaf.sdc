@@ -36,11 +36,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # test control
-# scan_en selects the mode: capture at speed with the enable low, shift at 100 MHz with it high.
+# func captures at speed with scan_en held low. Shift leaves it free, because it switches between shift and
+# capture under the 100 MHz clock: its tree to every scan flop and clock gate is timed with the shift budget.
 if {$timing_mode eq "func"} {
   set_case_analysis 0 [matching_ports scan_en]
-} elseif {$timing_mode eq "shift"} {
-  set_case_analysis 1 [matching_ports scan_en]
 }
 
 # port electrical
@@ -100,7 +99,8 @@ set_input_delay {*}$outside -min 0 $control_inputs
 
 # func holds scan_en low, so it only ever changes under the shift clock. Mode implement, which times the func
 # clock with scan_en free, gives its setup seven func cycles, about the shift mode's 6000 ps inside the block,
-# and keeps its hold at the launch edge. The sign-off modes never read this.
+# and keeps its hold at the launch edge, so that the layout flow repairs it as the shift mode times it. The
+# sign-off modes never read this.
 if {$timing_mode eq "implement"} {
   set_multicycle_path -setup 7 -from [matching_ports scan_en]
   set_multicycle_path -hold 6 -from [matching_ports scan_en]
