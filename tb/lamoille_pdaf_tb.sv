@@ -27,8 +27,11 @@ module lamoille_pdaf_tb;
   //                  at every lane of both arrays, the search-edge flag at lanes 0 and LANES - 1 (release 1.3)
   //   empty_flat     empty, flat and disabled windows, defocus saturation, contrast above 2^18, flat
   //                  threshold at a window's contrast, no search-edge flag on a flat curve (release 1.3)
-  //   reset_frame    reset in mid-frame, beats in the first cycles of reset and after it (finding 6)
-  //   reset_readout  reset in mid-readout and during an output stall (findings 6, 7)
+  //   reset_frame    first reset of one edge from power-up, reset in mid-frame, beats in the first cycles
+  //                  of reset and after it (finding 6)
+  //   reset_readout  reset in mid-readout and during an output stall (findings 6, 7), resets of one to three
+  //                  edges with a record held at the port and the buffer full, and at each of the last edges
+  //                  before each record of a frame reaches the port, each followed by a checked frame
   //   random         random settings, frames, gaps and stalls from a seed
 
   real period_ns;
@@ -93,6 +96,7 @@ module lamoille_pdaf_tb;
     longint delivered_cycle;
     bit flags_case [WINDOWS];
     logic [1:0] flags_expected [WINDOWS];
+    longint shown_cycle [WINDOWS];
   endclass
 
   pdaf_model model;
@@ -127,6 +131,12 @@ module lamoille_pdaf_tb;
   int stall_left;
   int ready_period;
   bit ready_ever_low;
+
+  // resets and ready changes set by edge number; the edge block drives them, because a task woken at an
+  // edge can run before or after that block
+  longint reset_edge;
+  int reset_length;
+  longint ready_edge;
 
   // stall sweep: tready low in runs of sweep_low cycles every sweep_low + sweep_high, from sweep_start
   // cycles after the frame's end-of-frame beat
@@ -310,6 +320,7 @@ module lamoille_pdaf_tb;
     longint count_difference;
     if (expected_frames.size() == 0) begin
       fail($sformatf("unexpected record %h", m_axis_tdata));
+      return;
     end
     entry = expected_frames[0];
     expected = entry.result.record[record_index];
@@ -338,6 +349,7 @@ module lamoille_pdaf_tb;
       $display("frame %0d window %0d: flags %b defocus %0d phase %0d confidence %0d count %0d", entry.result.frame_number,
                record_index, expected[7:3], $signed(expected[23:8]), $signed(expected[39:24]), expected[47:40], expected[63:48]);
     end
+    entry.shown_cycle[record_index] = record_shown_cycle;
     records_checked++;
     record_index++;
     if (record_index == WINDOWS) begin
@@ -396,6 +408,11 @@ module lamoille_pdaf_tb;
         end
         if (s_axis_tready !== 1'b0 && s_axis_tready !== 1'b1) begin
           fail("s_axis_tready unknown");
+        end
+
+        // caught when shown, so that a stray record held by a low tready can't pass for a later frame's
+        if (m_axis_tvalid === 1'b1 && expected_frames.size() == 0) begin
+          fail($sformatf("record %h shown with no frame expected", m_axis_tdata));
         end
         if (previous_m_valid && !previous_m_ready) begin
           if (m_axis_tvalid !== 1'b1) begin
@@ -559,6 +576,18 @@ module lamoille_pdaf_tb;
         drive_user = item.user;
         drive_last = item.last;
       end
+    end
+
+    // scheduled reset and ready
+    if (reset_edge >= 0) begin
+      drive_reset_n = (cycle + 1 < reset_edge) || (cycle + 1 >= reset_edge + reset_length);
+      if (cycle + 1 >= reset_edge + reset_length) begin
+        reset_edge = -1;
+      end
+    end
+    if (ready_edge >= 0 && cycle + 1 >= ready_edge) begin
+      ready_hold = 0;
+      ready_edge = -1;
     end
 
     // record ready
@@ -915,6 +944,26 @@ module lamoille_pdaf_tb;
     drive_reset_n = 1'b0;
     repeat (cycles) @(posedge clk);
     drive_reset_n = 1'b1;
+  endtask
+
+  // the edge block acts on the schedule from the edge after the one it has last run, which may be this one
+  task automatic reset_at(longint first_edge, int edges);
+    if (first_edge < cycle + 2) begin
+      fail($sformatf("reset at edge %0d scheduled too late", first_edge));
+    end
+    reset_edge = first_edge;
+    reset_length = edges;
+    while (reset_edge >= 0) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // no frame may be expected when this starts
+  task automatic wait_frame_end(output frame_entry entry);
+    while (expected_frames.size() == 0) begin
+      @(posedge clk);
+    end
+    entry = expected_frames[0];
   endtask
 
   function automatic void default_knobs();
@@ -1740,6 +1789,92 @@ module lamoille_pdaf_tb;
     wait_cycles(100);
     ready_hold = 0;
     wait_idle();
+
+    // resets shorter than the reset tree while records are held or leave the estimator
+    for (int edges = 1; edges <= 3; edges++) begin
+      reset_held_records(edges);
+    end
+    reset_record_sweep();
+  endtask
+
+  // A one-beat frame with every window enabled and tready low from its beat on, so that window 0's record
+  // is held at the port and window 1's fills the record buffer. 300 cycles later a reset of the given length
+  // with tready high from its first edge, which delivers window 0's record.
+  task automatic reset_held_records(int edges);
+    longint first_edge;
+    int checked;
+    reset_at(cycle + 2, 4);
+    push_config(16'h0007, 32'h0000_00ff);
+    push_beat('0, 4'b0011, 1'b1);
+    ready_hold = 1;
+    wait_stimulus();
+    while (m_axis_tvalid !== 1'b1) begin
+      @(posedge clk);
+    end
+    @(posedge clk);
+    first_edge = record_shown_cycle + 300;
+    checked = records_checked;
+    ready_edge = first_edge;
+    reset_at(first_edge, edges);
+    if (records_checked != checked + 1) begin
+      fail("window 0's record not delivered at the first edge of reset");
+    end
+    push_config(16'h0007, 32'h0000_00ff);
+    push_beat('0, 4'b0011, 1'b1);
+    wait_idle();
+  endtask
+
+  function automatic void record_sweep_settings();
+    set_pattern_profile();
+    set_frame_settings(32, 2000, 3, 2, 20, 1, 3, 0, 8'hff);
+    for (int w = 0; w < WINDOWS; w++) begin
+      set_window(w, 2 * w, 1, 0, 8, 256 + 32 * w);
+    end
+  endfunction
+
+  // With tready high, resets of one to three edges whose first edge is one of the four edges before a
+  // record is shown, when it leaves the estimator, or the edge at which it is shown and delivered. The
+  // record times come from a reference frame, and every frame after a reset must repeat them.
+  task automatic reset_record_sweep();
+    frame_entry reference;
+    knob_black_level = 32;
+    for (int g = 0; g < 8; g++) begin
+      group_kind[g] = 1;
+      group_shift_long[g] = 2 * g - 7;
+      group_shift_short[g] = g - 3;
+    end
+    record_sweep_settings();
+    wait_stimulus();
+    push_frame(8, 4, 4);
+    wait_frame_end(reference);
+    wait_idle();
+    for (int w = 0; w < WINDOWS; w++) begin
+      for (int lead = 4; lead >= 0; lead--) begin
+        for (int edges = 1; edges <= 3; edges++) begin
+          frame_entry entry;
+          int checked;
+          push_frame(8, 4, 4);
+          wait_frame_end(entry);
+          checked = records_checked;
+          reset_at(entry.end_cycle + reference.shown_cycle[w] - reference.end_cycle - lead, edges);
+          if (records_checked - checked != w + (lead == 0)) begin
+            fail($sformatf("%0d records before a reset %0d edges ahead of window %0d's", records_checked - checked,
+                           lead, w));
+          end
+          record_sweep_settings();
+          wait_stimulus();
+          push_frame(8, 4, 4);
+          wait_frame_end(entry);
+          wait_idle();
+          for (int v = 0; v < WINDOWS; v++) begin
+            if (entry.shown_cycle[v] - entry.end_cycle != reference.shown_cycle[v] - reference.end_cycle) begin
+              fail($sformatf("window %0d's record shown %0d cycles after end of frame, the reference %0d", v,
+                             entry.shown_cycle[v] - entry.end_cycle, reference.shown_cycle[v] - reference.end_cycle));
+            end
+          end
+        end
+      end
+    end
   endtask
 
   function automatic void random_settings();
@@ -1838,6 +1973,9 @@ module lamoille_pdaf_tb;
     stall_left = 0;
     ready_period = 0;
     ready_ever_low = 0;
+    reset_edge = -1;
+    reset_length = 0;
+    ready_edge = -1;
     sweep_on = 0;
     sweep_end_cycle = -1;
     sweep_span = 0;
@@ -1892,7 +2030,8 @@ module lamoille_pdaf_tb;
     drive_user = '0;
     drive_last = 1'b0;
     drive_ready = 1'b1;
-    repeat (4) @(posedge clk);
+    // reset_frame starts from power-up with a reset of one edge, the shortest that is legal
+    repeat ((test_name == "reset_frame") ? 1 : 4) @(posedge clk);
     drive_reset_n = 1'b1;
 
     case (test_name)
