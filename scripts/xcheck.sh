@@ -1,15 +1,19 @@
 #!/bin/bash
-# usage: scripts/xcheck.sh NAME [--expect-unknown SIGNAL] SOURCES..
+# usage: scripts/xcheck.sh NAME [--expect-unknown SIGNAL] [--reset-edges N] SOURCES..
 # environment: CHECKS, SIMULATE (the simulator's four-state command), CELL_MODEL_DIR, MACRO_MODELS
 set -u
 
 name=$1
 shift
 expect_unknown=
-if [ "${1:-}" = --expect-unknown ]; then
-  expect_unknown=$2
-  shift 2
-fi
+reset_edges=4
+while true; do
+  case "${1:-}" in
+    --expect-unknown) expect_unknown=$2; shift 2 ;;
+    --reset-edges) reset_edges=$2; shift 2 ;;
+    *) break ;;
+  esac
+done
 
 fail() {
   echo "xcheck $name: FAIL ($1)"
@@ -29,7 +33,7 @@ python3 scripts/cell_models.py "$CELL_MODEL_DIR" "$CHECKS/cells" > "$work/cells.
   || fail "cell models not prepared, see $work/cells.log"
 
 $SIMULATE -f "$CHECKS/cells/files.f" $MACRO_MODELS "$@" tests/xcheck/xcheck_tb.sv --top xcheck_tb \
-  > "$work/simulation.log" 2>&1
+  +reset_edges=$reset_edges > "$work/simulation.log" 2>&1
 simulated=$?
 grep -E '^xcheck: ' "$work/simulation.log" | head -20
 

@@ -3,8 +3,10 @@
 module xcheck_tb;
 
   localparam int PERIOD_NS = 1;
-  localparam int RESET_CYCLES = 4;
   localparam int IDLE_CYCLES = 400;
+
+  // one edge is legal, and is shorter than the reset tree
+  int reset_edges = 4;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -37,24 +39,26 @@ module xcheck_tb;
   endtask
 
   initial begin
+    void'($value$plusargs("reset_edges=%d", reset_edges));
+
     // a start that is already known would hide every fault below
     #(PERIOD_NS / 4.0);
     if (!$isunknown(s_axis_tready) && !$isunknown(m_axis_tvalid)) begin
       $error("XCHECK FAIL: the outputs are known before the first edge, so the start is not unknown");
     end
 
-    for (int cycle = 0; cycle < RESET_CYCLES + IDLE_CYCLES; cycle++) begin
+    for (int cycle = 0; cycle < reset_edges + IDLE_CYCLES; cycle++) begin
       @(negedge clk);
       if ($isunknown(s_axis_tready)) sample(0, $sformatf("%b", s_axis_tready), cycle);
       if ($isunknown(m_axis_tvalid)) sample(1, $sformatf("%b", m_axis_tvalid), cycle);
       if ($isunknown(m_axis_tlast)) sample(2, $sformatf("%b", m_axis_tlast), cycle);
-      if (cycle >= RESET_CYCLES) begin
+      if (cycle >= reset_edges) begin
         // record data is only defined under m_axis_tvalid
         if (m_axis_tvalid === 1'b1 && $isunknown(m_axis_tdata)) sample(3, $sformatf("%h", m_axis_tdata), cycle);
         if ($isunknown(scan_out)) sample(4, $sformatf("%h", scan_out), cycle);
         ready_seen |= s_axis_tready === 1'b1;
       end
-      if (cycle == RESET_CYCLES - 1) begin
+      if (cycle == reset_edges - 1) begin
         rst_n = 1'b1;
       end
     end
@@ -74,8 +78,8 @@ module xcheck_tb;
       if (failed > 0) begin
         $error("XCHECK FAIL: %0d outputs unknown or tready stuck", failed);
       end else begin
-        $display("XCHECK PASS: every output known from the first reset edge on, %0d idle cycles after reset",
-                 IDLE_CYCLES);
+        $display("XCHECK PASS: every output known from the first edge of a %0d-edge reset on, %0d idle cycles after it",
+                 reset_edges, IDLE_CYCLES);
       end
     end
     $finish;
