@@ -61,11 +61,14 @@ XCHECK_RUN = CHECKS='$(CHECKS)' SIMULATE='$(SIM_NETLIST)' CELL_MODEL_DIR='$(PLAT
 
 .PHONY: xcheck xcheck-synth xcheck-bad
 
+# a reset of one edge, shorter than the reset tree, as well as one that reaches every unit while rst_n is low
 xcheck:
 	@$(XCHECK_RUN) rtl $(RTL_FILES)
+	@$(XCHECK_RUN) rtl_one_edge --reset-edges 1 $(RTL_FILES)
 
 xcheck-synth:
 	@$(XCHECK_RUN) synth $(BUILD)/synth/$(TOP).v
+	@$(XCHECK_RUN) synth_one_edge --reset-edges 1 $(BUILD)/synth/$(TOP).v
 
 # deliberate test bug: m_axis_tvalid keeps its own value in reset instead of clearing, in a copy of the RTL
 XCHECK_BAD := $(CHECKS)/faults/rtl_no_tvalid_reset
