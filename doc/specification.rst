@@ -1967,19 +1967,22 @@ compares it with the model's unsaturated sums. Each word that differs counts as 
      - Configuration between frames, and a start of frame or a configuration beat offered in the
        cycle after an end of frame.
    * - ``reset_frame``
-     - Reset in mid-frame, with beats offered in the first and second cycles of reset and in the
-       first cycle after it.
+     - A first reset of one edge from power-up, then reset in mid-frame, with beats offered in the first
+       and second cycles of reset and in the first cycle after it.
    * - ``reset_readout``
-     - Reset during readout and during an output stall.
+     - Reset during readout and during an output stall. Resets of one to three edges, shorter than the
+       reset tree, then start while window 0's record is held at the port with the record buffer full,
+       and, with ``m_axis_tready`` high, at each of the four edges before a record is shown and at the
+       edge where it is shown. A frame whose records are all checked follows each of them.
 
 All runs together take under 40 seconds. The RTL holds a named assertion at each clock gate that relates
 its enable to the work of its bank or RAM port, and a failing assertion fails the run. Beside the testbench,
 checks of the project cover a count of each clock gate's enabled cycles against its cycles with work over
 the workload run (for a RAM port also its access cycles, and an access with the gate closed fails), every
 bench run again with the RAM read data unknown after each cycle without a read, as the kit states, a short
-four-state simulation in which no control output is unknown after reset, a scan shift simulation through
-each chain, the SLVT share, and the placed design against the floorplan and scan targets (utilization,
-keep-outs, pin sides, macro orientation, chains and routing layers).
+four-state simulation in which no control output is unknown after a reset of one edge or of four, a scan
+shift simulation through each chain, the SLVT share, and the placed design against the floorplan and scan
+targets (utilization, keep-outs, pin sides, macro orientation, chains and routing layers).
 
 Results
 -------
