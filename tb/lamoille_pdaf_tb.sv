@@ -2006,7 +2006,8 @@ module lamoille_pdaf_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    max_cycles = 200000;
+    // the short-reset sweep of reset_readout alone takes about 170,000 cycles
+    max_cycles = (test_name == "reset_readout") ? 400000 : 200000;
     void'($value$plusargs("max_cycles=%d", max_cycles));
     verbose = $test$plusargs("verbose");
     keep_going = $test$plusargs("keep_going");
