@@ -36,8 +36,8 @@ without their driving cells, so that no port driver is counted into an arc.
    * - ``lamoille_pdaf_ss_func.lib``, ``_tt_func.lib``, ``_ff_func.lib``
      - Timing models for functional mode at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
    * - ``lamoille_pdaf_ss_shift.lib``, ``_ff_shift.lib``
-     - Timing models for scan shift at SS and FF, with ``scan_en`` held high, for scan setup and hold at
-       the top.
+     - Timing models for scan shift at SS and FF, with ``scan_en`` free, for scan setup and hold at the
+       top, the setup and hold of ``scan_en`` itself included.
    * - ``lamoille_pdaf_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - Parasitics of the routed block, for flat timing with ``read_spef -path``.
    * - ``lamoille_pdaf_func.sdc``, ``lamoille_pdaf_shift.sdc``
@@ -366,7 +366,7 @@ the budgets do not depend on where the top's tree delivers the clock.
    * - Port
      - Budget outside the block
      - What the top must meet
-   * - Stream inputs, ``rst_n``, ``scan_en``, ``scan_in``
+   * - Stream inputs, ``rst_n``, ``scan_in``
      - 450 ps input delay (max), 0 (min)
      - Data arrives at the pin at most 450 ps after the clock edge at the block's registers, and changes no
        earlier than that edge.
@@ -378,6 +378,10 @@ the budgets do not depend on where the top's tree delivers the clock.
      - 550 ps output delay (max), 0 (min)
      - The top's path from the pin to its capturing register, with its setup and uncertainty, takes at most
        550 ps. The block's outputs change no earlier than the clock edge at its registers.
+   * - ``scan_en``
+     - Held low in functional mode. In shift mode 4,000 ps input delay (max), 0 (min) at 100 MHz
+     - ``scan_en`` switches only under the shift clock, between shift and capture. It arrives at the pin at
+       most 4,000 ps after the clock edge at the block's registers and changes no earlier than that edge.
 
 The port delays are those of release 1.1, so each budget inside the block is 167 ps shorter at 833 ps than at
 1.0 GHz: 353 ps from an input pin to its register, and 253 ps from ``m_axis_tready`` and to an output pin. In shift mode every

@@ -390,15 +390,15 @@ with 91 ps more inside the block on each port path (section Speed grade).
      - 5%
    * - Derates on the SRAMs
      - 10%
-   * - Input delay of the stream inputs, ``rst_n``, ``scan_en`` and ``scan_in``
+   * - Input delay of the stream inputs, ``rst_n`` and ``scan_in``
      - 450, leaving 429 to the first register
    * - Input delay of ``m_axis_tready``
      - 550, leaving 329 to its register
    * - Output delay of ``m_axis_*``, ``s_axis_tready`` and ``scan_out``
      - 550, leaving 329 from the clock
 
-In shift mode each port has 4000 ps outside the block. Hold is met at the fast corner as
-well, with the same 8 ps uncertainty.
+In shift mode each port has 4000 ps outside the block, ``scan_en`` included, which the func mode
+holds low. Hold is met at the fast corner as well, with the same 8 ps uncertainty.
 
 Two port paths cross the die. ``m_axis_tready`` enters on the west edge and reaches the record
 output at the east edge within 329 ps. The east ``s_axis_tready`` register decodes inputs from
@@ -732,7 +732,7 @@ goal, under the locked limit of 1.0 ns.
    * - Port
      - Outside the block, ps
      - Left inside, ps (release 1.1)
-   * - Stream inputs, ``rst_n``, ``scan_en``, ``scan_in``
+   * - Stream inputs, ``rst_n``, ``scan_in``
      - 450
      - 429 to the first register (520)
    * - ``m_axis_tready``
@@ -862,7 +862,7 @@ another 76 ps. The configuration holds ``period_ns`` at most 0.8334 as a goal, u
    * - Port
      - Outside the block, ps
      - Left inside, ps (release 1.2)
-   * - Stream inputs, ``rst_n``, ``scan_en``, ``scan_in``
+   * - Stream inputs, ``rst_n``, ``scan_in``
      - 450
      - 353 to the first register (429)
    * - ``m_axis_tready``
@@ -1344,7 +1344,7 @@ names.
        shift mode's 6,000 ps inside the block) instead of the func input budget, and keeps their hold at the
        launch edge. Func holds ``scan_en`` low, so it only changes under the shift clock. This multicycle path
        exists in the implementation mode alone: the sign-off func mode sets ``scan_en`` to 0 by case
-       analysis, and the sign-off shift mode times it at 10 ns, as before.
+       analysis, and the sign-off shift mode times it at 10 ns with the shift budget.
      - The 2,294 SLVT cells of the ``scan_en`` tree and the setup repair spent on it; the first build with F1
        missed setup at global routing on that tree alone (-8.7 ps, ``scan_en`` to a clock gate's SE pin)
      - None in the sign-off modes: func and shift read the same constraints as before.
