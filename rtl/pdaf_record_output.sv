@@ -22,6 +22,7 @@ module pdaf_record_output
   logic                   incoming;
   logic                   load_output;
   logic                   load_hold;
+  logic [1:0]             released;
   logic                   skid_valid;
   logic                   skid_valid_next;
   logic [RECORD_BITS-1:0] skid_record;
@@ -31,12 +32,18 @@ module pdaf_record_output
   assign load_output = !m_axis_tvalid && !load_hold && (skid_valid || incoming);
 
   // the output register takes reset from the pin, three edges before the skid entry and the estimator's
-  // record take it from this unit's copy, so a reset shorter than that would let out a record in flight.
-  // Loads wait from the first edge of reset until the unit copy has been low.
+  // record take it from their units' copies, so a reset shorter than that would let out a record in flight.
+  // Loads wait from the first edge of reset until the third edge after its last, where every unit copy is
+  // low. The wait ends on the pin's last three values as well as the unit copy, since that copy is unknown
+  // for the first edges after power-up.
+  always_ff @(posedge clk) begin
+    released <= {released[0], rst_n};
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_hold <= 1'b1;
-    end else if (!reset_n) begin
+    end else if (!reset_n && released == 2'b11) begin
       load_hold <= 1'b0;
     end
   end
