@@ -541,8 +541,8 @@ eco-netlist-synth-bad: eco-src synth
 SIGNOFF_LAYOUT ?= flow
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
-OWN_CHECKS := check-final check-abstract port-buffers enable-stall hold-correlation clock-report clock-gating xcheck gate-activity \
-	ram-x scan-flush equiv
+OWN_CHECKS := check-final check-abstract port-buffers enable-stall hold-correlation clock-report clock-gating xcheck \
+	xcheck-synth gate-activity ram-x scan-flush equiv
 ifeq ($(SIGNOFF_LAYOUT),eco)
 SIGNOFF_CONFIG ?= signoff/$(TOP)_eco.toml
 SIGNOFF_OUT ?= $(BUILD_ROOT)/signoff/$(TOP)_eco
