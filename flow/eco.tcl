@@ -5,12 +5,15 @@ open_stage routed {slow fast}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set spef [stage_file final spef]
 
-# one extraction of a stage's DEF, read for each corner, as sign-off times them
+# one extraction of a stage's DEF, read for each corner, as sign-off times them. The constraints are read again
+# on the extracted wires, because the port budgets' reference register is the one nearest the mean clock
+# arrival when they are read: picked on the routed database without wires, it was 7 ps off the mean at FF.
 proc extract_for_corners {stage} {
   extract_wires [stage_file $stage def] $::spef
   foreach corner {slow fast} {
     read_spef -corner $corner $::spef
   }
+  read_constraints
 }
 
 extract_for_corners routed
@@ -57,6 +60,104 @@ for {set round 0} {$round < 4} {incr round} {
   }
   dict for {name driver} $drivers {
     set twin [[ord::get_db] findMaster [regsub {_L$} [master_name $driver] _R]]
+    puts "eco: $name [master_name $driver] to [$twin getName]"
+    $driver swapMaster $twin
+    lappend swapped $name
+  }
+}
+
+# where the earliest registers' leaves are RVT already, the swap goes up their clock paths: the nearest LVT
+# buffer above such a register takes its RVT twin if every register below it arrives at least 12 ps before the
+# latest, the most that one swap moved a leaf's registers, so that no register becomes the new latest. The
+# latest registers' nearest LVT buffer whose registers all arrive 12 ps or more after the earliest takes its
+# SLVT twin in the same way.
+proc clock_parent {pin} {
+  set source [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {$source eq ""} {
+    return ""
+  }
+  set cell [get_cells -of_objects $source]
+  set inputs [get_pins -of_objects $cell -filter "direction==input"]
+  if {[llength $inputs] == 1} {
+    return [list $cell $inputs]
+  }
+  foreach input $inputs {
+    if {[get_property $input is_clock] || [get_property $input lib_pin_name] eq "CLK"} {
+      return [list $cell $input]
+    }
+  }
+  return ""
+}
+
+for {set round 0} {$round < 6} {incr round} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [get_cells *] -filter "is_clock==1"] {
+    if {[string match SDF* [get_property [get_property $pin instance] ref_name]]} {
+      lappend arrivals [list $pin [get_property $pin arrival_max_rise]]
+    }
+  }
+  set arrivals [lsort -real -index 1 $arrivals]
+  set earliest [lindex $arrivals 0 1]
+  set latest [lindex $arrivals end 1]
+  if {$latest - $earliest <= $clock_spread} {
+    break
+  }
+  if {$round > 0} {
+    puts [format "eco: clock spread at the registers %.1f ps (%.1f to %.1f)" [expr {$latest - $earliest}] $earliest \
+      $latest]
+  }
+
+  # earliest and latest register arrival below each cell of the tree
+  set below_min {}
+  set below_max {}
+  foreach entry $arrivals {
+    lassign $entry pin arrival
+    set parent [clock_parent $pin]
+    while {$parent ne ""} {
+      lassign $parent cell input
+      set name [get_full_name $cell]
+      if {![dict exists $below_max $name] || [dict get $below_max $name] < $arrival} {
+        dict set below_max $name $arrival
+      }
+      if {![dict exists $below_min $name] || [dict get $below_min $name] > $arrival} {
+        dict set below_min $name $arrival
+      }
+      set parent [clock_parent $input]
+    }
+  }
+
+  set drivers {}
+  foreach entry $arrivals {
+    lassign $entry pin arrival
+    if {$arrival < $latest - $clock_spread} {
+      set twin_suffix _R
+    } elseif {$arrival > $earliest + $clock_spread} {
+      set twin_suffix _SL
+    } else {
+      continue
+    }
+    set parent [clock_parent $pin]
+    while {$parent ne ""} {
+      lassign $parent cell input
+      set name [get_full_name $cell]
+      if {($twin_suffix eq "_R" && [dict get $below_max $name] > $latest - 12) ||
+          ($twin_suffix eq "_SL" && [dict get $below_min $name] < $earliest + 12)} {
+        break
+      }
+      if {[string match BUF*_ASAP7_75t_L [get_property $cell ref_name]]} {
+        dict set drivers $name [list [[ord::get_db_block] findInst $name] $twin_suffix]
+        break
+      }
+      set parent [clock_parent $input]
+    }
+  }
+  if {[dict size $drivers] == 0} {
+    puts "eco: no LVT clock buffer above the earliest or latest registers stays clear of the other end"
+    break
+  }
+  dict for {name entry} $drivers {
+    lassign $entry driver twin_suffix
+    set twin [[ord::get_db] findMaster [regsub {_L$} [master_name $driver] $twin_suffix]]
     puts "eco: $name [master_name $driver] to [$twin getName]"
     $driver swapMaster $twin
     lappend swapped $name
