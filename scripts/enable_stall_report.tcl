@@ -25,6 +25,10 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 
+# again on the extracted wires, which move the register nearest the mean clock arrival that the port budgets
+# refer to
+read_sdc $::env(SDC)
+
 # the front-end enable copies and the stall copies
 set registers {}
 foreach inst [[ord::get_db_block] getInsts] {

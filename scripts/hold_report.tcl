@@ -8,15 +8,16 @@ set corner $::env(HOLD_CORNER)
 read_technology
 read_libraries $corner
 read_db [stage_file final odb]
-set ::env(TIMING_MODE) $mode
-read_sdc $::env(SDC)
 
-# the final layout's own extraction, unless HOLD_SPEF names another
+# the final layout's own extraction, unless HOLD_SPEF names another; the constraints come after it, since the
+# port budgets' reference register is picked on the clock arrivals as they are when the constraints are read
 set spef [stage_file final spef]
 if {[info exists ::env(HOLD_SPEF)] && $::env(HOLD_SPEF) ne ""} {
   set spef $::env(HOLD_SPEF)
 }
 read_spef $spef
+set ::env(TIMING_MODE) $mode
+read_sdc $::env(SDC)
 
 # worst hold slack of every endpoint
 set table $build/reports/hold_${mode}_$corner.tsv

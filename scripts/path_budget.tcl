@@ -9,6 +9,7 @@ read_sdc $::env(SDC)
 if {[[[[ord::get_db_block] findBTerm clk] getNet] getWire] ne "NULL"} {
   extract_wires [stage_file $stage def] $::reports/budget_$stage.spef
   read_spef $::reports/budget_$stage.spef
+  read_sdc $::env(SDC)
   set wires extracted
 } else {
   estimate_parasitics -placement
