@@ -580,6 +580,34 @@ random and long stalls at ``LANES`` of 24, 32 and 40.
      - Minor. 34 delay cells on those pins in the first layout, counted under other RAM pins.
      - The cost names them, and the specification gives the count and cause of the class.
      - Cell census of the record run
+   * - 53
+     - Release 1.6: a reset of one to three edges while a record is held at the port or on its way out of the
+       estimator. ``m_axis_tvalid`` takes ``rst_n`` from the pin, the skid entry and the estimator's record
+       valid take the statistics unit's copy three edges later, so the empty output register loads the record
+       in flight again once ``rst_n`` rises (window 1's record ``0x29`` of an aborted one-beat frame, or a
+       random record after power-up).
+     - Serious. A stray record puts every later frame of the DMA's packets out of step.
+     - The record output holds off its load from the first edge of reset to the third edge after the last,
+       where every unit copy is low. The four-state simulation runs with a reset of one edge as well as four,
+       on the RTL and on the synthesized netlist.
+     - ``reset_readout`` (held record, and resets of one to three edges at each of the last edges before each
+       record), ``reset_frame`` (first reset of one edge), ``make xcheck``, ``make xcheck-synth``
+   * - 54
+     - Release 1.6: the func mode sets ``scan_en`` to 0 by case analysis and the shift mode set it to 1, so no
+       sign-off mode timed its tree to the 12,103 scan enables and 55 clock gate test enables, and the shift
+       models had no arc from it, though the top was given a budget for it.
+     - Moderate. The top's budget for ``scan_en`` was never closed.
+     - The shift mode leaves ``scan_en`` free under the shift port budget, and the shift models carry its
+       setup and hold. The integration notes give it a row of its own.
+     - Sign-off slack in the shift mode, shift timing models
+   * - 55
+     - The first fix of row 53 ended the hold at an edge where the record output's own reset copy was low.
+       From an unknown start with a reset of one edge, that copy is unknown for the first edges, and the
+       synthesized netlist kept ``m_axis_tvalid`` and ``m_axis_tlast`` unknown for all 399 cycles after reset.
+     - Moderate. The RTL run passed, since an if on an unknown condition takes its else branch.
+     - The hold ends where that copy is low and ``rst_n`` was high at the two edges before, which is the
+       third edge after the last edge of reset.
+     - ``make xcheck-synth`` at one edge
 
 For release 1.4 these cases were worked through and hold: the port budgets inside the block (353 ps for the
 inputs, 253 ps for ``m_axis_tready`` and the outputs); the loop's budget of 513 ps; power at about 59 mW; the

@@ -347,7 +347,11 @@ accumulate loop from the read clock to the write clock carries, grows with that 
 On the routed design the flow's last stage first measures the spread of the late arrivals at the registers at
 SS, and where it exceeds 28 ps (the tree's bound less 2 ps for the repair that follows) each LVT leaf
 buffer that clocks a register below the latest arrival less 28 ps takes its RVT twin, which has the same
-footprint and pins, so no wire changes. The stage's setup and hold repair comes after the swap (release 1.5),
+footprint and pins, so no wire changes. Where those leaves are all RVT already, the stage goes up the tree: the
+nearest LVT buffer above an early register takes its RVT twin if every register below it arrives at least 12 ps
+before the latest (the most that one swap has moved a leaf's registers), and the nearest LVT buffer above a
+register later than the earliest arrival plus 28 ps takes its SLVT twin if every register below it arrives at
+least 12 ps after the earliest. The stage's setup and hold repair comes after the swap (release 1.5),
 since a swapped leaf moves the hold of the paths that it clocks. Hold repair in every stage holds the
 accumulate loop's nets, and gives a forward register's scan link that still misses a buffer of its own off the
 loop (change V4). Skew and insertion delay at SS and FF are reported by the clock report of
@@ -358,7 +362,10 @@ specification (section Reset). ``rst_n`` is registered once at the root of the r
 and each unit takes a registered copy of it for its control registers. Data registers have no
 reset. Both ``s_axis_tready`` registers, the accepted-beat flag, ``m_axis_tvalid`` and
 ``m_axis_tlast`` take ``rst_n`` straight from the pin instead, and act from the first edge at which reset is
-sampled. Reset is ORed into the enable of each clock gate whose bank holds reset flops,
+sampled. The units' copies reach the statistics unit three edges after the pin, so the ready registers wait
+for the whole reset tree before they rise, and the record output holds off loading ``m_axis_tvalid`` from the
+first edge of reset to the third edge after the last, where every copy is low. A reset of any length, one edge
+included, then lets out no record that was in flight. Reset is ORed into the enable of each clock gate whose bank holds reset flops,
 because a gated bank must be reset even while its enable or the stall is low. After reset the
 statistics unit clears all 128 words of each bin RAM, and ``s_axis_tready`` rises in the
 cycle after the clear ends.
