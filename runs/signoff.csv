@@ -6,18 +6,18 @@ lamoille_pdaf,bench_stall_offsets,646
 lamoille_pdaf,bench_stall_offsets_covered,646
 lamoille_pdaf,bench_stall_onsets,7
 lamoille_pdaf,bench_stall_onsets_covered,7
-lamoille_pdaf,cell_area_um2,8285.67
+lamoille_pdaf,cell_area_um2,8380.55
 lamoille_pdaf,core_area_um2,20294
 lamoille_pdaf,die_area_um2,21829.4
 lamoille_pdaf,excepted_endpoints,0
-lamoille_pdaf,exceptions,2
-lamoille_pdaf,hold_slack_ns,0.007129
+lamoille_pdaf,exceptions,1
+lamoille_pdaf,hold_slack_ns,0.006654
 lamoille_pdaf,period_ns,0.833
-lamoille_pdaf,power_mw,52.5313
-lamoille_pdaf,setup_slack_ns,0.012106
-lamoille_pdaf,synth_cells,47345
-lamoille_pdaf,timed_endpoints,50052
-lamoille_pdaf,wire_length_um,247969
+lamoille_pdaf,power_mw,52.2313
+lamoille_pdaf,setup_slack_ns,0.011414
+lamoille_pdaf,synth_cells,48225
+lamoille_pdaf,timed_endpoints,62225
+lamoille_pdaf,wire_length_um,244800
 lamoille_pdaf-eco,bench_latency_cycles,645
 lamoille_pdaf-eco,bench_lost_samples,0
 lamoille_pdaf-eco,bench_pixels_per_cycle,4
