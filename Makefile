@@ -613,6 +613,7 @@ RELEASE_FIGURES_1.3 := runs/18_release_figures.csv
 RELEASE_FIGURES_1.4 := runs/24_release_figures.csv
 RELEASE_FIGURES_1.5 := runs/28_release_figures.csv
 RELEASE_FIGURES_1.6 := runs/34_release_figures.csv
+RELEASE_FIGURES_1.7 := runs/37_record_figures.csv
 release_layout = $(BUILD_ROOT)/release_$(1)/$(or $(RELEASE_LAYOUT_$(1)),build/$(TOP))
 
 release-%-views:
@@ -643,7 +644,7 @@ release-1.3-equiv-bad:
 		EQUIV_SYNTH=$(RELEASE_1.3_BUILD)/$(TOP)/synth/$(TOP).v
 
 COMPARE_RELEASE ?= 1.4
-THIS_RELEASE := 1.6
+THIS_RELEASE := 1.7
 COMPARE_DIR := $(call release_layout,$(COMPARE_RELEASE))
 # each port's pin capacitance in every Liberty view stays within 0.3 fF or 10% of release 1.4's, the last
 # release before 1.6 whose port buffers all stood at their pins

@@ -4,16 +4,16 @@ Lamoille-PDAF integration notes
 ``lamoille_pdaf`` is delivered as a hardened ASAP7 block of 180.468 x 120.96 um, placed three times in the
 ISP, once per sensor pipe. Its function, ports and register map are given in the Lamoille-PDAF interface
 specification, and its plan in the Lamoille-PDAF specification. These notes give the top-level owner what is
-needed to place, route, time and test the three copies. They describe release 1.6, the respin of the 1.2 GHz
-grade for views that the top can keep, and figures come from its record run (run 33). What changed for the
-top since release 1.5, and what did not, is in the section Changes from release 1.5, with the comparison of
-the two releases' views and of release 1.6's with release 1.4's; the changes of the earlier releases follow
-it.
+needed to place, route, time and test the three copies. They describe release 1.7, which mends the record
+output after a short reset and times ``scan_en`` in the shift mode at the 1.2 GHz grade, and figures come from
+its record run (run 37). What changed for the top since release 1.6, and what did not, is in the section
+Changes from release 1.6, with the comparison of the two releases' views and of release 1.7's with release
+1.4's; the changes of the earlier releases follow it.
 
 Views
 -----
 
-``make views`` writes the views of release 1.6 into ``build/lamoille_pdaf/views``, together with
+``make views`` writes the views of release 1.7 into ``build/lamoille_pdaf/views``, together with
 ``MANIFEST.txt``, which
 lists each file with its kind, corner, mode, size and SHA-256, and names the commit the views were built
 from. Each timing model and each SPEF is written in a session that has only its own corner loaded, so that
@@ -125,9 +125,10 @@ rails.
 
 The specification limits static drop to 3% per rail at TT. A third of it, 7 mV per rail, is kept for the
 block's grid from its M7 pins to the cell rails, and two thirds, 14 mV per rail, are left for the ISP's grid
-that feeds the three copies. The block measured 4.23 mV (0.60%) on VSS and 3.80 mV (0.54%) on VDD with all
-straps fed, at 52.5 mW for the sustained workload at 1.2 GHz (release 1.6, run 33, as release 1.5; release
-1.4: 4.64 mV, 4.17 mV, 59.4 mW), so the three copies take about 158 mW of the ISP's budget. The power is an estimate on the high side, because each
+that feeds the three copies. The block measured 4.24 mV (0.61%) on VSS and 3.81 mV (0.54%) on VDD with all
+straps fed, at 52.2 mW for the sustained workload at 1.2 GHz (release 1.7, run 37; release 1.6: 4.23 mV,
+3.80 mV, 52.5 mW; release 1.4: 4.64 mV, 4.17 mV, 59.4 mW), so the three copies take about 157 mW of the ISP's
+budget. The power is an estimate on the high side, because each
 SRAM is taken at 2 mW (see Estimates).
 
 Clock
@@ -198,6 +199,8 @@ table's top slew and the high pulse at slews of 0 to 20 ps.
      - Margin
      - Release 1.6
      - Margin
+     - Release 1.7
+     - Margin
    * - SS func
      - high
      - 127.05
@@ -206,6 +209,8 @@ table's top slew and the high pulse at slews of 0 to 20 ps.
      - 292.29
      - 125.51
      - 290.99
+     - 134.41
+     - 282.09
    * - SS func
      - low
      - 144.05
@@ -214,6 +219,8 @@ table's top slew and the high pulse at slews of 0 to 20 ps.
      - 245.79
      - 138.26
      - 278.24
+     - 158.60
+     - 257.90
    * - TT func
      - high
      - 83.78
@@ -222,6 +229,8 @@ table's top slew and the high pulse at slews of 0 to 20 ps.
      - 334.63
      - 83.54
      - 332.96
+     - 105.57
+     - 310.93
    * - TT func
      - low
      - 107.19
@@ -230,6 +239,8 @@ table's top slew and the high pulse at slews of 0 to 20 ps.
      - 286.04
      - 115.03
      - 301.47
+     - 137.70
+     - 278.80
    * - FF func
      - high
      - 60.65
@@ -238,6 +249,8 @@ table's top slew and the high pulse at slews of 0 to 20 ps.
      - 347.56
      - 82.94
      - 333.56
+     - 107.70
+     - 308.80
    * - FF func
      - low
      - 89.41
@@ -246,6 +259,8 @@ table's top slew and the high pulse at slews of 0 to 20 ps.
      - 309.10
      - 111.95
      - 304.55
+     - 136.87
+     - 279.63
    * - SS shift
      - high
      - 127.04
@@ -254,6 +269,8 @@ table's top slew and the high pulse at slews of 0 to 20 ps.
      - 292.29
      - 125.03
      - 291.47
+     - 134.41
+     - 282.09
    * - SS shift
      - low
      - 144.05
@@ -262,6 +279,8 @@ table's top slew and the high pulse at slews of 0 to 20 ps.
      - 245.79
      - 138.26
      - 278.24
+     - 158.60
+     - 257.90
    * - FF shift
      - high
      - 60.65
@@ -270,6 +289,8 @@ table's top slew and the high pulse at slews of 0 to 20 ps.
      - 347.56
      - 82.94
      - 333.56
+     - 107.70
+     - 308.80
    * - FF shift
      - low
      - 89.36
@@ -278,6 +299,8 @@ table's top slew and the high pulse at slews of 0 to 20 ps.
      - 309.10
      - 111.94
      - 304.56
+     - 136.87
+     - 279.63
 
 The same sink sets a view's width at every slew of its table, and a shift view's sinks are those of the func
 view of its corner.
@@ -338,6 +361,14 @@ window copy gate, and at FF the hold gate needs 73.4 ps for the high pulse, abou
 1.5), and adds 9.5 ps. The high pulse at SS and TT is set by an RVT scan flop behind a leaf buffer that the last
 stage swapped to RVT. Its falling clock slew of 43.5 ps at SS raises the flop's own high pulse from 92.2 to
 97.3 ps and puts it 2.3 ps above the next sink.
+
+In release 1.7 the estimator's hold gate (ICGx4DC SLVT) sets the low pulse at SS and FF. Its clock slew is
+100 ps at SS on the net of the buffer below the root, so at the table's top slew it needs 114.2 ps of its own
+and adds 44.4 ps of distortion at SS (94.2 and 42.7 ps at FF). The low pulse at SS rose from 138.26 to 158.60
+ps, and every margin is still above 257 ps, so a top that drives ``clk`` at 833 ps with a 50% duty cycle keeps
+at least 257.90 ps of it for the duty-cycle distortion of its own tree at SS (release 1.6: 278.24 ps, release
+1.5: 245.79 ps). These figures come from the Liberty views of run 37 and a timing session read as the views'
+session reads them, with ``report_check_types -min_pulse_width -verbose`` at the slews of 10 and 319 ps.
 
 In release 1.6 every margin is above 278 ps, so a top that drives ``clk`` at 833 ps with a 50% duty cycle keeps
 at least 278.24 ps of it for the duty-cycle distortion of its own tree at SS (release 1.5: 245.79 ps). Inside
@@ -410,9 +441,9 @@ asynchronous set or reset (``make clock-gating`` counts them in the final netlis
 Scan
 ----
 
-Every register is a scan flop (SDFH, 12,103 flops) on one of 16 chains. Chain ``i`` runs from ``scan_in[i]``
-on the west edge to ``scan_out[i]`` on the east edge, and holds 756 or 757 flops (chains 2, 4, 6, 9, 11, 13 and
-15 hold 757, so these seven invert from input to output and the others don't). The order inside each chain
+Every register is a scan flop (SDFH, 12,106 flops) on one of 16 chains. Chain ``i`` runs from ``scan_in[i]``
+on the west edge to ``scan_out[i]`` on the east edge, and holds 756 or 757 flops (chains 1, 3, 4, 6, 7, 9, 11,
+12, 14 and 15 hold 757, so these ten invert from input to output and the others don't). The order inside each chain
 follows the clock tree's leaf buffers, so it changes with every layout, and patterns must be generated from
 the chain file of the release that the top uses.
 The order of each chain is in ``lamoille_pdaf_scan_chains.txt``. The SDFH cell has only an inverted output,
@@ -421,15 +452,17 @@ output. The SRAMs are not on the chains.
 
 ``scan_en`` high selects shift. It is also the test enable of every clock gate, so that the whole tree
 clocks in shift, the SRAM clocks included. Shift runs at 100 MHz, and one load of the longest chain takes 7.6 us. ``scan_en`` must be
-held low in functional operation, where the block is timed with it at 0. The shift-mode timing models and
-SDC time the scan ports at SS and FF.
+held low in functional operation, where the block is timed with it at 0. In shift mode it is timed with
+the port budget of section Port budgets, with at least 4.73 ns of setup slack at SS and 10.0 ps of hold slack
+at FF inside the block (release 1.7, run 37). The shift-mode timing models and SDC time the scan ports at SS
+and FF, ``scan_en`` included.
 
 Hold margin
 -----------
 
-Inside the block, hold is met at FF with at least 7.1 ps of slack in both modes, and at SS with 11.4 ps, after
-8 ps of hold uncertainty (release 1.6, run 33; release 1.5: 8.0 ps at FF, release 1.4: 7.0 ps, release 1.1:
-6.9 ps, release 1.0: 8.1 ps). Flat timing of the three copies with the top can read hold inside a block a few ps worse than
+Inside the block, hold is met at FF with at least 6.7 ps of slack in both modes, and at SS with 19.5 ps, after
+8 ps of hold uncertainty (release 1.7, run 37; release 1.6: 7.1 ps at FF, release 1.5: 8.0 ps, release 1.4:
+7.0 ps, release 1.1: 6.9 ps, release 1.0: 8.1 ps). Flat timing of the three copies with the top can read hold inside a block a few ps worse than
 the block alone, because the top's clock tree and parasitics take the place of the BUFx4 driver that the
 block's ``clk`` pin was closed with. The margin is kept inside the block for that, and the top should run
 flat timing at FF in both modes with the netlist and SPEF of each copy (``read_spef -path``) before
@@ -446,6 +479,45 @@ These figures rest on views that are not sign-off quality, and the top should tr
   39.7 mW of the block's 52.5 mW, so the power and the IR drop are high-side estimates. The SRAM clock pins'
   energy per edge is flat in slew in the typical-only view.
 - One set of RC rules serves all corners.
+
+Changes from release 1.6
+------------------------
+
+Release 1.7 keeps the 1.2 GHz grade, the outline, pins, M7 bands and latency (646 cycles), and mends two faults
+of release 1.6. A reset of one to three edges could let a record in flight out of ``m_axis`` after reset; the
+record output now holds its load from the first edge of reset to the third edge after the last (section
+Reset), which adds three flops. ``scan_en`` was timed in no sign-off mode; the shift mode now times it with
+the shift budget (sections Port budgets and Scan), and the shift timing models carry its setup and hold arcs
+to ``clk``. The layout was built anew from the changed netlist. ``make release-1.6-views`` rebuilt release
+1.6 from its commit (routed DEF SHA-256 147fa415b469..., as released), and ``make compare-views`` set the
+views side by side, against release 1.6 below and against release 1.4 after it.
+
+For the top owner:
+
+- Unchanged, as compared with release 1.6: the die outline; the 157 signal pins' names, directions, layers
+  and rectangles, and the pin order file; the 32 supply pin rectangles on M7; the four M7 bands, with no M7
+  pin or obstruction inside them; the set of Liberty models; the func constraints of the views, with the same
+  clock, uncertainties, port delays and budgets inside the block; the 16 scan chains' ports.
+- Changed against release 1.6: the shift constraints and models, which no longer hold ``scan_en`` high, so
+  each shift model has one more setup and one more hold arc (``scan_en`` to ``clk``); the netlist (12,106
+  flops against 12,103), the SPEF, the abstract's obstructions outside the bands and the Liberty arcs, from a
+  new layout (at SS, clock to output up to 55.6 ps longer on ``scan_out[12]`` and input setup up to 56.3 ps
+  longer on ``s_axis_tuser[3]``); the scan chains' lengths (ten chains of 757 flops and six of 756, so chains 1, 3, 4, 6, 7, 9, 11,
+  12, 14 and 15 invert) and order; the clock insertion delay (252.2 ps at SS, spread 23.5 ps, against 248.6
+  and 29.0 ps); the clock pin's minimum low pulse at SS (158.60 ps against 138.26 ps, section Clock pin
+  minimum pulse width); power, 52.2 mW a copy.
+- Against release 1.4: each port's pin capacitance in every Liberty view is within 0.3 fF or 10% of release
+  1.4's but for ``scan_en`` (1.439 to 0.872 fF at SS), whose buffer release 1.4 had 8.6 um from its pin.
+
+A top that was placed and routed with release 1.6's views takes release 1.7's abstract, netlist, SPEF and
+Liberty in their place, times its paths to and from the block's ports again, and meets ``scan_en``'s shift
+budget. Scan patterns must be generated anew from the chain file, since the chains' lengths changed.
+
+.. include:: views_1.6_1.7.rst
+
+Release 1.7 against release 1.4:
+
+.. include:: views_1.4_1.7.rst
 
 Changes from release 1.5
 ------------------------

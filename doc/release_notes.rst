@@ -3,11 +3,102 @@ Lamoille-PDAF release notes
 
 Every release of ``lamoille_pdaf`` is the same flat ASAP7 block in a die of 180.468 x 120.96 um (21,829.4
 um2). A goal of the locked limits holds that outline, and the flow's settings hold the core size and the pins.
-Releases 1.0 and 1.1 run at 1.0 GHz, releases 1.2 and 1.3 at 1.1 GHz (909 ps), and releases 1.4 to 1.6 at
+Releases 1.0 and 1.1 run at 1.0 GHz, releases 1.2 and 1.3 at 1.1 GHz (909 ps), and releases 1.4 to 1.7 at
 1.2 GHz (833 ps), each at SS (0.63 V, 100 C). The RTL changed after the freeze for release 1.1 (the release
 1.0 power report), release 1.3 (the failing bench of run 16), release 1.4 (the 833 ps budget of run 19,
-change G2) and release 1.5 (the census of run 25, changes R1 to R5), and release 1.2 changed none (the
-Lamoille-PDAF specification, section RTL freeze).
+change G2), release 1.5 (the census of run 25, changes R1 to R5) and release 1.7 (the record output after a
+short reset), and release 1.2 changed none (the Lamoille-PDAF specification, section RTL freeze).
+
+Release 1.7
+-----------
+
+Release 1.7 mends two faults of release 1.6 at the same 1.2 GHz grade, in one new layout:
+
+- A reset of one to three edges let a record out of ``m_axis`` after reset. ``m_axis_tvalid`` takes
+  ``rst_n`` from the pin, three edges before the skid entry and the estimator's record valid take the
+  statistics unit's copy, so the empty output register loaded the record in flight again once ``rst_n`` rose
+  (after power-up, a record of random content). The record output now holds its load from the first edge of
+  reset to the third edge after the last, where every unit copy is low (runs 35 and 36, design review rows 53
+  and 55). The ``reset_readout`` run holds a record at the port through resets of one to three edges and
+  sweeps resets of one to three edges over the last edges before each record of a frame (120 resets, each
+  followed by a checked frame), ``reset_frame`` starts with a reset of one edge from power-up, and the
+  four-state reset simulation runs at one edge as well as four, on the RTL and on the synthesized netlist,
+  which is now an own check (``make xcheck-synth``).
+- ``scan_en`` was timed in no sign-off mode, since func held it low and shift held it high by case analysis.
+  The shift mode now leaves it free under the shift budget (4,000 ps outside the block at 100 MHz), with +4.73
+  ns of setup at SS and +10.0 ps of hold at FF, and the shift models carry its arcs (design review row 54).
+
+The new layout brought two fixes to the flow's last stage (run 36). Its leaf swap ran out of LVT leaves with
+the clock spread at 34.3 ps, so it now also swaps buffers up the tree, to RVT above the earliest registers and
+to SLVT above the latest. It read the constraints before the extracted wires, so the port budgets' reference
+register was picked on clock arrivals without wires and sat 7 ps from sign-off's at FF; it reads them again
+after each extraction, as the hold, enable and stall and path budget reports now do.
+
+Release 1.7's record run is run 37, and the README's table of targets holds its figures. Its targets are those
+of release 1.6, and these figures moved:
+
+.. list-table:: Figures of release 1.7 against release 1.6
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Target
+     - Required
+     - Release 1.7 (run 37)
+     - Release 1.6 (run 33)
+   * - Setup at SS, func
+     - slack >= 0
+     - +11.4 ps
+     - +12.1 ps
+   * - Hold at FF and SS
+     - >= 0, with 6 ps kept
+     - +6.7 and +19.5 ps
+     - +7.1 and +11.4 ps
+   * - ``scan_en`` in shift
+     - the shift budget
+     - +4.73 ns setup, +10.0 ps hold
+     - not timed
+   * - Clock report spread, SS and FF
+     - within 30 ps
+     - 23.5 and 28.5 ps
+     - 29.0 and 24.4 ps
+   * - Power, sustained workload (estimate)
+     - at most 53.5 mW
+     - 52.2 mW
+     - 52.5 mW
+   * - Placed cells and cell area
+     - at most 54,000 and 8,600 um2
+     - 51,449 and 8,380.6 um2
+     - 50,792 and 8,285.7 um2
+   * - Delay cells of hold repair
+     - at most 1,000, none on the loop
+     - 682, none on the loop
+     - 542, none on the loop
+   * - Port pins within 0.3 fF or 10% of release 1.4
+     - all 157
+     - 156 (``scan_en`` lower)
+     - 154
+
+Release 1.7 has these weaknesses:
+
+- ``scan_en``'s pin capacitance is 0.57 fF lower than release 1.4's (``signoff/pending``, row
+  ``views_pin_capacitance``), because release 1.4's buffer stood 8.6 um from the pin.
+- The clock pin's minimum low pulse at SS rose from 138.26 to 158.60 ps, set by the estimator's hold gate on a
+  100 ps clock slew; the top keeps a margin of 257.90 ps (integration notes, section Clock pin minimum pulse
+  width).
+- The bin RAM clocks of windows 1 to 3 lead their loop registers by 52.8 to 61.5 ps at SS (tap steps), and the
+  write data of windows 0 and 7 holds 9.2 and 11.6 ps at FF, below change V3's goal of 14 ps at the tree stage,
+  since routing and the last stage's swaps moved the registers' clocks.
+- The last stage times both corners in one session, so its port budgets' reference register is the one nearest
+  the mean at both corners; on the input ports it reads hold at FF 1.2 ps worse than sign-off (5.4 against
+  6.7 ps), which costs delay cells, not margin.
+- Clock to output is up to 55.6 ps longer at SS than in release 1.6 (``scan_out[12]``), and input setup up to
+  56.3 ps (``s_axis_tuser[3]``); the top times its port paths again.
+- The sweep of short resets runs with ``m_axis_tready`` high; a record held in the buffer across a short reset
+  is covered by one stall pattern only. The power-up case shows only from a start that is not all zeros, so in
+  the sign-off bench it is checked by the netlist runs from random starts and by the four-state runs, not by
+  the RTL run.
+- The mutant survivors (14, 20, 22, 91), the RAM models' read data while gated, the 50 DRC windows of 247 and
+  the bench checks that rest on random numbers stand as in release 1.6.
 
 Release 1.6
 -----------

@@ -1784,6 +1784,11 @@ Release 1.6 changes no RTL: the census and the clock tree stage's reports of rel
 the top) call for changes of the flow alone. The layout is built anew inside the frozen outline with the pins
 and M7 bands of release 1.5.
 
+Release 1.7 changes the record output, and its reason is a failing test: a reset of one to three edges lets a
+record in flight out of ``m_axis`` after reset, which the ``reset_readout`` run now shows on release 1.6's RTL
+(design review row 53). The load hold adds three flops. The layout is built anew inside the frozen outline with
+the pins and M7 bands of release 1.6.
+
 Final figures
 ~~~~~~~~~~~~~
 
@@ -1794,8 +1799,8 @@ and its release run (run 18). Release 1.3 has release 1.2's figures in every row
 these: 46,450 synthesized and 52,072 placed cells, a cell area 0.087 um2 larger, and power 15 nW higher
 (55.7 mW either way). Release 1.4, the 1.2 GHz grade, was judged by its record run (run 22) and its release
 run (run 24) on one routed layout, release 1.5, its power and area recovery, by its record run (run 27) and
-its release run (run 28), and release 1.6, the respin for views that the top can keep, by its record run (run
-33) and its release run (run 34).
+its release run (run 28), release 1.6, the respin for views that the top can keep, by its record run (run
+33) and its release run (run 34), and release 1.7 by its record run (run 37).
 
 .. list-table::
    :header-rows: 1
@@ -1807,6 +1812,7 @@ its release run (run 28), and release 1.6, the respin for views that the top can
      - Release 1.4
      - Release 1.5
      - Release 1.6
+     - Release 1.7
    * - Clock, func mode
      - 1000 ps
      - 1000 ps
@@ -1814,8 +1820,10 @@ its release run (run 28), and release 1.6, the respin for views that the top can
      - 833 ps
      - 833 ps
      - 833 ps
+     - 833 ps
    * - Die, core
      - 180.468 x 120.96 um (21,829.4 um2), core 173.988 x 116.64 um
+     - the same, frozen
      - the same, frozen
      - the same, frozen
      - the same, frozen
@@ -1828,6 +1836,7 @@ its release run (run 28), and release 1.6, the respin for views that the top can
      - 48,122, 56,405, 12,550
      - 47,345, 51,537, 12,103
      - 47,345, 50,792, 12,103
+     - 48,225, 51,449, 12,106
    * - Utilization, final
      - 55.2%
      - 55.5%
@@ -1835,6 +1844,7 @@ its release run (run 28), and release 1.6, the respin for views that the top can
      - 56.8%
      - 54.5%
      - 54.1%
+     - 54.6%
    * - Setup slack, SS, func
      - +36.9 ps
      - +25.7 ps (accumulate loop +46.0 ps, was +63.5 ps)
@@ -1842,6 +1852,7 @@ its release run (run 28), and release 1.6, the respin for views that the top can
      - +15.4 ps (accumulate loop +28.6 ps)
      - +26.2 ps (accumulate loop +34.4 ps)
      - +12.1 ps (accumulate loop +60.0 ps)
+     - +11.4 ps (accumulate loop +64.9 ps)
    * - Hold slack, FF, both modes
      - +8.1 ps
      - +6.9 ps
@@ -1849,6 +1860,7 @@ its release run (run 28), and release 1.6, the respin for views that the top can
      - +7.0 ps
      - +8.0 ps (SS +7.0 ps)
      - +7.1 ps (SS +11.4 ps)
+     - +6.7 ps (SS +19.5 ps)
    * - Setup slack, SS, shift
      - +5.63 ns
      - +5.66 ns
@@ -1856,6 +1868,7 @@ its release run (run 28), and release 1.6, the respin for views that the top can
      - +5.68 ns
      - +5.70 ns
      - +5.69 ns
+     - +4.73 ns, on ``scan_en``, now timed
    * - Clock insertion delay and skew (clock report)
      - SS 228.1 ps and 30.3 ps, FF 141.3 ps and 19.9 ps
      - SS 241.0 ps and 33.7 ps, FF 149.8 ps and 26.4 ps
@@ -1863,6 +1876,7 @@ its release run (run 28), and release 1.6, the respin for views that the top can
      - SS 237.4 ps and 27.4 ps, FF 148.6 ps and 19.7 ps
      - SS 233.9 ps and 27.9 ps, FF 146.7 ps and 20.8 ps
      - SS 248.6 ps and 29.0 ps, FF 155.3 ps and 24.4 ps
+     - SS 252.2 ps and 23.5 ps, FF 161.0 ps and 28.5 ps
    * - Flops and RAM clock pins behind clock gates
      - 9,529 of 12,478 flops (76.4%), 29 gates; RAM clock pins on the free clock
      - 9,529 of 12,477 flops (76.4%) and 17 of 17 RAM clock pins, 46 gates
@@ -1870,6 +1884,7 @@ its release run (run 28), and release 1.6, the respin for views that the top can
      - 9,529 of 12,550 flops (75.9%) and 17 of 17 RAM clock pins, 46 gates
      - 10,365 of 12,103 flops (85.6%) and 17 of 17 RAM clock pins, 55 gates
      - 10,365 of 12,103 flops (85.6%) and 17 of 17 RAM clock pins, 55 gates
+     - 10,365 of 12,106 flops (85.6%) and 17 of 17 RAM clock pins, 55 gates
    * - Static IR drop, worst rail
      - 6.4 mV (0.91%)
      - 4.2 mV (0.59%)
@@ -1877,6 +1892,7 @@ its release run (run 28), and release 1.6, the respin for views that the top can
      - 4.6 mV (0.66%)
      - 4.2 mV (0.60%)
      - 4.2 mV (0.60%)
+     - 4.2 mV (0.61%)
    * - Power, sustained workload
      - 78.6 mW, of which 65.0 mW in the SRAMs
      - 52.4 mW, of which 40.5 mW in the SRAMs
@@ -1884,6 +1900,7 @@ its release run (run 28), and release 1.6, the respin for views that the top can
      - 59.4 mW at 1.2 GHz, of which 44.7 mW in the SRAMs
      - 52.5 mW at 1.2 GHz, of which 39.7 mW in the SRAMs
      - 52.5 mW at 1.2 GHz, of which 39.7 mW in the SRAMs
+     - 52.2 mW at 1.2 GHz, of which 39.7 mW in the SRAMs
    * - SLVT share
      - 8.9%
      - 10.9%
@@ -1891,10 +1908,12 @@ its release run (run 28), and release 1.6, the respin for views that the top can
      - 13.3%
      - 11.1%
      - 10.5%
+     - 10.5%
    * - Throughput, latency, lost samples
      - 4.0 pixels per cycle, 645 cycles, 0
      - the same
      - the same
+     - 4.0 pixels per cycle, 646 cycles, 0
      - 4.0 pixels per cycle, 646 cycles, 0
      - 4.0 pixels per cycle, 646 cycles, 0
      - 4.0 pixels per cycle, 646 cycles, 0
