@@ -34,8 +34,11 @@ to SLVT above the latest. It read the constraints before the extracted wires, so
 register was picked on clock arrivals without wires and sat 7 ps from sign-off's at FF; it reads them again
 after each extraction, as the hold, enable and stall and path budget reports now do.
 
-Release 1.7's record run is run 37, and the README's table of targets holds its figures. Its targets are those
-of release 1.6, and these figures moved:
+Release 1.7 is commit 5ec4d90. Its record run is run 37 and its release run is run 38 (``make signoff
+SIGNOFF_ARGS=--release`` in a clean clone, SIGNOFF PASS with the release bars and all thirteen own checks, the
+routed DEF byte for byte the record run's), and the README's table of targets holds its figures. ``make
+release-1.7-views`` rebuilds it and checks the DEF's SHA-256. Its targets are those of release 1.6, and these
+figures moved:
 
 .. list-table:: Figures of release 1.7 against release 1.6
    :header-rows: 1

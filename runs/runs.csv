@@ -36,3 +36,4 @@ run,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,slvt_pc
 35_short_reset_first,signoff,16.3,0,7.5,0,0,,51771,8.4,,"record output's first reset fix and scan_en timed in the shift mode: slack, clocks, sdc and the rest of timing passed on the routed layout (scan_en setup +4.22 ns SS, hold +46.6 ps FF); the synthesized netlist's four-state run with a reset of one edge left m_axis_tvalid unknown"
 36_record_first,signoff,11.8,0,-0.5,0,0,,51418,10.5,,"second layout of release 1.7 (hold ended on rst_n's last three values as well): first record run stopped after hold at FF missed by 0.5 ps on scan_in[9] (the last stage picked the port budgets' reference register before the SPEF) and a clock spread of 34.3 ps at SS"
 37_record,signoff,11.4,0,6.7,0,0,8381,51449,10.5,54.6,"release 1.7 record run: SIGNOFF PASS (28 checks) and 13 own checks, 52.23 mW, hold FF +6.7 ps and SS +19.5 ps, scan_en setup +4.73 ns and hold +10.0 ps in the shift mode, clock spread 23.5/28.5 ps, 682 delay cells (none on the loop), flow within 0.63 ps of sign-off on the worst 100 hold endpoints; routed DEF 2f81ad72..."
+38_release,signoff,11.4,0,6.7,0,0,8381,51449,10.5,54.6,"release 1.7: make signoff --release in a clean clone of 5ec4d90: SIGNOFF PASS with the release bars (29 checks, record matched) and 13 own checks in 23 min; routed DEF as run 37"

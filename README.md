@@ -28,7 +28,8 @@ release, with release 1.7's known issues.
 ## Targets and results
 
 Figures come from the record run of release 1.7 (run 37, `make signoff SIGNOFF_ARGS=--record`, views built
-from commit f29a011) unless the run column names another. The RAM paths rest on a typical-only timing view and
+from commit f29a011) unless the run column names another. The release run (run 38, `make signoff
+SIGNOFF_ARGS=--release` in a clean clone of 5ec4d90) rebuilt the same routed DEF with the same figures. The RAM paths rest on a typical-only timing view and
 the macro power on Liberty plus the specification's 2 mW per SRAM, so the power and IR drop are estimates.
 
 | Target | Required | Release 1.7 | Run |
@@ -81,7 +82,7 @@ cores). Build results go to `build/`.
 | `make views` | everything to the routed GDS and the hand-off views in `build/lamoille_pdaf/views/` |
 | `make signoff` | `make views`, the whole sign-off run and the project's own checks on the same layout; it fails unless the verdict is SIGNOFF PASS and every own check passed (`SIGNOFF_ARGS=--release` or `--record`) |
 | `make closure-paths`, `make path-budget` | the worst paths by group from the last sign-off run, and the worst setup path of each group split into its parts |
-| `make release-1.6-views` (and `1.5` to `1.0`), `make compare-views` | rebuild a release from its commit in `build/release_1.6` and so on, and compare this layout's views with a rebuilt release's |
+| `make release-1.7-views` (and `1.6` to `1.0`), `make compare-views` | rebuild a release from its commit in `build/release_1.7` and so on, and compare this layout's views with a rebuilt release's |
 | `make equiv`, `scan-flush`, `xcheck`, `xcheck-synth`, `check-place`, `check-abstract`, `port-buffers`, `enable-stall`, `hold-correlation`, `clock-gating`, `gate-activity`, `ram-x`, `cell-census` | one check each, with a `-bad` target that plants a fault and must see it fail |
 | `make loop-clock`, `make clock-report` | the clock arrivals at each window's accumulate loop, and the insertion delay and spread of the tree |
 
@@ -102,8 +103,9 @@ run on a later layout.
 ## Open
 
 Releases 1.0 to 1.6 are signed off, each with SIGNOFF PASS under the release bars in a clean clone and every
-own check passing on the same layout. Release 1.7's record run (run 37) gave SIGNOFF PASS and passed all
-thirteen own checks, with one target missed and listed (`views_pin_capacitance` below).
+own check passing on the same layout. Release 1.7 is signed off too: commit 5ec4d90 gave SIGNOFF PASS with the
+release bars in a clean clone (run 38) and all thirteen own checks passed, with one target missed and listed
+(`views_pin_capacitance` below).
 
 `signoff/pending` holds four rows of the project's own. `limits_cells` stands because the locked planned size
 of 104,000 cells is twice the requirements' estimate of about 52,000, so the configuration tightens the size
@@ -123,7 +125,7 @@ while gated, and DRC on 50 of the die's 247 windows.
 
 | Release | Commit | Clock | Power | Runs (record, release) |
 |---|---|---|---|---|
-| 1.7, reset and scan enable fixes | (this commit) | 833 ps | 52.2 mW | 37 |
+| 1.7, reset and scan enable fixes | 5ec4d90 | 833 ps | 52.2 mW | 37, 38 |
 | 1.6, views that the top can keep | fa88ea0 | 833 ps | 52.5 mW | 33, 34 |
 | 1.5, power and area recovery of the 1.2 GHz grade | 05b5744 | 833 ps | 52.5 mW | 27, 28 |
 | 1.4, the 1.2 GHz grade | bc77606 | 833 ps | 59.4 mW | 22, 24 |
