@@ -34,7 +34,7 @@ the macro power on Liberty plus the specification's 2 mW per SRAM, so the power 
 
 | Target | Required | Release 1.7 | Run |
 |---|---|---|---|
-| Function | release 1.4's, on the project's bench | every bench run passes; records and latency as release 1.6; no record after a reset of any length | 37 |
+| Function | release 1.4's, on the project's bench | every bench run passes; records and latency as release 1.6; no stray record after resets of one to three edges, swept over the records' last edges | 37 |
 | Clock, func mode | 1.2 GHz (833 ps, goal at most 0.8334 ns); locked limit 1.0 ns | 833 ps (0.833 ns) | 37 |
 | Power, sustained workload (test=workload, TT), estimate | <= 57.0 mW (goal), and at most 53.5 mW | 52.23 mW (RAMs 39.73 mW) | 37 |
 | Placed cells | <= 54,000 (goal); about 52,000 estimated | 51,449 (48,225 synthesized) at LANES = 32 | 37 |
